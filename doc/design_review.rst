@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later by
+reading the plan and the requirements against concrete cases. Each row is a fault that a worked case showed, with the
+fix that the plan and the specification took and the test or run that covers it. Where a covering run has not been
+made yet, the row says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A zone with D 4 ends at depth 64 and the next zone has another phase and gain. Windows opened at 52, 56 and 60
+       are still open, but read the phase and gain of the new zone, so three outputs per line are wrong at every such
+       boundary.
+     - Each slot keeps the set, phase, gain and tap count of its window, latched when the window opens.
+     - bench run ``zones`` (phase-only, gain-only and set-only boundaries against the model)
+   * - R2
+     - high
+     - An event ends with four windows open and the next event opens a fifth: ten products are due against eight
+       slots, and old windows absorb the new event's samples.
+     - The event-start mark clears every slot and restarts the rotation; cut-off windows are dropped.
+     - bench run ``events`` (events ending at each remainder modulo D, with and without idle time)
+   * - R3
+     - high
+     - One group at depth 1,000 starts on a falling edge and is dropped; depth, NCO and window grid then run one sample
+       late for the rest of the event.
+     - A framing error, or a group without room for both pairs, aborts the event; an abort mark passes the FIFO.
+     - bench run ``errors``
+   * - R4
+     - high
+     - ``rst_n`` is released while ``spi_cs_n`` is high; a synchronizer on ``spi_sclk`` eats the first two edges of the
+       first frame, which then writes a wrong address.
+     - No synchronizer on ``spi_sclk``; the frame logic is reset while ``spi_cs_n`` is high.
+     - bench run ``resets`` (first SPI frame after each reset)
+   * - R5
+     - medium
+     - The datapath soft reset is set at full input rate; the FIFO fills and admits half groups, and after release one
+       word in two goes to the wrong line.
+     - Either soft reset puts capture in drop mode and flushes both FIFO sides; groups are admitted whole; the
+       datapath waits for an event start.
+     - bench run ``resets`` (each soft reset in mid-traffic, then the next event)
+   * - R6
+     - medium
+     - In test mode only the synchronizers are bypassed: the SPI frame flops stay in reset with ``spi_cs_n`` high, soft
+       reset flops toggle with chain data, and a frame buffer can write a random word on return to func.
+     - In test mode every asynchronous reset comes from ``rst_n`` alone, ``rst_n`` is low across ``test_mode`` edges,
+       and SRAM enables are low while their domain is in reset.
+     - bench run ``shift``; scan shift simulation on the final netlist (not run yet)
+   * - R7
+     - medium
+     - An SPI read at 20 MHz has 25 ns from its address to its first data bit, against 100 to 150 ns of crossing and
+       waiting, so it returns the previous read's data.
+     - A read frame carries a dummy byte (400 ns).
+     - bench run ``spi`` (reads at 20 MHz with the datapath at full rate)
+   * - R8
+     - medium
+     - With five MAC columns a sample's last product is accumulated at read + 9, over the eight-cycle rule.
+     - N_COLUMNS is held to 6 to 8.
+     - elaboration check on N_COLUMNS; latency assertion in the RTL, active in every bench run
+   * - R9
+     - high
+     - Eight delay cells a step give 1.87 to 1.92 ns at fast after OCV, under the 2 ns shift-window separation.
+     - Eleven cells a step (2.61 ns at fast after OCV).
+     - stagger check at slow and fast on the routed layout (not run yet)
+   * - R10
+     - high
+     - MISO launched on the falling ``spi_sclk`` edge needs 6.2 ns against the 5.0 ns that a 40% output delay leaves.
+     - MISO is launched on the rising edge, one bit ahead.
+     - sign-off setup and hold on ``spi_miso``, func, both corners (not run yet)
+   * - R11
+     - medium
+     - DDR input hold on the falling ``in_clk`` edge fails by 0.3 to 0.5 ns with a 0.9 ns ``in_clk`` tree, because the
+       input pad falls about 0.6 ns slower than it rises.
+     - Each ``in_data`` bit passes about 1.2 ns of delay before capture; the SDC states the input transition.
+     - sign-off hold on ``in_data``, both corners (not run yet)
+   * - R12
+     - medium
+     - Output registers on ``clk`` with ``out_clk`` rising at the next core edge leave 0.59 ns of setup and fail hold
+       by 1.7 ns.
+     - Output registers on ``clk_half``; ``out_clk`` from a falling-edge register, rising 10.9 ns after each launch.
+     - sign-off setup and hold on ``out_data`` and ``out_valid``, both corners (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - At D 4 the window that closes with sample B-1 shares its slot with the window that opens at B. The output stage
+       reads the slot's descriptor after the new window has taken it, and applies the next zone's gain to the last
+       output of the old zone on all four lines.
+     - The closing window's gain and a last-tap flag travel down the pipeline with its last sample.
+     - bench run ``zones`` (gain change at a D 4 boundary)
+   * - S2
+     - high
+     - A host raises ``spi_cs_n`` 25 ns after the last bit of a write; the frame reset clears the request and its data
+       before they have crossed into the core.
+     - The request toggle and its holding registers are reset by ``rst_n`` alone and stay until the core has taken
+       them; ``spi_cs_n`` resets only the bit count and frame state.
+     - bench run ``resets`` (``spi_cs_n`` raised 25 ns after a write)
+   * - S3
+     - medium
+     - Capture with ``test_mode`` 1 and ``scan_en`` 0 was undefined: with the group muxes on ``test_mode`` the groups
+       capture up to 6.4 ns apart, and short paths between groups take new values.
+     - The group muxes select the delay line only while ``scan_en`` is 1, switched with the clock stopped; a capture
+       mode is to be timed for hold at both corners.
+     - capture-mode constraints and hold sign-off (not written yet)
+   * - S4
+     - medium
+     - A soft reset or a bad second pair cuts a group after lines 0 and 1 were processed; those lines write a pair and
+       lines 2 and 3 do not, so every later burst has lines out of step.
+     - The datapath reads only whole groups from the FIFO, and a row enters the frame buffers only when line 3 writes
+       its pair; incomplete rows are discarded.
+     - bench runs ``errors`` and ``resets`` (a group cut by the input soft reset)
+   * - S5
+     - medium
+     - The last rows of an event, fewer than a full burst, had no defined way out: they could wait for the next event
+       and be sent with its rows.
+     - A short burst with its row count goes out on an idle time, and a final burst with the last bit on an event end or
+       abort; bursts never mix events.
+     - bench run ``events``
+   * - S6
+     - high
+     - ``rst_n`` pulses low during a long SPI write frame; its release restarts the bit count in mid-frame, so the rest
+       of the frame decodes as a new command that can write anything.
+     - A frame is accepted only if ``spi_cs_n`` was high after ``rst_n`` last rose.
+     - bench run ``resets`` (reset pulse inside a frame)
+   * - S7
+     - low
+     - The plan takes the east edge (20 pads) as the most crowded, but the west edge holds 21 (17 input pads, a core
+       pair and an I/O pair), so the ring needs 2,320 um, not 2,240 um.
+     - The die side is derived from the west edge.
+     - the floorplan script's derivation and the floorplan check

@@ -1,0 +1,236 @@
+Kleve-MLD plan
+==============
+
+Kleve-MLD demodulates four beamformed receive lines at once. Each line arrives as 14-bit RF samples at up to 25 MS/s on
+a shared DDR port, is mixed to baseband by its own NCO, filtered by a 16-tap polyphase filter and decimated by 4 to 8,
+and leaves as 16-bit I/Q pairs in line-interleaved bursts. The filter, the decimation and the NCO follow a depth
+profile of up to 256 zones. The chip is one flat level, ``kleve`` (top module ``kleve_chip``), in IHP SG13G2 with a
+67-pad ring, seven SRAMs and about 31,000 cells, clocked at 137.5 MHz. What is seen at the ports is specified in the
+interface document; this page gives the structure, the floorplan and clocking, and derives the main sizes and margins.
+
+Clocks and modes
+----------------
+
+==========  ===========================  =====  ==========  ==============================================
+Clock       Source                       Mode   Period      Use
+==========  ===========================  =====  ==========  ==============================================
+clk         ``clk`` pad, northwest       func   7.272 ns    core
+clk_half    framer divider, after its    func   14.545 ns   output data registers
+            clock mux
+out_clk     ``out_clk`` port             func   14.545 ns   forwarded with the output data
+in_clk      ``in_clk`` pad, west         func   20 ns       DDR capture and FIFO write side
+spi_sclk    ``spi_sclk`` pad, north      func   50 ns       SPI frame logic
+clk         ``clk`` pad                  shift  40 ns       every flop, through the test clock muxes
+==========  ===========================  =====  ==========  ==============================================
+
+``in_clk`` and ``spi_sclk`` are asynchronous to ``clk``. Functional mode has ``test_mode`` and ``scan_en`` at 0, shift
+mode both at 1, and capture (``test_mode`` 1, ``scan_en`` 0) clocks every flop from the undelayed trunk. Timing is
+signed off at the slow corner (1.08 V, 125 C, maximum RC) and the fast corner (1.32 V, -40 C, minimum RC), with 5% OCV
+and 0.22 ns setup and 0.05 ns hold uncertainty on every clock.
+
+Units
+-----
+
+=================  ==========  ===============================================================================
+Unit               Clock       Function
+=================  ==========  ===============================================================================
+in_capture         in_clk      DDR capture by the west pads, tag decode, group check, drop mode and abort marks
+in_fifo            both        8-pair asynchronous FIFO with Gray pointers; the read side offers whole groups only
+datapath           clk         groups the units below
+zone_scheduler     clk         depth counter, schedule SRAM, candidate check, window grid, slot descriptors
+nco_mixer          clk         four 32-bit phase accumulators, quarter-wave table, complex multiply
+coef_fetch         clk         two coefficient SRAMs, one read per slot per group, coefficient registers
+mac_array          clk         N_COLUMNS multiplier columns and eight accumulation lanes
+output_stage       clk         gain, rounding, saturation, row writes
+framer             clk,        four frame buffers, burst scheduler, headers, output registers, ``out_clk``
+                   clk_half
+spi_port           spi_sclk    SPI slave, request and read-data crossing
+reg_bank           clk         registers, soft resets, status, SPI memory requests
+=================  ==========  ===============================================================================
+
+SRAMs, clock gates, clock muxes, the shift delay line, synchronizers and reset synchronizers each sit behind a wrapper
+(``sram_sp_256x64``, ``sram_tp_256x32``, ``clock_gate``, ``clock_mux``, ``shift_delay``, ``sync_2ff``,
+``reset_sync``). The SRAM wrappers tie ``A_DLY`` and ``B_DLY`` to 1, the BIST pins to 0, and stop the macro clock in
+test mode.
+
+Datapath and throughput
+-----------------------
+
+Every input sample needs eight multiply-accumulates: four window slots, I and Q. The array issues eight product slots
+per sample whether or not a slot is open, so with N_COLUMNS columns it takes N_COLUMNS / 8 samples per cycle:
+
+===========  ==================  ================  ===============
+N_COLUMNS    samples per cycle   aggregate rate    per line
+===========  ==================  ================  ===============
+6            0.75                103.1 MS/s        25.78 MS/s
+7            0.875               120.3 MS/s        30.08 MS/s
+8            1                   137.5 MS/s        34.38 MS/s
+===========  ==================  ================  ===============
+
+The port carries 100 M words/s (one word on each edge of 50 MHz), which is 25 MS/s per line, so six columns leave 3.1%
+of margin. Five columns would spread one sample's products over three issue cycles and break the eight-cycle latency,
+so the parameter is checked to lie between 6 and 8 at elaboration.
+
+The latency from a FIFO read to the products entering the accumulators is eight cycles for every line and zone:
+
+=======  ====================================================================
+Cycle    Stage
+=======  ====================================================================
+0        FIFO read, word registered
+1        phase accumulator: 32-bit add of the zone's increment, or the start phase
+2        quarter-wave table, sine and cosine
+3, 4     mixer multiply 14 x 16, rounded to 18 bits
+5, 6     MAC multiply 18 x 16 in the column that the issue schedule assigns
+7        realign: products of one sample issued in its first cycle wait one cycle
+8        accumulate into lane m (slot, I or Q) for the sample's line
+=======  ====================================================================
+
+Each slot carries the descriptor (filter set, phase index, gain) of the window that holds it, latched when the window
+opens. The closing window's gain and a last-tap flag travel down the pipeline with its last sample, because at D = 4
+the next window opens in the same slot one sample later and would otherwise lend it its own gain.
+
+FIFO depth
+~~~~~~~~~~
+
+Capture needs room for two pairs at the start of a group. The write side sees the read pointer two or three ``in_clk``
+cycles late (two synchronizer stages and the register ahead of them), so up to three pairs that have been read still
+look occupied. The read side sees a pair about three core cycles (22 ns, 1.1 ``in_clk`` cycles) after it is written,
+and takes a group only when both pairs are in. At the full rate the FIFO therefore looks about 2 + 3 + 1 = 6 pairs full
+to the writer in the worst phase of the two clocks, inside the 8 pairs, and the datapath's 3.1% margin drains what a
+short stall leaves.
+
+Output bandwidth
+~~~~~~~~~~~~~~~~
+
+At D = 4 each line gives 6.25 M outputs per second, so the four lines give 6.25 M rows, or 50 M words per second. With
+three header words for every 32 rows the port carries 50.6 M words/s against its 68.75 M. The frame buffers hold 256
+rows, 41 us of output at that rate, and an event's output leaves faster than it arrives, which is why eight waiting
+event ends are enough: an event with a row lasts at least 16 samples per line (88 core cycles at the full rate), while
+its rows leave in 4 + 16 core cycles each.
+
+Timing budgets
+--------------
+
+SRAM read
+~~~~~~~~~
+
+The SRAM's clock-to-output at the slow corner is 5.15 to 5.46 ns in its Liberty tables. With 5% OCV (0.27 ns), 0.22 ns
+of uncertainty and a register setup of about 0.1 ns, a read leaves about 1.1 to 1.4 ns of a 7.272 ns cycle for the
+clock gate's insertion and the wire, so every SRAM output is registered next to its pins with no logic in between.
+
+Input port
+~~~~~~~~~~
+
+Data changes between 1.0 and 4.0 ns after each ``in_clk`` edge, and each edge's word is captured by the opposite edge
+10 ns later. Setup has about 10 - 4.0 - 0.7 (pad) - 1.2 (delay element) + 0.7 (clock pad) + 0.6 (tree) - 0.22 = 5.2 ns
+of slack at the slow corner. Hold against the word launched by the capturing edge is the tight side: the input pad's
+falling edge is about 0.6 ns slower than its rising edge, so without extra delay the ``in_clk`` path after its pad
+would have to stay under 0.4 to 0.6 ns, which the test mux and the inverter already use. Each ``in_data`` bit therefore
+passes about 1.2 ns of delay at slow (0.5 ns at fast) before its capture register.
+
+Output port
+~~~~~~~~~~~
+
+The output registers launch on ``clk_half``. The ``out_clk`` register toggles on the falling core edge and rises 10.9 ns
+(three half core cycles) after each launch; data and ``out_clk`` leave through equal 16 mA pads into 8 pF from
+registers that sit together at the east edge. With 5% OCV on both paths (about 0.46 ns) and 0.22 ns of uncertainty,
+setup keeps 10.9 - 6.0 - 0.46 - 0.22 = 4.2 ns, and hold keeps 14.545 - 10.9 - 1.0 - 0.46 - 0.05 = 2.1 ns, with no
+timing exception.
+
+SPI
+~~~
+
+MOSI is sampled and MISO launched on the rising ``spi_sclk`` edge, so MISO has a whole period less the 40% output
+delay, 30 ns, for the pad, test mux, clock-to-output and the output pad into 8 pF (about 6 ns). A read has 400 ns of
+dummy byte for its request to cross into ``clk`` (two or three cycles), wait for a free SRAM cycle (at most eight),
+read and register (two), and for the acknowledge to cross back (two ``spi_sclk`` edges before the last edge of the
+dummy byte).
+
+Core clock
+~~~~~~~~~~
+
+The ``clk`` pad sits at the northwest corner, while most sinks lie in the center and the east. A trunk of large
+buffers on the upper routing layers runs from the pad to a distribution point near the center of the sinks, where the
+four group muxes and the delay line sit, and the tree builder makes the four group subtrees from there. The functional
+budget is 3.5 ns of insertion from the pad and 0.6 ns of skew, against an estimate of 0.4 ns for the pad, 1.0 ns for
+the trunk, 0.2 ns for the mux and 1.0 ns for four subtree levels at slow (2.6 ns).
+
+Shift clock stagger
+~~~~~~~~~~~~~~~~~~~
+
+In shift, group g is clocked through g steps of a delay line of ``sg13g2_dlygate4sd3_1`` cells. One cell is about
+0.58 ns at slow and 0.25 ns at fast. Eight cells a step would give 1.87 to 1.92 ns at fast after 5% OCV, under the 2 ns
+separation even with no spread inside a group, so each step has eleven cells: 2.75 ns at fast, 2.61 ns early after
+OCV, which leaves about 0.5 ns for the width of each group's arrival window. At slow a step is about 6.4 ns, well under the 20 ns
+half period, and group 3 arrives near 19.2 + 2.6 = 22 ns after the edge at the pad. Chains run from group 0 (scan-in, earliest) to group 3 (scan-out) with a lockup
+latch at each group change, and group 3's scan-out reaches its pad near 29 ns, before the strobe at 32 ns.
+
+Test structure
+--------------
+
+Every flop is a scan flop. Eight chains run from ``in_data[k]`` to ``out_data[k]``, each with one eighth of every
+group. The flops are split into four groups by unit: group 0 holds capture, the FIFO, the SPI port, the register bank
+and the zone scheduler; group 1 the NCO and mixer and the coefficient fetch; group 2 the MAC array; group 3 the output
+stage and the framer, at the east edge next to the scan-out pads. In test mode the ``in_clk`` and ``spi_sclk`` domains
+take group 0's clock through their own muxes, the inversions ahead of falling-edge registers are bypassed, the SRAM
+clocks are stopped and every asynchronous reset comes from ``rst_n`` alone. The group muxes select the delay line only
+while ``scan_en`` is 1, so capture clocks all flops from the trunk.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously everywhere and is released through a synchronizer in the ``clk`` and ``in_clk``
+domains. The SPI frame logic is reset while ``spi_cs_n`` is high and enabled only once ``spi_cs_n`` has been high after
+``rst_n`` rose; its request toggle and holding registers are reset by ``rst_n`` alone. The input and datapath soft
+resets are register bits; each puts capture in drop mode and flushes both FIFO sides, and the datapath reset also
+clears the datapath and the framer. While a domain is in reset its SRAM enables are low.
+
+Pads
+----
+
+=====  =====  ==============================================================================
+Edge   Pads   Contents
+=====  =====  ==============================================================================
+north  16     ``clk`` (first from the northwest corner), ``rst_n``, ``test_mode``, ``scan_en``, four SPI,
+              VDD, VSS, three IOVDD and three IOVSS at the east end
+west   21     ``in_data[15:8]``, ``in_clk``, ``in_data[7:0]``, VDD, VSS, IOVDD, IOVSS
+east   20     ``out_data[15:8]``, ``out_clk``, ``out_valid``, ``out_data[7:0]``, VDD, VSS
+south  10     two VDD, two VSS, three IOVDD and three IOVSS at the east end
+=====  =====  ==============================================================================
+
+That is 43 signal pads and 24 supply pads. The exact order is the pin-order table of the floorplan script. The input
+bus is on the west edge and the output bus on the east edge, and the SPI and test pins on the north edge.
+
+Die and core
+------------
+
+The pad cells are 80 um wide and 180 um deep, the corner cells 180 um square, and the bond pads with the seal-ring
+offset add 140 um outside the ring. The most crowded edge is the west with 21 pads, which sets the ring's side to at
+least 2 x (140 + 180) + 21 x 80 = 2,320 um, not the east edge's 2,240 um.
+
+The core holds the seven SRAMs (3 x 784.5 x 118.8 um and 4 x 702.8 x 137.0 um, 0.665 mm2) and the cells. The plan's
+estimate of about 4,000 scan flops at 64 um2 and 27,000 other cells at 11 um2 is 0.55 mm2, and the clock tree, repair
+and hold buffers add 15 to 20%, so at 53% utilization the core is about 2.4 to 2.6 mm2, a side of 1,550 to 1,610 um.
+With the ring depth of 320 um and a 40 um power ring channel on each side the core-limited die is about 2,270 to 2,330
+um. The larger of the two fixes the square die at RTL freeze.
+
+Floorplan
+---------
+
+The data flows west to east, and the floorplan follows it. Capture and the FIFO sit at the middle of the west edge.
+The schedule SRAM lies along the north edge with its pins facing south, above the zone scheduler and the register bank,
+with the SPI logic near the SPI pads. The NCO and mixer lie center-west, the two coefficient SRAMs and the MAC array fill
+the center, and the accumulation lanes and output stage lie center-east. The four frame buffers stand in two facing
+pairs on the east side, each pair with a channel between the pin edges for the frame buffer registers and the framer,
+and a strip of rows stays free along the east core edge for the output registers. Every macro faces its pins toward the
+logic that uses them, keeps channels of at least 40 um, and has soft blockages in the channels.
+
+Power
+-----
+
+A core ring on TopMetal1 and TopMetal2 joins the ten core supply pads. Metal1 rails are strapped by TopMetal1 and
+TopMetal2 across the core; over each SRAM, Metal5 straps cross its Metal4 supply pins and join the top metals. Signals
+route on Metal1 to Metal5. TopMetal2 lines wider than 5 um keep 5 um to any line they run beside for more than 50 um,
+rings included. The static drop limit of 2% per rail at 1.25 times the workload power is 1.6% at the workload power,
+since static drop is linear in current, and it is met both for the functional workload and for shift with alternating
+chain data.
