@@ -1,0 +1,14 @@
+// Latch-based clock gate for the memory clocks.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  output logic gated_clk
+);
+
+  (* keep *) sg13g2_lgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
