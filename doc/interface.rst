@@ -103,17 +103,15 @@ Bits     Field
 5:0      gain g, unsigned, in steps of 1/8 (8 is unity)
 =======  =====================================================================
 
-``ZONES`` sets how many entries are in use (entry 0 to ``ZONES`` - 1). Zone 0 begins at depth 0. While zone z runs and
-z + 1 < ``ZONES``, entry z + 1 is the candidate for the next zone. At the depth equal to its start depth the
-candidate becomes the running zone, if all of these hold:
+``ZONES`` sets how many entries are in use (entry 0 to ``ZONES`` - 1); values above 256 act as 256. Zone 0 begins at
+depth 0. While zone z runs and z + 1 < ``ZONES``, entry z + 1 is the candidate for the next zone. It is read from the
+schedule memory when zone z begins, and rejected at once if its decimation code is invalid or its start depth is not
+greater than the start depth of zone z. Otherwise it becomes the running zone at the depth equal to its start depth,
+if that is a depth at which a window of zone z opens (the zone's length is a whole number of its output periods), and
+is rejected there if not.
 
-* its decimation code is valid,
-* its start depth is greater than the start depth of zone z,
-* its start depth is a depth at which a window of zone z opens (the zone's length is a whole number of its output
-  periods).
-
-Otherwise the candidate is rejected: ``STATUS.zone_reject`` is set and zone z runs to the end of the event; no later
-entry is used in that event. If entry 0 has an invalid code, no window opens in the event and ``STATUS.zone_reject`` is
+A rejected candidate sets ``STATUS.zone_reject``, and zone z runs to the end of the event; no later entry is used in
+that event. If entry 0 has an invalid code, no window opens in the event and ``STATUS.zone_reject`` is
 set. The zone change takes effect exactly on the boundary sample, for all four lines.
 
 NCO and mixer
@@ -189,7 +187,9 @@ Bursts of one event never carry rows of another. The framer starts a burst
   bursts of up to 32 rows until its rows are sent, the final one with last set. If no row is left, the final burst
   is a header alone with a row count of 0.
 
-An event that produces no row sends no burst. The frame buffers hold 256 rows, more than the port ever lets wait at the
+Every burst carries 32 rows except an idle-flush burst and the final burst of an event. Bursts leave in event order,
+and a row enters the frame buffers within 0.5 µs of the input cycle that carries the last word of its window. An event
+that produces no row sends no burst. The frame buffers hold 256 rows, more than the port ever lets wait at the
 rated input; if they do fill, new rows are dropped and ``STATUS.frame_overflow`` is set. Up to eight ended events can
 wait to be sent; a ninth sets ``STATUS.close_overflow``, and its rows are then sent with those of the next event.
 
@@ -206,7 +206,7 @@ a fall and the following rise of ``spi_cs_n``.
 =========  ==========================================================================================
 Byte       Content
 =========  ==========================================================================================
-0          command: bit 7 read (1) or write (0); bits 6:5 region; bits 4:0 zero
+0          command: bit 7 read (1) or write (0); bits 6:5 region; bits 4:0 ignored
 1          address: register number or memory word address
 2 to 9     write: data bits 63 to 0
 2          read: dummy byte, ignored
@@ -241,7 +241,7 @@ Address  Name          Access  Reset      Content
 0x0A     EVENT_COUNT   RO      0          bits 15:0 events started, modulo 65,536
 =======  ============  ======  =========  =============================================================
 
-Reads of other addresses return 0 and writes to them are ignored. ``STATUS``, ``ABORT_COUNT`` and ``EVENT_COUNT`` are
+Register bits that the table does not name read 0. Reads of other addresses return 0 and writes to them are ignored. ``STATUS``, ``ABORT_COUNT`` and ``EVENT_COUNT`` are
 cleared by ``rst_n`` and by the datapath soft reset; the other registers only by ``rst_n``.
 
 Memories
@@ -261,8 +261,8 @@ datapath always leaves one within 8 core cycles. Memory contents are not changed
 Shared resources
 ~~~~~~~~~~~~~~~~
 
-* Schedule write against a running event: a write completed at least 2 µs before an event-start group enters the input
-  port applies to that whole event. A write during an event may apply from any later zone of that event on; the order
+* Schedule write against a running event: a write to the schedule, ``ZONES`` or a ``START_PHASE`` register completed
+  at least 2 µs before an event-start group enters the input port applies to that whole event. A write during an event may apply from any later zone of that event on; the order
   is free, and the host writes the schedule between events.
 * Coefficient write against open windows: a tap read after the write completes gets the new value and a tap read
   before it the old one; which taps of open windows are read before is free. The host writes the filter set that the
@@ -283,11 +283,11 @@ Reset                   Minimum     Effect
                                     emptied, datapath and framer idle, ``out_valid``, ``out_data``, ``out_clk``
                                     and ``spi_miso`` at 0, SPI frame ignored
 CONTROL.input_reset     100 ns      capture to drop mode and held there, FIFO emptied on both sides; the running
-                                    event ends as if aborted, but is not counted in ``ABORT_COUNT``
+                                    event ends as if aborted, but sets no ``STATUS.abort`` and is not counted
 CONTROL.datapath_reset  100 ns      as input_reset, and the datapath, frame buffers, framer, event numbering,
                                     ``STATUS`` and the two counters are cleared; a burst in progress is cut off,
-                                    ``out_valid`` falls within two word times; SPI memory accesses are dropped
-                                    (a read returns 0) while it is set
+                                    ``out_valid`` falls within two word times while ``out_clk`` keeps running;
+                                    SPI memory accesses are dropped (a read returns 0) while it is set
 ``spi_cs_n`` high       50 ns       the SPI frame: bit count and command; not a request already received
 ======================  ==========  ==============================================================================
 
