@@ -306,6 +306,8 @@ Test mode
 With ``test_mode`` at 1 every flop is on a scan chain. Eight chains run from ``in_data[k]`` to ``out_data[k]``
 (k = 0 to 7), balanced within 5%. With ``scan_en`` at 1 the chains shift on rising edges of ``clk`` at up to 25 MHz;
 inputs are applied up to 8 ns after a falling edge, and outputs are valid 8 ns before each rising edge. With
-``scan_en`` at 0 a clock pulse captures. In test mode every asynchronous reset comes from ``rst_n`` alone, the SRAM
+``scan_en`` at 0 a clock pulse captures. In test mode every flop is clocked on the rising edge of ``clk``, the
+``in_clk`` and ``spi_sclk`` domains and the output clock register included, so with ``scan_en`` at 0 the functional
+logic runs from ``clk`` alone and ``out_clk`` changes only after rising ``clk`` edges. In test mode every asynchronous reset comes from ``rst_n`` alone, the SRAM
 clocks are stopped, and ``rst_n`` must be held low while ``test_mode`` changes. ``scan_en`` changes only while ``clk``
 is low and stopped.
