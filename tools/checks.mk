@@ -1,0 +1,18 @@
+# Equivalence of a layout's netlist with the RTL, and the early sign-off of the constraints.
+
+EQUIV_THREADS ?= 4
+
+# equivalence: database, work folder (tools/eqcheck.sh writes the job and keeps the run there)
+define run_equivalence
+	mkdir -p $2
+	$(MEASURE) $2/run.time $(PIN) tools/eqcheck.sh $1 $2 $(EQUIV_THREADS) > $2/run.log 2>&1 \
+	  || { tail -20 $2/run.log; exit 1; }
+	grep '^EQUIV' $2/run.log
+endef
+
+# early sign-off: layout, output folder
+define run_early_signoff
+	$(PIN) signoff run signoff/kleve.toml --early $1 --out $2 > $2.log 2>&1 \
+	  || { tail -30 $2.log; exit 1; }
+	tail -1 $2.log
+endef

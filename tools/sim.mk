@@ -1,0 +1,35 @@
+# Bench runs in Verilator and in the four-state simulator. The simulator takes the kit's own
+# pad and cell models; Verilator takes zero-delay models, since it rejects the pads' inout pins.
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS := $(addprefix $(KIT_LIBS)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
+CELL_MODELS := $(KIT_LIBS)/sg13g2_io/verilog/sg13g2_io.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH_TESTS := $(shell python3 -c "import json;print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_FILES := $(shell python3 -c "import json;d=json.load(open('design.json'));print(' '.join(d['files']+d['bench']['files']))")
+
+# verilator: output folder
+define run_bench_verilator
+	mkdir -p $1
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL -j 4 \
+	  --top tb_kleve -Mdir $1/obj -o tb $(SRAM_MODELS) tb/kit_cell_models.v $(BENCH_FILES) > $1/build.log 2>&1 \
+	  || { grep -m20 '%Error' $1/build.log; exit 1; }
+	for test in $(BENCH_TESTS); do \
+	  $1/obj/tb +test=$$test +period_ns=7.272 > $1/$$test.log 2>&1; \
+	  tail -1 $1/$$test.log | grep -qx 'BENCH PASS' || { echo "bench $$test failed"; tail -5 $1/$$test.log; exit 1; }; \
+	  echo "bench $$test passed"; \
+	done
+endef
+
+# four-state simulator: output folder
+define run_bench_fourstate
+	mkdir -p $1
+	for test in $(BENCH_TESTS); do \
+	  poppy sim --threads 4 +define+FUNCTIONAL --timescale 1ns/1ps --top tb_kleve $(SRAM_MODELS) $(CELL_MODELS) \
+	    $(BENCH_FILES) +test=$$test +period_ns=7.272 > $1/$$test.log 2>&1 \
+	    || { echo "four-state $$test failed"; tail -5 $1/$$test.log; exit 1; }; \
+	  tail -1 $1/$$test.log | grep -qx 'BENCH PASS' || { echo "four-state $$test failed"; tail -5 $1/$$test.log; exit 1; }; \
+	  echo "four-state $$test passed"; \
+	done
+endef
