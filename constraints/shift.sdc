@@ -1,0 +1,60 @@
+set shift_period 40.0
+
+# MODE
+# Scan shift: every group mux takes its tap of the delay line, the in_clk and spi_sclk domains
+# join group 0, and the output registers and out_clk run on group 3.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# rst_n is held high through shift, so no register is cleared while the chains move.
+set_case_analysis 1 [get_ports rst_n]
+
+# SHIFT CLOCK
+create_clock -name clk -period $shift_period [get_ports clk]
+
+# Each group shifts on its own tap of the delay line. A clock on each group mux's output gives
+# the group a name for the paths between groups, and its latency follows the taps.
+foreach group {0 1 2 3} {
+  create_generated_clock -name clk_group$group -source [get_ports clk] -combinational \
+    [get_pins u_core.u_group_mux$group.u_cell/X]
+}
+
+# The SPI accept latch is clocked by spi_cs_n in every mode; in test mode its output only
+# reaches the unselected side of the frame reset mux.
+create_clock -name spi_cs_n -period $shift_period [get_ports spi_cs_n]
+
+# UNCERTAINTY AND DERATES
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# BOARD
+set_load -pin_load 8.0 [all_outputs]
+set_input_transition 0.5 [all_inputs]
+
+# SCAN PORTS
+# Inputs change after the falling shift edge and outputs are strobed before the next rising
+# edge, each with a fifth of the period.
+set port_budget [expr {0.2 * $shift_period}]
+set shift_inputs [get_ports {in_data* spi_cs_n spi_mosi spi_sclk in_clk}]
+set_input_delay -clock clk -clock_fall -max $port_budget $shift_inputs
+set_input_delay -clock clk -clock_fall -min 0.0 $shift_inputs
+set_output_delay -clock clk -max $port_budget [all_outputs]
+set_output_delay -clock clk -min 0.0 [all_outputs]
+
+# FUNCTIONAL PATHS BETWEEN GROUPS
+# While scan_en is high every scan flop loads SCD, so nothing that reaches its D pin is taken.
+# A functional path into a later group meets that group's edge one to three delay steps after
+# its launch, so its hold check is left out. Setup, and every path within a group or into an
+# earlier one, stays timed, as do the chains themselves through SCD.
+foreach group {0 1 2} {
+  set later_flops {}
+  foreach later [lrange {0 1 2 3} [expr {$group + 1}] end] {
+    lappend later_flops {*}[all_registers -edge_triggered -clock [get_clocks clk_group$later]]
+  }
+  set_false_path -hold -from [get_clocks clk_group$group] \
+    -to [get_pins -of_objects $later_flops -filter "lib_pin_name == D"]
+}
