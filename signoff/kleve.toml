@@ -1,0 +1,158 @@
+include = "signoff/kleve.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/kleve_chip.v"
+def = "build/flow/final/kleve_chip.def"
+gds = "build/flow/final/kleve_chip.gds"
+
+# VIEWS
+# The layout is drawn with the kit's own LEF views, whose via rules and pad sites it uses.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# SPI ACCEPT LATCH CLOCK
+[[timing.clock]]
+name = ["spi_cs_n"]
+period_ns = 50.0                   # at least 50 ns high between frames
+uncertainty_ns = [0.05, 0.22]
+
+# CLOCKS, SCAN CAPTURE MODE
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
+period_ns = 40.0                   # one pulse at the shift clock's rate
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+uncertainty_ns = [0.05, 0.22]
+
+# PORTS, SCAN CAPTURE MODE
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_pct = [0, 20]                # the tester's timing, as in shift
+output_pct = [0, 20]
+load_ff = 8000
+
+# CORNERS
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_in_fifo.write_gray", "u_core.u_in_fifo.read_gray"]
+reason = "FIFO pointers in Gray code, each through a two-flop synchronizer on the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_in_fifo.entry"]
+reason = "FIFO words are read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_port.request_toggle", "u_core.u_reg_bank.acknowledge_toggle"]
+reason = "SPI request toggle into the core clock and its acknowledge back into the SPI clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_port.request_write", "u_core.u_spi_port.request_region",
+        "u_core.u_spi_port.request_address", "u_core.u_spi_port.request_data"]
+reason = "SPI holding registers, taken by the core when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_bank.response_data"]
+reason = "read data, taken by the SPI port only when the synchronized acknowledge shows the request done"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_port.*"]
+modes = ["func"]
+reason = "the SPI port has no reset synchronizer because spi_sclk runs only inside a frame, and a frame starts at least 50 ns after rst_n rises"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n", "u_core.u_spi_port.u_accept_latch.u_cell"]
+modes = ["func"]
+reason = "spi_cs_n high clears the frame logic, and the accept latch rises only then; the fall of spi_cs_n releases the frame ahead of the first spi_sclk edge, timed by its input delay"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_reg_bank.control"]
+modes = ["func"]
+reason = "chip reset and the two soft reset bits, asserted asynchronously and released through a synchronizer per domain; in test mode rst_n is a tester input timed against clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_port.u_accept_latch.u_cell"]
+modes = ["capture"]
+reason = "in test mode the accept latch drives only the unselected side of the frame reset mux, so its clear is never seen"
+
+# ALLOWED STRUCTURES
+[[allow]]
+what = "latch"
+names = ["u_core.u_spi_port.u_accept_latch.u_cell"]
+reason = "the SPI accept latch is set while spi_cs_n is high and cleared by rst_n, so a frame cut by a reset is ignored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes to a later shift clock group"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["in_data[0]", "in_data[1]", "in_data[2]", "in_data[3]",
+         "in_data[4]", "in_data[5]", "in_data[6]", "in_data[7]"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis, with scan-in and scan-out on the data pads in test mode"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"      # the sustained four-line window that the run measures
+to_ns = "workload_end_ns"
