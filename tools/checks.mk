@@ -1,6 +1,7 @@
 # Equivalence of a layout's netlist with the RTL, and the early sign-off of the constraints.
 
 EQUIV_THREADS ?= 4
+EQUIV_SCRIPTS := tools/eqcheck.sh tools/eqcheck_pads.v tools/eqcheck_drop_port.py
 
 # equivalence: database, work folder (tools/eqcheck.sh writes the job and keeps the run there)
 define run_equivalence
