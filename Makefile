@@ -116,7 +116,7 @@ CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) signoff/kleve.toml
 .PHONY: equiv early
 ci: equiv early
 
-equiv: $(FLOW)/stitch/$(TOP).odb tools/eqcheck.sh tools/eqcheck_pads.v
+equiv: $(FLOW)/stitch/$(TOP).odb $(EQUIV_SCRIPTS)
 	$(call run_equivalence,$<,$(FLOW)/equiv)
 
 early: $(FLOW)/stitch/$(TOP).odb $(CONSTRAINTS)
