@@ -20,7 +20,8 @@ It follows the specification step by step:
   force at each later depth,
 * the mixer with its 11-bit rounding shift,
 * the zone rules, including the rejection of an entry with an invalid code, an entry off the running zone's window
-  grid and an entry that does not start after the running zone,
+  grid and an entry that does not start after the running zone, with ``ZONES`` 0 taken as 1 and values above 256
+  as 256,
 * windows that keep the set, phase and gain of the zone in which they open, the 40-bit sums, gain, rounding and
   saturation,
 * rows in window order, and only those whose 16 samples arrived before the event ended.
@@ -50,11 +51,15 @@ These checks are active in every run:
   ``spi_cs_n`` is high,
 * ``out_valid``, ``out_data``, ``out_clk`` and ``spi_miso`` at 0 while ``rst_n`` is low, and known after reset.
 
+Nothing is checked while ``scan_en`` is 1, since the chains of the final netlist then carry their own data. In
+capture mode (``test_mode`` 1, ``scan_en`` 0) the functional logic runs from ``clk`` on every netlist alike, and the
+``shift`` run checks there that ``out_clk`` changes only at rising ``clk`` edges.
+
 Runs
 ----
 
-Simulated times are those of the current runs. All seven runs together take about one second of wall time in
-Verilator after the build, against the 40 s budget.
+Simulated times are those of the current runs. All seven runs together take 1.7 s of wall time in the sign-off
+Verilator build (13 s unoptimized), against the 40 s budget.
 
 .. list-table::
    :header-rows: 1
@@ -70,55 +75,78 @@ Verilator after the build, against the 40 s budget.
        the data flow. Prints ``FIGURE line_msps`` (groups over the time from the first to the end of the last group,
        printed only when every row arrived), and ``workload_start_ns`` and ``workload_end_ns`` for the power window.
      - R7, R8
-     - 104 us
+     - 108 us
    * - ``zones``
      - Ten zones in one event: a gain-only boundary at D = 4 where the window closing at B-1 and the window opening
        at B share a slot, phase-only and set-only boundaries, D 5 to 8 with an increment change, and an off-grid
        entry that is rejected. Then an invalid code, D 8 back to 4, ``ZONES`` 0, an entry that starts with the
-       running zone, and an invalid entry 0. ``STATUS.zone_reject`` and its RW1C clear after each.
+       running zone, and an invalid entry 0. ``STATUS.zone_reject`` and its RW1C clear after each. Then the
+       rounding event and the table sweep described below.
      - R1, S1
-     - 260 us
+     - 457 us
    * - ``events``
      - Back-to-back events ending at each remainder modulo 4 and modulo 7, with and without idle cycles inside and
        between events, an event without rows, an event of 42 rows. With ``IDLE_FLUSH`` 0 no short burst is sent;
        with 150 the waiting rows go out as a short burst and the end of the event sends a header-only final burst.
+       With ``IDLE_FLUSH`` 65,535 no row leaves within 65,000 idle cycles and all have left after 66,000.
      - R2, S5
-     - 122 us
+     - 612 us
    * - ``errors``
      - A rising word with tag 01, a group that starts on a falling edge, a group cut by an idle cycle, a malformed
        event start during a burst, an aborted event without rows, malformed words in drop mode that must not be
-       counted, a FIFO overflow with ``in_clk`` at 10 ns for 60 groups, and an event cut by the input soft reset.
-       Rows of each cut event must be an exact prefix of the model's rows, with last and aborted set, and
-       ``ABORT_COUNT``, ``EVENT_COUNT`` and ``STATUS`` must agree.
+       counted, a FIFO overflow with ``in_clk`` at 10 ns for 60 groups, four overflows with ``clk`` slowed to
+       400 ns at the rated input (the FIFO fills two pairs at a time, so from an even level all eight pairs are
+       taken and the abort mark waits for room), and an event cut by the input soft reset. Rows of each cut event
+       must be an exact prefix of the model's rows, with last and aborted set, and ``ABORT_COUNT``,
+       ``EVENT_COUNT`` and ``STATUS`` must agree. Port timing is not checked while ``clk`` is slowed.
      - R3, S4
-     - 124 us
+     - 142 us
    * - ``resets``
      - ``rst_n`` at 100 ns at eight offsets across an ``in_clk`` cycle in mid-traffic, each followed at once by an
-       SPI frame 50 ns after release and by an event start launched after the third ``in_clk`` edge. Each soft
-       reset alone in mid-traffic with a memory read and an event start right after it is cleared; the datapath
-       reset cuts a burst, drops memory accesses and input while set, and restarts event numbering. Frames cut by
-       ``spi_cs_n`` at 50 ns, a short frame, a long frame, ``spi_cs_n`` rising 25 ns after the last bit of a write,
-       ``rst_n`` inside a frame whose tail is a whole write frame, ``rst_n`` at eight offsets from 3 to 411 ns
-       after the last bit of a memory write, and all resets together.
+       SPI frame 50 ns after release and by an event start launched after the third ``in_clk`` edge. ``rst_n``
+       while ``in_clk`` is stopped in mid-event, with the event start after the third edge once it runs again.
+       Each soft reset alone in mid-traffic with a memory read and an event start right after it is cleared, and
+       the input soft reset also set and cleared while ``in_clk`` is stopped. ``STATUS`` must stay 0 after the
+       input soft reset alone. The datapath reset cuts a burst, drops memory accesses and input while set, and
+       restarts event numbering. Frames cut by ``spi_cs_n`` at 50 ns, a short frame, a long frame, ``spi_cs_n``
+       rising 25 ns after the last bit of a write, ``rst_n`` inside a frame whose tail is a whole write frame,
+       ``rst_n`` at eight offsets from 3 to 411 ns after the last bit of a memory write, and all resets together.
      - R4, R5, S2, S4, S6
-     - 317 us
+     - 349 us
    * - ``spi``
      - Reset values of every register and of unmapped addresses, read and write of every RW register with unused
-       bits set, writes to read-only registers, RW1C of ``STATUS``, clear of ``ABORT_COUNT`` by a write, and the
-       first and last word of each memory region.
+       bits set, ``ZONES`` 300 read back, writes to read-only registers, RW1C of ``STATUS``, clear of
+       ``ABORT_COUNT`` by a write, and the first and last word of each memory region. Frames of 208 and 256 bits
+       whose bits from the 128th on form a second write command, which must be ignored.
      - R7
-     - 293 us
+     - 342 us
    * - ``shift``
      - A short event, then ``test_mode`` and ``scan_en`` at 1 with ``clk`` at 40 ns for 1,100 cycles of alternating
        data on ``in_data[7:0]`` and ``spi_cs_n`` high, entered and left with ``rst_n`` low across ``test_mode`` and
-       the clock stopped low for ``scan_en``. Afterwards every configured memory word is read back and an event
-       runs again. Prints ``shift_start_ns`` and ``shift_end_ns`` for the shift power window.
+       the clock stopped low for ``scan_en``. Then capture: ``scan_en`` at 0, ``rst_n`` pulsed to clear what the
+       chains left, and 64 cycles at 40 ns in which ``out_clk`` must change at least 32 times and only within 2 ns
+       of a rising ``clk`` edge. Afterwards every configured memory word is read back and an event runs again.
+       Prints ``shift_start_ns`` and ``shift_end_ns`` for the shift power window.
      - R6
-     - 131 us
+     - 132 us
    * - spare
-     - Five slots remain for runs that answer surviving mutants.
+     - Five slots remain.
      -
      -
+
+The rounding event has 80 rows in five zones with gains 8, 63, 1, 37 and 0. Taps 0, 1 and 3 of its window are
+32767, 700 and 1, and the increment is a quarter turn, so at depths 0, 1 and 3 of each window the mixed I of lines 0
+and 1 and the mixed Q of lines 2 and 3 take one full-scale table value and two of 101. The testbench picks the
+samples by bisection on the model's mixer so that A * g of each of these sums lands on a rounding point of y
+(A * g = (2y + 1) * 2^19), one below it or one above it, for levels near 0, across the range and at both
+saturation limits. All 256 targets are reached. ``ZONES`` is 300 in this event, and entry 5, which does not start
+after zone 4, must be rejected when zone 4 begins.
+
+The table sweep has one tap of 32767 at gain 8, which passes the first sample of each window almost unscaled, and
+an increment of 17 phase indices. Line l starts at index l, and its 256 windows step by 68 indices, so each line
+visits every index of its class modulo 4 and the four lines together every index of both quarter-wave tables in
+all four quadrants. The window samples are near full scale, where a table entry that is one off moves the mixed value by about 4 and
+the row by about 1.
 
 The other findings are timing and layout cases (R9 to R12) and are covered by sign-off. The bench checks the logical
 side of R10 and R12: ``spi_miso`` moves on rising edges only, and output data change 1.5 core cycles ahead of each
@@ -130,7 +158,73 @@ Not covered
 * ``STATUS.frame_overflow`` and ``STATUS.close_overflow`` cannot be reached from the pins: the datapath accepts at most
   103 MS/s, and the output port drains rows and final bursts faster than the datapath can make them.
 * ``ABORT_COUNT`` saturation, and the wrap of depth, event numbers and row indices at 65,536, take too long to reach.
+  So does an event that walks through all 256 schedule entries, which needs 256 SPI writes (1 ms).
 * On the RTL the scan chains are not stitched, so the ``shift`` run checks no scan data; the scan shift simulation
   on the final netlist does.
-* ``STATUS.abort`` after an input soft reset alone is not checked, since the specification does not say whether that
-  reset sets it.
+
+Mutants
+~~~~~~~
+
+Of the 30 mutants of the last sign-off draw, five change nothing that a run can see. The two reset mutants were
+also made by hand on a copy of the RTL, and all seven runs pass on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Place
+     - Change
+     - Reason
+   * - ``reset_mux``, select of the FIFO read-side reset synchronizer
+     - stuck at 1
+     - The read side then leaves reset as soon as its reset source rises instead of two ``clk`` edges later. Both
+       sides of the FIFO are reset from the same source, and the write side leaves reset two ``in_clk`` edges after
+       it and writes no earlier than two edges later still. At the rated clocks the read side sees an empty FIFO
+       in both cases. In test mode the select is 1 anyway.
+   * - ``output_stage``, product of the Q path
+     - bit 7 inverted
+     - Exactly equivalent. The rounding constant 2^19 has no bit below bit 19, so no carry from bit 7 can reach
+       bit 20, and the shift drops bits 19 to 0.
+   * - ``shift_delay``, last tap
+     - stuck at 0
+     - It clocks flop group 3 in shift mode only, where nothing can be checked on the RTL, and ``rst_n`` clears every
+       flop before capture or functional mode. The scan shift simulation of the final netlist covers it.
+   * - ``in_capture``, data of the abort mark
+     - one bit of the constant inverted
+     - The datapath reads no data from an abort mark, and a FIFO entry is read as a sample only after a pair has
+       overwritten it.
+   * - ``sync_2ff``, first stage of the read pointer synchronizer on the write side
+     - never reset
+     - The stage takes the read pointer at the first ``in_clk`` edge after the reset source rises, while the write
+       side is still held in reset by its synchronizer, and the read pointer is then 0 because the read side is
+       reset from the same source. In test mode ``rst_n`` bypasses the synchronizer, so a stale value reaches the
+       FIFO level for one cycle, but capture cannot write before its second edge.
+
+Coverage
+~~~~~~~~
+
+Over all seven runs the RTL reaches 100 % of its lines (1,227) and 98.7 % of its branches (594 of 602). The eight
+arms that are never taken are listed here, with the reason why no input at the rated clocks takes them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Arm
+     - Reason
+   * - ``coef_fetch.sv`` and ``zone_scheduler.sv``: an SPI memory access that completes with ``mem_req`` low, and
+       the release state that sees ``mem_req`` still high
+     - The register bank holds ``mem_req`` until the completion and drops it in that same cycle, and raises it for
+       the next request no earlier than two cycles later.
+   * - ``coef_fetch.sv``: the SPI wait count held at 7
+     - ``memory_hold`` stops new groups from a count of 4, so only the taps of the group already in flight can keep
+       the memory busy after that. The longest wait in any run is 4 cycles, with reads of the filter set in use at
+       the full rate. This one rests on that measurement, not on a proof.
+   * - ``framer.sv``: an ended event that reaches the head of the queue with more than 32 rows unsent
+     - The port sends 32-row bursts at 8.5 rows/us and the datapath makes at most 6.4 rows/us (D = 4 at 103 MS/s),
+       so the rows of an event never pile up beyond one burst while earlier events are sent.
+   * - ``spi_port.sv``: a read whose data has not returned when the dummy byte ends
+     - The core side of a read takes at most about 16 core cycles (116 ns) with 8 cycles of memory wait, and the
+       acknowledge crosses back in two SPI clocks, well inside the 400 ns of the dummy byte at the rated clocks.
+   * - ``zone_scheduler.sv``: ``ZONES`` 0
+     - The register bank already maps 0 to 1.

@@ -143,7 +143,7 @@ package kleve_model_pkg;
       rows.delete();
       row_last_depth.delete();
       reject_depth = -1;
-      entries = (zones == 0) ? 1 : zones;
+      entries = (zones == 0) ? 1 : ((zones > 256) ? 256 : zones);
 
       // Zone 0
       entry = schedule[0];

@@ -248,12 +248,20 @@ module tb_kleve;
   task automatic queue_event(input int depth_count, input int amplitude, input int idle_gap,
                              output expected_event event_record, input bit admitted = 1'b1);
     int samples[$];
-    int number;
-    number = admitted ? next_event_number : -1;
-    event_record = new(number);
     for (int n = 0; n < depth_count; n++)
       for (int l = 0; l < LINES; l++)
         samples.push_back(random_sample(amplitude));
+    queue_event_samples(samples, idle_gap, event_record, admitted);
+  endtask
+
+  // As queue_event, with given samples; samples[4n + l] is line l at depth n
+  task automatic queue_event_samples(input int samples[$], input int idle_gap, output expected_event event_record,
+                                     input bit admitted = 1'b1);
+    int depth_count;
+    int number;
+    depth_count = samples.size() / LINES;
+    number = admitted ? next_event_number : -1;
+    event_record = new(number);
     model.run_event(samples, depth_count, event_record.rows, event_record.row_last_depth,
                     event_record.reject_depth);
     event_record.depth_count = depth_count;
@@ -757,6 +765,23 @@ module tb_kleve;
     end
   endtask
 
+  // CAPTURE MODE MONITOR
+  bit capture_check_on = 1'b0;
+  int capture_out_clk_changes = 0;
+  realtime last_clk_rise = 0.0;
+
+  always @(posedge clk)
+    last_clk_rise = $realtime;
+
+  always @(out_clk) begin
+    if (capture_check_on) begin
+      capture_out_clk_changes++;
+      if ($realtime - last_clk_rise > 2.0)
+        fail($sformatf("out_clk changed %0.3f ns after a rising clk edge in capture mode",
+                       $realtime - last_clk_rise));
+    end
+  end
+
   // PORT TIMING MONITORS
   realtime last_output_change = 0.0;
   realtime last_out_clk_rise = -100.0;
@@ -961,6 +986,189 @@ module tb_kleve;
     drain_outputs();
     reg_expect(REG_STATUS, 32'h2, '1, "after an invalid entry 0");
     reg_expect(REG_EVENT_COUNT, events_started, '1, "after the zone events");
+    reg_write(REG_STATUS, 32'h2);
+
+    run_rounding_event();
+    run_table_sweep();
+    reg_expect(REG_STATUS, 32'h0, '1, "after the rounding and table events");
+    reg_expect(REG_EVENT_COUNT, events_started, '1, "after the rounding and table events");
+  endtask
+
+  // ARITHMETIC STIMULUS
+  function automatic int mixed_value(int sample, logic [31:0] phase, bit quadrature);
+    int mixed_i;
+    int mixed_q;
+    model.mix(sample, phase, mixed_i, mixed_q);
+    return quadrature ? mixed_q : mixed_i;
+  endfunction
+
+  // The sample whose mixed I or Q value at this phase comes closest to target; the value is monotonic
+  // in the sample, so a bisection finds it
+  function automatic int sample_for_mix(logic [31:0] phase, bit quadrature, longint target);
+    bit rising;
+    int low;
+    int high;
+    int middle;
+    rising = mixed_value(8191, phase, quadrature) >= mixed_value(-8192, phase, quadrature);
+    low = -8192;
+    high = 8191;
+    while (low < high) begin
+      middle = (low + high) >>> 1;
+      if ((rising && mixed_value(middle, phase, quadrature) >= target) ||
+          (!rising && mixed_value(middle, phase, quadrature) <= target))
+        high = middle;
+      else
+        low = middle + 1;
+    end
+    if (low > -8192) begin
+      longint error_low;
+      longint error_below;
+      error_low = mixed_value(low, phase, quadrature) - target;
+      error_below = mixed_value(low - 1, phase, quadrature) - target;
+      if ((error_below < 0 ? -error_below : error_below) < (error_low < 0 ? -error_low : error_low))
+        return low - 1;
+    end
+    return low;
+  endfunction
+
+  function automatic longint divide_round(longint numerator, longint denominator);
+    if (numerator >= 0)
+      return (2 * numerator + denominator) / (2 * denominator);
+    return -((-2 * numerator + denominator) / (2 * denominator));
+  endfunction
+
+  // Rows whose accumulator puts A * g on a rounding point of y, one below or one above it, in five
+  // zones with gains 8, 63, 1, 37 and 0. Taps 0, 1 and 3 of the window are 32767, 700 and 1. The
+  // increment is a quarter turn, so at the window's depths 0, 1 and 3 the mixed I of lines 0 and 1
+  // (start index 0) and the mixed Q of lines 2 and 3 (start index 256) take a full-scale table value
+  // and then two of 101, which gives them coarse and fine steps to reach any target.
+  task automatic run_rounding_event();
+    localparam longint HALF = 64'd524288;
+    localparam int TAP0 = 32767;
+    localparam int TAP1 = 700;
+    logic [31:0] increment;
+    logic [31:0] start [LINES];
+    int gains [5];
+    int samples[$];
+    int depth_count;
+    int hits;
+    int targets;
+    expected_event record;
+
+    gains = '{8, 63, 1, 37, 0};
+    increment = 32'h4000_0000;
+    mem_write(REGION_COEF1, 4 * 63, {16'sd1, 16'sd0, 16'(TAP1), 16'(TAP0)});
+    for (int j = 1; j < 4; j++)
+      mem_write(REGION_COEF1, 4 * 63 + j, 64'h0);
+    for (int z = 0; z < 5; z++)
+      mem_write(REGION_SCHEDULE, z, schedule_entry(64 * z, increment, 0, 63, 1, gains[z]));
+
+    // ZONES above 256 acts as 256; entry 5 does not start after zone 4 and is rejected when zone 4 begins
+    mem_write(REGION_SCHEDULE, 5, schedule_entry(128, increment, 0, 63, 1, 8));
+    reg_write(REG_ZONES, 300);
+    for (int l = 0; l < LINES; l++) begin
+      start[l] = (l < 2) ? 32'h0000_0000 : 32'h4000_0000;
+      start[l][21:0] = $urandom;
+      reg_write(REG_START_PHASE0 + l, start[l]);
+    end
+    settle_configuration();
+
+    depth_count = 5 * 64 + 16;
+    for (int n = 0; n < depth_count; n++)
+      for (int l = 0; l < LINES; l++)
+        samples.push_back(random_sample(8191));
+
+    hits = 0;
+    targets = 0;
+    for (int k = 0; k < 80; k++) begin
+      int gain;
+      gain = gains[k / 16];
+      for (int l = 0; l < LINES; l++) begin
+        bit quadrature;
+        longint level;
+        longint boundary;
+        longint target;
+        longint rest;
+        int depths [3];
+        int taps [3];
+        if (gain == 0)
+          continue;
+        targets++;
+        quadrature = (l >= 2);
+
+        // Output level below the rounding point: small, anywhere in range, or at the saturation limits
+        case ($urandom_range(3))
+          0, 1: level = longint'($urandom_range(8)) - 4;
+          2: level = longint'($urandom_range(2 * (4000 * gain / 8))) - 4000 * gain / 8;
+          default: level = ($urandom_range(1) ? 32767 : -32769) + longint'($urandom_range(2)) - 1;
+        endcase
+        if (level * 8 > 30000 * gain || level * 8 < -30000 * gain)
+          level = 0;
+        boundary = (2 * level + 1) * HALF;
+        target = boundary / gain + longint'($urandom_range(2)) - 1;
+
+        depths = '{4 * k, 4 * k + 1, 4 * k + 3};
+        taps = '{TAP0, TAP1, 1};
+        rest = target;
+        for (int t = 0; t < 3; t++) begin
+          logic [31:0] phase;
+          int sample;
+          phase = start[l] + increment * depths[t];
+          sample = sample_for_mix(phase, quadrature, divide_round(rest, taps[t]));
+          samples[LINES * depths[t] + l] = sample;
+          rest -= longint'(taps[t]) * mixed_value(sample, phase, quadrature);
+        end
+        if (rest == 0)
+          hits++;
+      end
+    end
+    $display("rounding event: %0d of %0d accumulators on their target", hits, targets);
+    if (hits < targets * 9 / 10)
+      fail($sformatf("bench: only %0d of %0d rounding targets reached", hits, targets));
+
+    queue_event_samples(samples, 0, record);
+    if (record.reject_depth < 256)
+      fail($sformatf("model: entry 5 rejected at %0d, before zone 4 began", record.reject_depth));
+    queue_event(1, 8191, 0, record);
+    wait_input_idle();
+    drain_outputs();
+    reg_expect(REG_STATUS, 32'h2, '1, "after the rounding event");
+    reg_write(REG_STATUS, 32'h2);
+  endtask
+
+  // Every index of both quarter-wave tables: a single tap of 32767 at gain 8 passes each window's first
+  // sample nearly unscaled. Line l starts at phase index l and the windows step it by 68, so the 256
+  // rows of a line visit every index of its class modulo 4, in all four quadrants.
+  task automatic run_table_sweep();
+    logic [31:0] increment;
+    int samples[$];
+    int depth_count;
+    expected_event record;
+
+    increment = 32'd17 << 22;
+    mem_write(REGION_COEF0, 4 * 62, 64'h0000_0000_0000_7FFF);
+    for (int j = 1; j < 4; j++)
+      mem_write(REGION_COEF0, 4 * 62 + j, 64'h0);
+    mem_write(REGION_SCHEDULE, 0, schedule_entry(0, increment, 0, 62, 0, 8));
+    reg_write(REG_ZONES, 1);
+    for (int l = 0; l < LINES; l++)
+      reg_write(REG_START_PHASE0 + l, (32'(l) << 22) | ($urandom & 32'h003F_FFFF));
+    settle_configuration();
+
+    depth_count = 4 * 255 + 16;
+    for (int n = 0; n < depth_count; n++)
+      for (int l = 0; l < LINES; l++) begin
+        int magnitude;
+        magnitude = 7000 + int'($urandom_range(1191));
+        if (n % 4 != 0)
+          samples.push_back(random_sample(8191));
+        else
+          samples.push_back($urandom_range(1) ? magnitude : -magnitude - 1);
+      end
+    queue_event_samples(samples, 0, record);
+    queue_event(1, 8191, 0, record);
+    wait_input_idle();
+    drain_outputs();
   endtask
 
   // RUN: EVENTS
@@ -1029,6 +1237,23 @@ module tb_kleve;
                      unflushed.bursts, flushed_first.bursts, flushed_second.bursts));
     reg_expect(REG_EVENT_COUNT, events_started, '1, "after the events");
     reg_expect(REG_STATUS, 32'h0, '1, "after the events");
+
+    // The longest idle flush, 65,535 cycles; the idle count must not wrap while it waits
+    reg_write(REG_IDLE_FLUSH, 16'hFFFF);
+    settle_configuration();
+    queue_event(30, 8191, 0, flushed_first);
+    wait_input_idle();
+    #(65000.0 * clk_period);
+    if (flushed_first.delivered != 0)
+      fail($sformatf("event %0d: %0d rows sent before 65,535 idle cycles", flushed_first.number,
+                     flushed_first.delivered));
+    #(1000.0 * clk_period);
+    if (flushed_first.delivered != flushed_first.exact_rows)
+      fail($sformatf("event %0d: %0d of %0d rows flushed after 65,535 idle cycles", flushed_first.number,
+                     flushed_first.delivered, flushed_first.exact_rows));
+    queue_event(1, 8191, 0, record);
+    wait_input_idle();
+    drain_outputs();
   endtask
 
   // RUN: ERRORS
@@ -1106,6 +1331,30 @@ module tb_kleve;
     in_clk_period = 20.0;
     queue_idle(4);
 
+    // FIFO overflow with the core clock slowed to 400 ns and the input at its rated rate: the FIFO then
+    // fills two pairs at a time, and at an even level all eight pairs are taken when a group finds no
+    // room, so the abort mark must wait for room. The four trials start at different levels. Port
+    // timing is not checked at this clock.
+    wait_input_idle();
+    drain_outputs();
+    for (int k = 0; k < 4; k++) begin
+      queue_event(40, 8191, 0, record);
+      while (record.group_time.size() < 12 + k)
+        @(posedge in_clk);
+      abort_current(1'b1, 1'b0);
+      record.rows_low = record.rows_within(12 + k);
+      record.rows_high = record.rows.size();
+      timing_check_on = 1'b0;
+      clk_period = 400.0;
+      wait (cycle_queue.size() == 0);
+      queue_idle(4);
+      wait_input_idle();
+      clk_period = period_ns;
+      #2000.0;
+      previous_out_clk_rise = -1.0;
+      timing_check_on = 1'b1;
+    end
+
     // An event cut by the input soft reset: ended as aborted, not counted
     queue_event(250, 8191, 0, record);
     #4000.0;
@@ -1142,6 +1391,7 @@ module tb_kleve;
     logic [255:0] bits;
     realtime offsets [8];
     realtime ready;
+    realtime stopped_at;
 
     power_up();
     phase = 50;
@@ -1181,6 +1431,46 @@ module tb_kleve;
     wait_input_idle();
     drain_outputs();
 
+    // rst_n while in_clk is stopped in mid-event; the event start follows the third rising edge after
+    // in_clk restarts
+    queue_event(60, 8191, 0, record);
+    while (record.group_time.size() < 25)
+      @(posedge in_clk);
+    in_clk_enable = 1'b0;
+    #300.0;
+    pulse_rst_n(100.0);
+    #500.0;
+    in_clk_enable = 1'b1;
+    queue_event_at_release($realtime, 40, 8191, record);
+    if (record.number != 0)
+      fail("bench: event numbering was not restarted");
+    queue_event(1, 8191, 0, record);
+    wait_input_idle();
+    drain_outputs();
+
+    // Input soft reset set and cleared while in_clk is stopped in mid-event
+    queue_event(60, 8191, 0, record);
+    while (record.group_time.size() < 35)
+      @(posedge in_clk);
+    in_clk_enable = 1'b0;
+    @(negedge in_clk);
+    stopped_at = $realtime;
+    record.ended = 1'b1;
+    record.aborted = 1'b1;
+    record.exact_rows = -1;
+    current_event = null;
+    bound_rows(record, stopped_at, stopped_at + 1.0);
+    reg_write(REG_CONTROL, 32'h1);
+    reg_write(REG_CONTROL, 32'h0);
+    ready = spi_last_bit_time + WRITE_LATENCY;
+    #(ready + 300.0 - $realtime);
+    in_clk_enable = 1'b1;
+    queue_event_at_release($realtime, 40, 8191, record);
+    queue_event(1, 8191, 0, record);
+    wait_input_idle();
+    drain_outputs();
+    reg_expect(REG_STATUS, 32'h0, '1, "after an input soft reset with in_clk stopped");
+
     // Input soft reset alone, in mid-traffic
     queue_event(200, 8191, 0, record);
     #3000.0;
@@ -1204,6 +1494,7 @@ module tb_kleve;
     wait (!spi_busy);
     drain_outputs();
     reg_expect(REG_ABORT_COUNT, 32'h0, '1, "after the input soft reset");
+    reg_expect(REG_STATUS, 32'h0, '1, "after the input soft reset, which sets no abort");
 
     // Datapath soft reset alone, during a burst: the frame waits before its last bit until a burst is
     // half sent, then out_valid must fall within two word times of the write taking effect
@@ -1316,6 +1607,8 @@ module tb_kleve;
   task automatic run_spi();
     expected_event record;
     logic [31:0] value;
+    logic [63:0] data;
+    logic [255:0] bits;
     int addresses [2];
 
     power_up();
@@ -1344,6 +1637,8 @@ module tb_kleve;
     reg_expect(REG_ZONES, 32'h0AB, '1, "written with high bits set");
     reg_write(REG_ZONES, 32'd256);
     reg_expect(REG_ZONES, 32'd256, '1, "written");
+    reg_write(REG_ZONES, 32'd300);
+    reg_expect(REG_ZONES, 32'd300, '1, "written above 256");
     reg_write(REG_IDLE_FLUSH, 32'hFFFF_1234);
     reg_expect(REG_IDLE_FLUSH, 32'h1234, '1, "written with high bits set");
     reg_write(REG_CONTROL, 32'hFFFF_FFFE);
@@ -1356,6 +1651,20 @@ module tb_kleve;
     reg_write(8'h0B, 32'hFFFF_FFFF);
     reg_expect(8'h0B, 32'h0, '1, "unmapped after a write");
     reg_write(REG_ZONES, 32'd1);
+
+    // Frames longer than 128 bits: from bit 128 on they carry a second write, which must be ignored
+    bits = {spi_command(1'b0, REGION_REGISTERS), 8'(REG_START_PHASE0 + 3), 64'h0000_0000_1357_2468, 48'h0,
+            spi_command(1'b0, REGION_REGISTERS), 8'(REG_START_PHASE0 + 3), 64'h0000_0000_BAD0_BAD0, 48'h0};
+    spi_raw(bits, 208, 1'b0, data);
+    model.start_phase[3] = 32'h1357_2468;
+    reg_expect(REG_START_PHASE0 + 3, 32'h1357_2468, '1, "after a frame of 208 bits");
+    mem_write(REGION_SCHEDULE, 254, 64'h0F0F_1E1E_2D2D_3C3C);
+    bits = {spi_command(1'b0, REGION_SCHEDULE), 8'd253, 64'h0123_0123_0123_0123, 48'h0,
+            spi_command(1'b0, REGION_SCHEDULE), 8'd254, 64'hFEDC_FEDC_FEDC_FEDC, 48'hFFFF_FFFF_FFFF};
+    spi_raw(bits, 256, 1'b0, data);
+    model.schedule[253] = 64'h0123_0123_0123_0123;
+    mem_expect(REGION_SCHEDULE, 253, "after a frame of 256 bits");
+    mem_expect(REGION_SCHEDULE, 254, "after a frame of 256 bits");
 
     // STATUS bits from an invalid entry 0 and an abort; RW1C, counter clear on write, read-only count
     mem_write(REGION_SCHEDULE, 0, schedule_entry(0, 32'h1000_0000, 7, 0, 0, 8));
@@ -1444,10 +1753,27 @@ module tb_kleve;
     $display("FIGURE shift_start_ns %0.1f", shift_start);
     $display("FIGURE shift_end_ns %0.1f", $realtime);
 
-    // Back to func: clock stopped low for scan_en, rst_n low across the test_mode edge
+    // Capture: scan_en low with the clock stopped, and rst_n clears what the chains left, so the
+    // functional logic then runs from clk alone
     stop_clk();
     in_data = 16'h0000;
     scan_en = 1'b0;
+    #20.0;
+    rst_n = 1'b0;
+    #100.0;
+    rst_n = 1'b1;
+    #20.0;
+    capture_out_clk_changes = 0;
+    capture_check_on = 1'b1;
+    start_clk(40.0);
+    repeat (64)
+      @(posedge clk);
+    stop_clk();
+    capture_check_on = 1'b0;
+    if (capture_out_clk_changes < 32)
+      fail($sformatf("out_clk changed %0d times in 64 capture cycles", capture_out_clk_changes));
+
+    // Back to func: rst_n low across the test_mode edge
     #20.0;
     rst_n = 1'b0;
     #20.0;
