@@ -137,6 +137,6 @@ bench-fourstate: $(BENCH_FILES)
 
 function: $(BENCH_FILES) design.json signoff/kleve.toml
 	mkdir -p $(FLOW)/signoff
-	signoff run signoff/kleve.toml --only lock,design,bench,mutants --out $(FLOW)/signoff/function \
+	signoff run signoff/kleve.toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff/function \
 	  > $(FLOW)/signoff/function.log 2>&1 || { tail -30 $(FLOW)/signoff/function.log; exit 1; }
 	tail -1 $(FLOW)/signoff/function.log

@@ -12,13 +12,6 @@ set_case_analysis 1 [get_ports rst_n]
 # SHIFT CLOCK
 create_clock -name clk -period $shift_period [get_ports clk]
 
-# Each group shifts on its own tap of the delay line. A clock on each group mux's output gives
-# the group a name for the paths between groups, and its latency follows the taps.
-foreach group {0 1 2 3} {
-  create_generated_clock -name clk_group$group -source [get_ports clk] -combinational \
-    [get_pins u_core.u_group_mux$group.u_cell/X]
-}
-
 # The SPI accept latch is clocked by spi_cs_n in every mode; in test mode its output only
 # reaches the unselected side of the frame reset mux.
 create_clock -name spi_cs_n -period $shift_period [get_ports spi_cs_n]
@@ -45,16 +38,36 @@ set_input_delay -clock clk -clock_fall -min 0.0 $shift_inputs
 set_output_delay -clock clk -max $port_budget [all_outputs]
 set_output_delay -clock clk -min 0.0 [all_outputs]
 
+# SHIFT GROUPS
+# Each group shifts on its own tap of the delay line. The core wires each unit to one group
+# mux, so the groups are found by unit; the ports keep the shift clock itself as reference.
+set group_units {
+  {u_core.u_in_capture.* u_core.u_in_fifo.* u_core.u_spi_port.* u_core.u_reg_bank.*
+   u_core.u_reset_sync_* u_core.u_datapath.u_zone_scheduler.*}
+  {u_core.u_datapath.u_nco_mixer.* u_core.u_datapath.u_coef_fetch.*}
+  {u_core.u_datapath.u_mac_array.*}
+  {u_core.u_datapath.u_output_stage.* u_core.u_framer.*}
+}
+set group_flops {{} {} {} {}}
+foreach flop [all_registers -edge_triggered] {
+  set name [get_full_name $flop]
+  for {set group 0} {$group < 4} {incr group} {
+    foreach pattern [lindex $group_units $group] {
+      if {[string match $pattern $name]} {
+        lset group_flops $group [concat [lindex $group_flops $group] [list $flop]]
+        break
+      }
+    }
+  }
+}
+
 # FUNCTIONAL PATHS BETWEEN GROUPS
 # While scan_en is high every scan flop loads SCD, so nothing that reaches its D pin is taken.
 # A functional path into a later group meets that group's edge one to three delay steps after
 # its launch, so its hold check is left out. Setup, and every path within a group or into an
 # earlier one, stays timed, as do the chains themselves through SCD.
-foreach group {0 1 2} {
-  set later_flops {}
-  foreach later [lrange {0 1 2 3} [expr {$group + 1}] end] {
-    lappend later_flops {*}[all_registers -edge_triggered -clock [get_clocks clk_group$later]]
-  }
-  set_false_path -hold -from [get_clocks clk_group$group] \
+for {set group 0} {$group < 3} {incr group} {
+  set later_flops [concat {*}[lrange $group_flops [expr {$group + 1}] end]]
+  set_false_path -hold -from [lindex $group_flops $group] \
     -to [get_pins -of_objects $later_flops -filter "lib_pin_name == D"]
 }

@@ -144,6 +144,22 @@ foreach net $group_nets { lappend tree_nets [$net getName] }
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
 report_cts -out_file $::env(FLOW_OUT)/cts.rpt
 
+# FUNCTIONAL: FALLING-EDGE CAPTURE CLOCK
+# The inversion ahead of the falling-edge capture mux is a sink of the input clock's tree, so
+# the falling-edge registers came about 0.9 ns after the rising-edge ones, and hold repair
+# spent over 3 ns of delay cells on each input bit. Its input moves to the root of that tree,
+# which levels the two halves of each DDR pair.
+set fall_mux [find_one *u_in_clk_fall_mux.u_cell]
+set inverter [[net_driver [[$fall_mux findITerm A0] getNet]] getInst]
+if {![string match sg13g2_inv* [[$inverter getMaster] getName]]} {
+  error "cts: [$inverter getName] ahead of the falling-edge capture mux is no inverter"
+}
+set input_root [[[find_one *u_in_clk_mux.u_cell] findITerm X] getNet]
+set inverter_input [$inverter findITerm A]
+$inverter_input disconnect
+$inverter_input connect $input_root
+puts "CTS [$inverter getName] takes the input clock at its root [$input_root getName]"
+
 set ::clock_tree_built 1
 read_modes
 propagate_clocks

@@ -130,6 +130,23 @@ place_bondpad -bond $bondpad_master {*}[concat $pad_order(north) $pad_order(east
 remove_io_rows
 global_connect
 
+# PORT PINS
+# The bond pads put every port on TopMetal2. Signal ports move to Metal5, the top signal
+# layer, on the same bond pad metal; supply ports stay on TopMetal2.
+set port_layer [$tech findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  foreach bpin [$bterm getBPins] {
+    set shapes [lmap box [$bpin getBoxes] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+      odb::dbBox_create $moved $port_layer {*}$shape
+    }
+    $moved setPlacementStatus FIRM
+  }
+}
+
 
 write_db $::env(FLOW_OUT)/kleve_chip.odb
 write_def $::env(FLOW_OUT)/kleve_chip.def

@@ -72,6 +72,13 @@ role = "fast"
 rc = "min"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# BOARD LOADS
+# The output pads drive the board's 8 pF, beyond their own Liberty limits (0.7 to 2.6 pF, 1.2 ns)
+# but inside their delay tables, so their outside pins are held to the tables' range.
+[[timing.macro_pin]]
+name = ["u_pad_out_clk/pad", "u_pad_out_valid/pad", "u_pad_out_data_*/pad", "u_pad_spi_miso/pad"]
+reason = "outside pins of the output pads, loaded by the board's 8 pF as the specification states"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -142,6 +149,19 @@ reason = "the SPI accept latch is set while spi_cs_n is high and cleared by rst_
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes to a later shift clock group"
+
+# REGISTERS THAT SYNTHESIS JOINS
+# The abort flag of an ended event is proved equal to the RTL by the equivalence check of the
+# stitched layout, but the register-by-register comparison cannot pair it after synthesis.
+[[retimed]]
+registers = ["u_core.u_framer.queue_aborted*", "u_core.u_framer.burst_header*",
+             "u_core.u_datapath.u_output_stage.event_aborted"]
+reason = "synthesis joins the event's abort flag with the register that marks its end; the equivalence check proves the netlist equal to the RTL"
+
+# MUTANTS
+[[mutants.keep]]
+module = "shift_delay"
+reason = "its delays are its function: in the RTL the line passes the clock unchanged, and only the shift-clock stagger, which no functional run can see, depends on it"
 
 # SCAN
 [[inserted]]
