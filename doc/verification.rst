@@ -165,7 +165,7 @@ Not covered
 Mutants
 ~~~~~~~
 
-Of the 30 mutants of the last sign-off draw, five change nothing that a run can see. The two reset mutants were
+Of the 30 mutants of the last sign-off draw, 25 were caught and five change nothing that a run can see. The two reset mutants were
 also made by hand on a copy of the RTL, and all seven runs pass on it.
 
 .. list-table::
@@ -185,10 +185,12 @@ also made by hand on a copy of the RTL, and all seven runs pass on it.
      - bit 7 inverted
      - Exactly equivalent. The rounding constant 2^19 has no bit below bit 19, so no carry from bit 7 can reach
        bit 20, and the shift drops bits 19 to 0.
-   * - ``shift_delay``, last tap
+   * - ``kleve_core``, input of the shift delay line
      - stuck at 0
-     - It clocks flop group 3 in shift mode only, where nothing can be checked on the RTL, and ``rst_n`` clears every
-       flop before capture or functional mode. The scan shift simulation of the final netlist covers it.
+     - The delay line clocks flop groups 1 to 3 in shift mode only, where nothing can be checked on the RTL, and
+       ``rst_n`` clears every flop before capture or functional mode. The scan shift simulation of the final netlist
+       covers it. The line itself is kept out of the draw, since its delays are its function; in an earlier draw its
+       last tap, stuck at 0, survived for the same reason.
    * - ``in_capture``, data of the abort mark
      - one bit of the constant inverted
      - The datapath reads no data from an abort mark, and a FIFO entry is read as a sample only after a pair has
