@@ -72,24 +72,24 @@ First review
      - high
      - Eight delay cells a step give 1.87 to 1.92 ns at fast after OCV, under the 2 ns shift-window separation.
      - Eleven cells a step (2.61 ns at fast after OCV).
-     - stagger check at slow and fast on the routed layout (not run yet)
+     - stagger figures of the final layout stage (gaps of 2.16 ns at fast, 5.03 ns at slow in run 004); own stagger check
    * - R10
      - high
      - MISO launched on the falling ``spi_sclk`` edge needs 6.2 ns against the 5.0 ns that a 40% output delay leaves.
      - MISO is launched on the rising edge, one bit ahead.
-     - sign-off setup and hold on ``spi_miso``, func, both corners (not run yet)
+     - sign-off setup and hold on ``spi_miso``, func, both corners (passed in run 004)
    * - R11
      - medium
      - DDR input hold on the falling ``in_clk`` edge fails by 0.3 to 0.5 ns with a 0.9 ns ``in_clk`` tree, because the
        input pad falls about 0.6 ns slower than it rises.
      - Each ``in_data`` bit passes about 1.2 ns of delay before capture; the SDC states the input transition.
-     - sign-off hold on ``in_data``, both corners (not run yet)
+     - sign-off hold on ``in_data``, both corners (passed in run 004)
    * - R12
      - medium
      - Output registers on ``clk`` with ``out_clk`` rising at the next core edge leave 0.59 ns of setup and fail hold
        by 1.7 ns.
      - Output registers on ``clk_half``; ``out_clk`` from a falling-edge register, rising 10.9 ns after each launch.
-     - sign-off setup and hold on ``out_data`` and ``out_valid``, both corners (not run yet)
+     - sign-off setup and hold on ``out_data`` and ``out_valid``, both corners (passed in run 004)
 
 Second review
 -------------
@@ -123,7 +123,7 @@ Second review
        capture up to 6.4 ns apart, and short paths between groups take new values.
      - The group muxes select the delay line only while ``scan_en`` is 1, switched with the clock stopped; a capture
        mode is to be timed for hold at both corners.
-     - capture-mode constraints and hold sign-off (not written yet)
+     - capture-mode constraints; sign-off setup and hold in capture at both corners (passed in run 004)
    * - S4
      - medium
      - A soft reset or a bad second pair cuts a group after lines 0 and 1 were processed; those lines write a pair and

@@ -230,3 +230,136 @@ arms that are never taken are listed here, with the reason why no input at the r
        acknowledge crosses back in two SPI clocks, well inside the 400 ns of the dummy byte at the rated clocks.
    * - ``zone_scheduler.sv``: ``ZONES`` 0
      - The register bank already maps 0 to 1.
+
+Own checks
+----------
+
+Some targets of the specification are not measured by sign-off, so checks of our own cover them on the final layout.
+``make own-checks`` runs all of them on ``build/flow/final`` as it stands, with the chain list of the stitching
+stage, and fails if any of them fails or cannot run. ``make own-checks-bad`` runs each on its bad input from
+``tests/cases`` and passes only when each fails in the way listed below. Both write their logs under
+``build/flow/own``. A whole run takes about a minute and a half on four cores, most of it to build the Verilator
+model.
+
+No constraint file sets ``set_max_transition -clock_path``, so there is no clock-pin slew check. Slew on every pin is
+left to sign-off's electrical check against the library limits.
+
+Scan shift
+~~~~~~~~~~
+
+``tb/scan/tb_scan_shift.sv`` shifts patterns through every chain of the final netlist. It runs twice:
+
+* ``make scan-shift`` runs ``scripts/scan_shift.sh``, which simulates it in Verilator. The cells are zero-delay
+  models that Yosys makes from the Liberty functions, and the pads and the clock gate, which have no Liberty
+  function, take the bench's models in ``tb/kit_cell_models.v``. The run is made from two random start states, and
+  a bit that depends on the start state differs between them.
+* ``make scan-shift-fourstate`` runs it in the four-state simulator with the kit's own cell models and without their
+  specify blocks, so every register starts unknown and an unknown bit at ``out_data`` is seen as such.
+
+Both take the kit's SRAM models and read the chain lengths from ``chains.txt``. The bench does this:
+
+* ``rst_n`` is low while ``test_mode`` rises, ``scan_en`` rises with ``clk`` stopped low, four clock pulses follow in
+  reset, and ``rst_n`` then stays high. ``spi_cs_n`` is high throughout.
+* ``clk`` runs at 40 ns for 1,991 cycles. Inputs change 4 ns after each falling edge and ``out_data`` is strobed
+  8 ns before each rising edge.
+* Each chain takes 640 cycles of alternating data (in opposite phase on neighbouring chains), a single one in
+  zeros at a cycle of its own, and 640 pseudo-random bits from a seed of its own, followed by zeros.
+* Each bit must come out at ``out_data[k]`` exactly L cycles after it went in at ``in_data[k]``, where L is the
+  number of flops that ``chains.txt`` lists for chain k. Lockup latches add no cycle. One mismatch or one unknown
+  bit fails the run.
+* It prints the delay that best fits each chain's output beside the chain's length.
+
+The script also fails if a flop or latch of ``chains.txt`` is missing from the netlist.
+
+The Verilator run was seen to fail on ``tests/cases/scan_flop_without_scan_enable.sed``, which ties ``SCE`` of the
+output stage's ``event_start`` register to 0, so that the flop loads its D input while shifting. Chain 7, which holds
+it, showed 328 mismatches from both start states and the other seven chains none. The four-state run was seen to fail
+on ``tests/cases/scan_data_unknown.sed``, which feeds an unknown value to ``SCD`` of the ``out_valid`` register.
+All 1,378 bits of chain 4, which holds it, came out unknown.
+
+It does not check:
+
+* timing of the chains, the stagger and the lockup latches, since the run has zero delay (sign-off times shift mode,
+  and the layout figures below cover the stagger),
+* the first L strobes of each chain, which show what reset left and include flops without a reset,
+* capture mode.
+
+Outputs known after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make known-outputs`` runs ``tb/scan/tb_reset_outputs.sv`` on the final netlist in the four-state simulator, with
+the kit's cell, pad and SRAM models and without their specify blocks, so that every register and memory starts
+unknown.
+
+* ``test_mode`` and ``scan_en`` are 0 and ``spi_cs_n`` is high. ``rst_n`` is low from the start, with ``clk`` and
+  ``in_clk`` stopped for the first 200 ns. They then run at 7.272 ns and 20 ns for the rest of a 1 us reset and
+  4 us after it.
+* From 10 ns on, ``out_data``, ``out_valid``, ``out_clk`` and ``spi_miso`` must never be unknown or floating, at any
+  change and at every falling ``clk`` edge. While the clocks are stopped only the asynchronous clears can make them
+  known.
+* ``out_clk`` must rise at least once per four ``clk`` periods after reset, so that a netlist whose clocks never
+  reach the registers cannot pass with its outputs at 0.
+
+It was seen to fail on ``tests/cases/out_clk_without_reset.sed``, which ties ``RESET_B`` of the ``out_clk``
+register high. ``out_clk`` was unknown from 10 ns until the first clock edges.
+
+It does not check the output values, which the bench checks, and it sends no SPI frame or input data, so
+``spi_miso`` is seen only while ``spi_cs_n`` is high. No run starts from a random two-state state, since the
+unknown start is the stricter one.
+
+Clock, hold buffer and pad ring figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make layout-figures`` runs ``scripts/check_final_layout.tcl`` in the layout tool on the final database. It reads
+the three modes and six scenes of the flow, extracts the routed wires with the flow's RC rules, and computes its
+figures from the layout rather than from the flow's logs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Figure
+     - How it is measured
+     - Limit
+   * - Functional insertion, at slow and fast
+     - Latest late arrival of ``clk`` in func, from the ``clk`` port and counted from the edge that clocks the pin,
+       over every edge-triggered flop and SRAM clock pin that ``clk`` reaches, on either edge and through the clock
+       gates. Registers on the divided, input and SPI clocks are not counted.
+     - 3.5 ns
+   * - Functional skew, at slow and fast
+     - Latest minus earliest late arrival over the same flops. The spread from the earliest early arrival, and the
+       figures of the rising-edge flops alone, are printed beside it.
+     - 0.6 ns
+   * - Shift groups
+     - The flops of each group, found forward from its group mux through buffers, inverters, delay cells, clock
+       gates and the A1 side of the other test-mode muxes. Every scan flop must be in exactly one group, behind an
+       even number of inverters.
+     - all flops
+   * - Shift stagger, at slow and fast
+     - Each group's window runs from its earliest early to its latest late arrival of ``clk`` in shift. The gap from
+       one window to the next is taken without credit for their common path.
+     - 2.0 ns
+   * - Hold buffers
+     - Area of the cells whose names carry the hold repair's prefix (``hold``), against the area of all standard
+       cells without fill and decap. Other delay cells outside the shift delay line are counted and printed.
+     - under 8%
+   * - Pad ring
+     - Pad cells and bond pads counted in the database, and the core VDD and VSS pads by the die edge nearest
+       to them.
+     - 67 pads, 5 VDD and 5 VSS, one of each per edge
+
+It was seen to fail on ``tests/cases/damaged_final_layout.tcl``, which the script sources after reading the
+database when ``OWN_DAMAGE`` names it. The damaged layout has twelve delay cells after the ``clk`` pad, four ahead
+of the functional input of group 1's mux, one flop clocked from the trunk ahead of the group muxes, group 2's mux
+on group 1's tap, a tenth of the cell area renamed with the hold prefix, and no VSS pad on the east edge. Every
+figure failed: insertion 12.0 ns at slow and 5.2 ns at fast, skew 4.7 and 2.0 ns, 4,901 of 4,902 flops in the
+groups, a gap of -1.83 ns at slow and -0.80 ns at fast between groups 1 and 2, hold buffers at 11.6%, and four
+VSS pads with none on the east edge.
+
+It does not check:
+
+* setup and hold, slew and capacitance, which sign-off checks with its own extraction at each corner (the figures
+  here rest on the flow's extraction, with one set of RC rules at both corners),
+* the arrival of the clocks at the lockup latches, the SPI accept latch and the SRAMs in shift,
+* ``in_clk`` and ``spi_sclk`` in func, which have no insertion or skew target,
+* cells that a repair inserted under another prefix for hold, beyond counting the delay cells among them.

@@ -1,0 +1,1 @@
+module bondpad_70x70 (input pad); endmodule
