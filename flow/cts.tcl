@@ -160,6 +160,23 @@ $inverter_input disconnect
 $inverter_input connect $input_root
 puts "CTS [$inverter getName] takes the input clock at its root [$input_root getName]"
 
+# FUNCTIONAL: FORWARDED CLOCK REGISTER
+# The out_clk register turns on the falling core edge, which leaves the clk pad about 0.7 ns
+# after the rising one at slow. Behind a leaf of group 3 it came 3.54 ns after the pad, over
+# the insertion limit and 1.2 ns from the rising-edge registers. Its inversion takes the trunk
+# where it enters group 3's mux instead: in func that mux passes the trunk, and in test mode
+# the inverted input is not selected.
+set forward_mux [find_one *u_out_clk_fall_mux.u_cell]
+set forward_inverter [[net_driver [[$forward_mux findITerm A0] getNet]] getInst]
+if {![string match sg13g2_inv* [[$forward_inverter getMaster] getName]]} {
+  error "cts: [$forward_inverter getName] ahead of the forwarded clock mux is no inverter"
+}
+set group3_trunk [[[find_one *u_group_mux3.u_cell] findITerm A0] getNet]
+set forward_input [$forward_inverter findITerm A]
+$forward_input disconnect
+$forward_input connect $group3_trunk
+puts "CTS [$forward_inverter getName] takes the trunk at [$group3_trunk getName]"
+
 set ::clock_tree_built 1
 read_modes
 propagate_clocks
