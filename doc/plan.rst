@@ -234,3 +234,35 @@ route on Metal1 to Metal5. TopMetal2 lines wider than 5 um keep 5 um to any line
 rings included. The static drop limit of 2% per rail at 1.25 times the workload power is 1.6% at the workload power,
 since static drop is linear in current, and it is met both for the functional workload and for shift with alternating
 chain data.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section, after the first complete layout
+passed slack in every mode and corner, equivalence, the register comparison with the RTL and
+the gate-level bench (run 006). A later RTL change needs a reason from a report, a review or a
+failing test.
+
+The outline follows from the synthesized netlist of that RTL (run 001 and later):
+
+=====================================================  ==============
+Figure                                                 Value
+=====================================================  ==============
+standard-cell area after synthesis                     518,082 um2
+growth of the scan flops                               71,154 um2
+clock tree, repair and hold buffers (20%)              117,847 um2
+SRAMs                                                  664,608 um2
+placed area, estimated                                 1,371,691 um2
+core side at 53% utilization                           1,608.8 um
+ring depth (seal ring 70, bond pad 70, pad 180,        365.0 um
+supply rings and pad straps 45)
+die side from the core                                 2,338.8 um
+die side from the pads: 2 x 320 + 21 x (80 + 1)        2,341.0 um
+die side, square                                       2,341 um
+die area                                               5,480,281 um2
+core box                                               1,610.88 x 1,610.28 um
+=====================================================  ==============
+
+The 21 pads of the west edge each keep a 1 um I/O filler beside them, so that no supply pad
+abuts another pad; they set the die by 2.2 um over the core. The floorplan script derives both
+figures from the netlist and stops if the netlist no longer fits the frozen die.

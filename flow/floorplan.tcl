@@ -57,6 +57,12 @@ set core_margin [expr {$io_offset + $pad_height + $ring_depth}]
 set die_from_core [expr {$core_side + 2 * $core_margin}]
 set die_side [expr {ceil(max($ring_side, $die_from_core))}]
 
+# The die was fixed at RTL freeze; a netlist that needs more stops here.
+if {$die_side > $frozen_die_side} {
+  error "floorplan: the netlist needs a die of $die_side um, over the $frozen_die_side um fixed at RTL freeze"
+}
+set die_side $frozen_die_side
+
 # Core box on whole rows and sites, centred
 lassign [master_size sg13g2_inv_1] - row_height
 foreach lib [[ord::get_db] getLibs] {

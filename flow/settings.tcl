@@ -1,5 +1,6 @@
 # FLOORPLAN
 set core_utilization 0.53
+set frozen_die_side 2341.0        ;# um, fixed at RTL freeze by the west edge's 21 pads
 set growth_after_scan 1.20       ;# clock tree, repair and hold buffers, upper end of 15 to 20%
 set sealring_offset 70.0         ;# die edge to the bond pads, room for the seal ring
 set bondpad_master bondpad_70x70
