@@ -140,3 +140,113 @@ function: $(BENCH_FILES) design.json signoff/kleve.toml
 	signoff run signoff/kleve.toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff/function \
 	  > $(FLOW)/signoff/function.log 2>&1 || { tail -30 $(FLOW)/signoff/function.log; exit 1; }
 	tail -1 $(FLOW)/signoff/function.log
+
+# HAND-OFF VIEWS AND SIGN-OFF
+include tools/views.mk
+VIEWS := build/views
+SIGNOFF_OUT := build/signoff
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_SDCS := $(addprefix $(VIEWS)/$(TOP)_,func.sdc shift.sdc capture.sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.v _pg.v .gds .lef) $(VIEW_SDCS) \
+  $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
+VIEWS_ENV = VIEWS_IN=$(FLOW)/final VIEWS_OUT=$(VIEWS) VIEWS_WORK=$(FLOW)/views
+
+.PHONY: all views signoff signoff-func signoff-shift ir-maps
+.DEFAULT_GOAL := all
+all: views
+views: $(VIEW_FILES)
+
+# The final stage writes its netlists and DEF with the database.
+$(FLOW)/final/$(TOP).v $(FLOW)/final/$(TOP)_pg.v $(FLOW)/final/$(TOP).def: $(FLOW)/final/$(TOP).odb ;
+
+$(addprefix $(VIEWS)/$(TOP),.v _pg.v .gds): $(VIEWS)/%: $(FLOW)/final/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef $(VIEW_SDCS) &: $(FLOW)/final/$(TOP).odb flow/views.tcl tools/views.mk $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+	mkdir -p $(VIEWS) $(FLOW)/views
+	export $(VIEWS_ENV) $(TIMED_ENV) VIEWS_STEP=constraints VIEWS_CORNER=slow_1p08V_125C; \
+	  $(call run_views,$(FLOW)/views/constraints)
+
+# Each corner's model in a session of its own, with only that corner's libraries loaded
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FLOW)/final/$(TOP).odb $(VIEWS)/$(TOP)_func.sdc flow/views.tcl tools/views.mk
+	mkdir -p $(FLOW)/views
+	export $(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$*; $(call run_views,$(FLOW)/views/model_$*)
+
+# SIGN-OFF RUNS
+# The whole run, then power and IR drop of the shift workload. Only one run goes at a time.
+.NOTPARALLEL: signoff
+signoff: signoff-func signoff-shift ir-maps own-checks
+
+signoff-func: views $(FLOW)/synth/$(TOP).v
+	mkdir -p $(SIGNOFF_OUT)
+	$(PIN) signoff run signoff/kleve.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/kleve \
+	  > $(SIGNOFF_OUT)/kleve.log 2>&1 || { tail -30 $(SIGNOFF_OUT)/kleve.log; exit 1; }
+	tail -1 $(SIGNOFF_OUT)/kleve.log
+
+signoff-shift: $(FLOW)/final/$(TOP).def $(FLOW)/synth/$(TOP).v
+	mkdir -p $(SIGNOFF_OUT)
+	$(PIN) signoff run signoff/kleve.toml --only power,ir -D variant=shift -j $(FLOW_THREADS) \
+	  --out $(SIGNOFF_OUT)/kleve-shift > $(SIGNOFF_OUT)/kleve-shift.log 2>&1 \
+	  || { tail -30 $(SIGNOFF_OUT)/kleve-shift.log; exit 1; }
+	tail -1 $(SIGNOFF_OUT)/kleve-shift.log
+
+# IR MAPS
+# Drop of each supply net over the die, for both workloads. Sign-off takes power at the
+# typical corner, whose supply is 1.2 V.
+IR_SUPPLY := 1.2
+ir-maps: scripts/ir_map.py
+	for workload in func shift; do \
+	  run=$(SIGNOFF_OUT)/kleve; [ $$workload = shift ] && run=$(SIGNOFF_OUT)/kleve-shift; \
+	  for net in VDD VSS; do \
+	    reference=$(IR_SUPPLY); [ $$net = VSS ] && reference=0; \
+	    python3 scripts/ir_map.py $$run/ir/$$net.voltage.csv $(SIGNOFF_OUT)/ir_$${net}_$$workload.png \
+	      --def $(FLOW)/final/$(TOP).def --reference $$reference --supply $(IR_SUPPLY) \
+	      --limits signoff/kleve.limits.toml --title "$$net $$workload" || exit 1; \
+	  done; \
+	done
+
+# OWN CHECKS
+# Scan shift through every chain, outputs known after reset, and the clock, hold buffer and
+# pad ring figures, on the final layout as it stands. own-checks-bad passes only when each
+# check fails on its bad input from tests/cases.
+include tools/checks_own.mk
+OWN := $(FLOW)/own
+OWN_NETLIST ?= $(FLOW)/final/$(TOP).v
+OWN_CHAINS ?= $(FLOW)/stitch/chains.txt
+OWN_OUT ?= $(OWN)
+OWN_DAMAGE ?=
+
+.PHONY: own-checks own-checks-bad scan-shift scan-shift-fourstate known-outputs layout-figures
+own-checks:
+	status=0; for check in scan-shift scan-shift-fourstate known-outputs layout-figures; do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; done; exit $$status
+
+scan-shift:
+	mkdir -p $(OWN_OUT)
+	$(MEASURE) $(OWN_OUT)/scan_shift.time $(PIN) scripts/scan_shift.sh $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_OUT)/scan_shift $(FLOW_THREADS)
+
+scan-shift-fourstate:
+	$(call run_scan_fourstate,$(OWN_NETLIST),$(OWN_CHAINS),$(OWN_OUT)/scan_fourstate)
+
+known-outputs:
+	$(call run_known_outputs,$(OWN_NETLIST),$(OWN_OUT)/known_outputs)
+
+layout-figures:
+	$(call run_layout_figures,$(FLOW)/final,$(OWN_OUT)/layout_figures,$(OWN_DAMAGE))
+
+own-checks-bad:
+	mkdir -p $(OWN)/bad
+	sed -f tests/cases/scan_flop_without_scan_enable.sed $(OWN_NETLIST) > $(OWN)/bad/scan_enable.v
+	sed -f tests/cases/scan_data_unknown.sed $(OWN_NETLIST) > $(OWN)/bad/scan_unknown.v
+	sed -f tests/cases/out_clk_without_reset.sed $(OWN_NETLIST) > $(OWN)/bad/out_clk_reset.v
+	for bad in scan_enable scan_unknown out_clk_reset; do ! cmp -s $(OWN_NETLIST) $(OWN)/bad/$$bad.v || exit 1; done
+	! $(MAKE) --no-print-directory scan-shift OWN_NETLIST=$(OWN)/bad/scan_enable.v OWN_OUT=$(OWN)/bad > $(OWN)/bad/scan_shift.log 2>&1
+	grep -E '^seed 1 SCAN chain [0-9]+: .* [1-9][0-9]* mismatches' $(OWN)/bad/scan_shift.log
+	! $(MAKE) --no-print-directory scan-shift-fourstate OWN_NETLIST=$(OWN)/bad/scan_unknown.v OWN_OUT=$(OWN)/bad > $(OWN)/bad/scan_fourstate.log 2>&1
+	grep -E '^four-state SCAN chain [0-9]+: .* [1-9][0-9]* unknown' $(OWN)/bad/scan_fourstate.log
+	! $(MAKE) --no-print-directory known-outputs OWN_NETLIST=$(OWN)/bad/out_clk_reset.v OWN_OUT=$(OWN)/bad > $(OWN)/bad/known_outputs.log 2>&1
+	grep '^KNOWN FAIL: out_clk' $(OWN)/bad/known_outputs.log
+	! $(MAKE) --no-print-directory layout-figures OWN_DAMAGE=tests/cases/damaged_final_layout.tcl OWN_OUT=$(OWN)/bad > $(OWN)/bad/layout_figures.log 2>&1
+	for figure in 'insertion func_fast' 'skew func_fast' 'shift groups' 'stagger shift_slow' 'stagger shift_fast' 'hold buffers' 'pad ring'; do \
+	  grep "^CHECK FAIL $$figure:" $(OWN)/bad/layout_figures.log || exit 1; done

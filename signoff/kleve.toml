@@ -1,5 +1,9 @@
-include = "signoff/kleve.limits.toml"
+include = ["signoff/kleve.limits.toml", "signoff/power_$variant.toml"]
 design = "design.json"
+
+# POWER WORKLOAD, func or shift
+[vars]
+variant = "func"
 
 [files]
 synth = "build/flow/synth/kleve_chip.v"
@@ -78,6 +82,20 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[timing.macro_pin]]
 name = ["u_pad_out_clk/pad", "u_pad_out_valid/pad", "u_pad_out_data_*/pad", "u_pad_spi_miso/pad"]
 reason = "outside pins of the output pads, loaded by the board's 8 pF as the specification states"
+
+# REGISTERS CLOCKED APART
+# The in_clk pad passes the falling edge about 0.7 ns after the rising one at slow, so the
+# falling-edge DDR capture registers sit that far from the rising-edge ones by the pad alone.
+# Input setup and hold are timed on each edge, as the plan's input budget assumes.
+[[timing.offset]]
+name = ["u_core.u_in_capture.rise_word*"]
+reason = "falling-edge DDR capture registers, clocked apart from the rising-edge ones by the in_clk pad's slower falling edge"
+
+# In shift, group 3 takes the shift clock three delay steps (about 19 ns at slow) after group 0,
+# by design, so the scan-out and output registers there are clocked apart from the scan-in side.
+[[timing.offset]]
+name = ["u_core.u_framer.*", "u_core.u_datapath.u_output_stage.*"]
+reason = "flop group 3, whose shift clock is staggered three delay steps after group 0; the chain ends and output registers sit there"
 
 # MACROS
 [[macro]]
@@ -171,8 +189,3 @@ ports = ["in_data[0]", "in_data[1]", "in_data[2]", "in_data[3]",
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, with scan-in and scan-out on the data pads in test mode"
 
-# POWER
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"      # the sustained four-line window that the run measures
-to_ns = "workload_end_ns"

@@ -1741,7 +1741,9 @@ module tb_kleve;
     #20.0;
 
     // Alternating chain data, applied 2 ns after each falling edge
-    shift_cycles = 1100;
+    if (!$value$plusargs("shift_cycles=%d", shift_cycles)) begin
+      shift_cycles = 1100;
+    end
     start_clk(40.0);
     shift_start = $realtime;
     for (int c = 0; c < shift_cycles; c++) begin
