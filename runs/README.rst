@@ -1,0 +1,77 @@
+Runs
+====
+
+One row for each run that reached a new stage or decided something; the records beside this
+table give the cause and the fix. Slack is in ns, setup at the slow corner and hold at the fast
+corner, in func unless noted. Figures marked "flow" are the layout tool's own timing with its
+extraction; the others are the sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+     - Record
+   * - 001
+     - 4f48a8d
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 518,082
+     - 34,850
+     - 001-first-synthesis
+   * - 002
+     - c1a1d57
+     - global placement
+     - -0.077 (flow, ideal clocks)
+     - -0.576
+     -
+     -
+     -
+     -
+     -
+     - 002-placement-check
+   * - 003
+     - before c1a1d57
+     - global route
+     - 0.47 (flow)
+     - 0
+     - 0.10 (flow)
+     - 1 to 2 edges
+     -
+     - 650,395
+     -
+     - 003-congestion
+   * - 004
+     - c1a1d57
+     - final, sign-off of logic, timing, layout
+     - 0.642
+     - 0
+     - 0.117
+     - 0
+     - 0 (router)
+     - 655,789
+     - 42,183 placed
+     - 004-first-signoff
+   * - 005
+     - d435841
+     - checks on bad inputs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 005-checks-on-bad-inputs
