@@ -91,11 +91,6 @@ reason = "outside pins of the output pads, loaded by the board's 8 pF as the spe
 name = ["u_core.u_in_capture.rise_word*"]
 reason = "falling-edge DDR capture registers, clocked apart from the rising-edge ones by the in_clk pad's slower falling edge"
 
-# In shift, group 3 takes the shift clock three delay steps (about 19 ns at slow) after group 0,
-# by design, so the scan-out and output registers there are clocked apart from the scan-in side.
-[[timing.offset]]
-name = ["u_core.u_framer.*", "u_core.u_datapath.u_output_stage.*"]
-reason = "flop group 3, whose shift clock is staggered three delay steps after group 0; the chain ends and output registers sit there"
 
 # MACROS
 [[macro]]
