@@ -36,18 +36,26 @@ define run_viewer
 	  || { tail -30 $2; exit 1; }
 endef
 
-# layout stream: kit layouts and seal ring on the final DEF, then the kit's fill
+# layout stream: kit layouts and seal ring on the final DEF, own metal fill, then the kit's fill
 KLAYOUT_KIT := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
 KIT_FILLER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
-# The kit's Activ and poly fill works on the flattened die: about 16 minutes and 14 GB here.
+FILL_PYTHON := $(or $(PYTHON_EXE),python3)
+# The kit's Activ and poly fill works on the flattened die: about 22 minutes and 17 GB here.
 # -rd no_activ leaves it out for a quick look, short of the Activ and poly density.
 GDS_FILL_OPTIONS ?=
+# The kit's metal fill keeps 1.5 to 2 um from metal and left 800 um windows at 18 to 24%
+# (MFil.h), so Metal1 to Metal5 are filled by flow/metal_fill.py with the KLayout Python
+# module, and the kit's script runs with -rd no_metal.
 define run_gds
 	$(KLAYOUT_KIT) $(MEASURE) $1/gds.time $(PIN) klayout -n sg13g2 -zz -r flow/gds.py \
 	  -rd def=$1/$(TOP).def -rd output=$1/$(TOP)_unfilled.gds > $1/gds.log 2>&1 \
 	  || { tail -30 $1/gds.log; exit 1; }
+	$(MEASURE) $1/metal_fill.time $(PIN) $(FILL_PYTHON) flow/metal_fill.py --threads $(FLOW_THREADS) \
+	  $1/$(TOP)_unfilled.gds $1/$(TOP)_metal_fill.gds > $1/metal_fill.log 2>&1 \
+	  || { tail -30 $1/metal_fill.log; exit 1; }
 	$(KLAYOUT_KIT) $(MEASURE) $1/fill.time $(PIN) klayout -n sg13g2 -zz -r $(KIT_FILLER) \
-	  -rd output_file=$(abspath $1)/$(TOP).gds $(GDS_FILL_OPTIONS) $1/$(TOP)_unfilled.gds > $1/fill.log 2>&1 \
+	  -rd output_file=$(abspath $1)/$(TOP).gds -rd no_metal $(GDS_FILL_OPTIONS) $1/$(TOP)_metal_fill.gds > $1/fill.log 2>&1 \
 	  || { tail -30 $1/fill.log; exit 1; }
 	grep '^GDS' $1/gds.log
+	grep '^FILL' $1/metal_fill.log
 endef
