@@ -89,7 +89,7 @@ $(FLOW)/final/$(TOP).odb: $(FLOW)/route/$(TOP).odb flow/eco.tcl $(TIMED_SCRIPTS)
 	grep '^FINAL' $(@D)/run.log
 
 # GDS WITH SEAL RING AND FILL
-$(FLOW)/final/$(TOP).gds: $(FLOW)/final/$(TOP).odb flow/gds.py
+$(FLOW)/final/$(TOP).gds: $(FLOW)/final/$(TOP).odb flow/gds.py flow/metal_fill.py
 	$(call run_gds,$(FLOW)/final)
 
 # CHECKS AND PICTURES
