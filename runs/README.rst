@@ -75,3 +75,28 @@ extraction; the others are the sign-off's.
      -
      -
      - 005-checks-on-bad-inputs
+   * - 006
+     - d435841
+     - final, sign-off of function, logic, timing, layout, DRC and LVS
+     - 0.666
+     - 0
+     - 0.108
+     - 0
+     - density only
+     - 656,394
+     - 34,819 synthesized
+     - 006-second-signoff
+   * - 007
+     - 3970bcd
+     - whole sign-off, shift power, own checks
+     - 0.583
+     - 0
+     - 0.113
+     - 0
+     - density only
+     - 653,919
+     - 34,819 synthesized, 41,911 placed
+     - 007-full-signoff
+
+``signoff.csv`` beside this table is written by ``signoff run --record`` and compared by the
+sign-off's record check.

@@ -13,33 +13,39 @@ the registers and the schedule and coefficient memories. The chip is one flat le
 
 ## Status
 
-**Not signed off.** The RTL is frozen at commit 3970bcd (see the plan). The figures below come from sign-off run 006 on the layout of commit d435841 (a later commit
-moved only the forwarded clock register's clock and the lists of registers clocked apart),
-from the project's own checks on the layout of commit 3970bcd, and from the bench. The sign-off
-verdict of run 006 was FAIL on the port skew of the DDR capture and shift registers, since
-answered, and OPEN on the mutant check; DRC failed on metal density in the windows over the
-SRAMs. What is still open stands in `signoff/pending` and in the records under `runs/`.
+**Not signed off.** The RTL is frozen at commit 3970bcd (see the plan). The last whole
+sign-off, run 007 on the layout rebuilt at that commit, ended SIGNOFF FAIL with 26 checks
+passed: DRC failed on metal density only, the shift-mode port skew failed as the check cannot
+follow the staggered shift clock, and the mutant check is open at 25 of 30. The metal density
+has since been answered by the project's own metal fill, which passes the kit's density rules
+on the same layout; a whole DRC of the final GDS with it has not finished. Each open item stands
+in `signoff/pending`, and `runs/` holds the record of every run that decided something.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 137.5 MHz (7.272 ns) | +0.666 ns worst slack, func | 006 |
-| Hold at fast, all modes | 0 ns | +0.108 ns worst slack | 006 |
-| Clock uncertainty | 0.22 ns setup, 50 ps hold | in the SDC of every mode; sdc check passed | 006 |
-| Input delay, DDR | 4.0 ns max, 1.0 ns min per edge | timed on both edges, slack met | 006 |
-| Output delay | 6.0 ns max, held 1.0 ns, 8 pF | timed against `out_clk`, slack met | 006 |
-| SPI input and output delay | 40% of the period | timed, slack met | 006 |
-| Functional insertion from the pad | 3.5 ns | 2.568 ns slow, 1.187 ns fast (all flops) | own check, 3970bcd |
-| Functional skew | 0.6 ns | 0.311 ns slow, 0.139 ns fast | own check, 3970bcd |
-| Scan shift at 25 MHz through the clock pad | timed | +2.497 ns setup slow, +0.129 ns hold fast (flow) | 3970bcd |
-| Scan chains | 8, balanced within 5% | 611 to 614 flops (0.5%), all eight shift in simulation | own check |
-| Shift-window separation | 2 ns at both corners | 2.16 ns fast, 5.01 ns slow | own check, 3970bcd |
-| Hold buffers | under 8% of cell area | 1.60% | own check, 3970bcd |
-| Static IR drop, functional workload | 1.6% at the workload power | 0.57% VDD, 0.50% VSS (85.1 mW) | 006 |
-| Static IR drop, shift workload | 1.6% at the shift power | 0.21% VDD, 0.19% VSS (47.1 mW) | so-shift3 on the 006 layout |
-| Core supply pads | 5 VDD, 5 VSS, one of each per edge | 5 and 5; north, east, west 1, south 2 | own check |
-| Die | square, core at 53% | 2,341 um square; 52.9% estimated, 50.9% placed | 3970bcd |
-| Throughput | 25 MS/s per line | 25.0 (`bench_line_msps`) | 006 |
-| Cells | about 31,000 (62,000 ceiling) | 34,819 synthesized | 006 |
+| Core clock, setup at slow with OCV | 137.5 MHz (7.272 ns) | +0.583 ns worst slack, func | 007 |
+| Hold at fast, every mode | 0 ns | +0.113 ns func, +0.128 ns shift and capture | 007 |
+| Clock uncertainty | 0.22 ns setup, 50 ps hold | in the SDC of every mode (sdc check) | 007 |
+| Input delay, DDR | 4.0 ns max, 1.0 ns min per edge | both edges timed, slack met | 007 |
+| Output delay | 6.0 ns max, held 1.0 ns, 8 pF | timed against `out_clk`, slack met | 007 |
+| SPI input and output delay | 40% of the period | timed, slack met | 007 |
+| Functional insertion from the pad | 3.5 ns | 2.568 ns slow, 1.187 ns fast | 007, own check |
+| Functional skew | 0.6 ns | 0.311 ns slow, 0.139 ns fast | 007, own check |
+| Scan shift at 25 MHz through the clock pad | timed | +2.677 ns setup slow, +0.128 ns hold fast | 007 |
+| Scan chains | 8, balanced within 5% | 611 to 614 flops (0.5%); all eight shift in simulation of the final netlist | 007, own check |
+| Shift-window separation | 2 ns at both corners | 2.15 ns fast, 5.01 ns slow | 007, own check |
+| Hold buffers | under 8% of cell area | 1.60% | 007, own check |
+| Static IR drop, functional workload | 1.6% at the workload power | 0.55% VDD, 0.50% VSS (85.1 mW) | 007 |
+| Static IR drop, shift workload | 1.6% at the shift power | 0.21% VDD, 0.19% VSS (47.0 mW) | 007 |
+| Core supply pads | 5 VDD, 5 VSS, one of each per edge | 5 and 5: north, east, west one pair, south two | 007, own check |
+| Die | square, core at 53% | 2,341 um square (5.48 mm2); 52.9% estimated, 50.8% placed | 007 |
+| DRC and LVS | clean | LVS clean; DRC: metal density only (own fill passes it, whole run pending) | 007 |
+| Throughput | 25 MS/s per line | 25.0 (`bench_line_msps`) | 007 |
+| Cells | about 31,000 (62,000 ceiling) | 34,819 synthesized, six MAC columns (the least) | 007 |
+
+Flat timing is the sign-off's own, since the design has one level. The IR maps of both workloads
+are in `doc/images/` (`ir_VDD_func.png`, `ir_VSS_func.png`, `ir_VDD_shift.png`,
+`ir_VSS_shift.png`).
 
 ## Building and testing
 
@@ -47,9 +53,12 @@ The test command is `make ci`, which `.ci/run` calls: synthesis, floorplan and p
 macros, power grid, scan swap, global placement and scan stitching; the floorplan and chain
 check; equivalence of the stitched netlist with the RTL; the early sign-off of the constraints
 in every mode; the bench in the four-state simulator; and the sign-off's lock, design, bench,
-coverage and mutant checks. `make final gds pictures` continues through the clock tree,
-routing, the final repair stage and the GDS with seal ring and fill, and `make signoff` runs
-the whole sign-off on that layout.
+coverage and mutant checks. `make` builds the hand-off views under `build/views/`: the
+netlists, the GDS with seal ring and fill, the LEF, the SDC of each mode, and Liberty and SPEF
+for each corner. `make signoff` runs the whole sign-off on the final layout, then power and IR
+of the shift workload, the IR maps and the project's own checks (scan shift through every
+chain, outputs known after reset, clock insertion, skew and stagger, hold buffers, pad ring),
+which `make own-checks-bad` shows failing on bad inputs.
 
 The project needs the machine's `signoff` command (version 1.6d), which is the sign-off, and
 the synthesis, layout, simulation and equivalence programs that `tools/README.rst` lists with
