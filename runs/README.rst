@@ -97,6 +97,17 @@ extraction; the others are the sign-off's.
      - 653,919
      - 34,819 synthesized, 41,911 placed
      - 007-full-signoff
+   * - 008
+     - 80efbde
+     - DRC and LVS of the GDS with the own metal fill
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - 008-decks-with-own-fill
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and compared by the
 sign-off's record check.

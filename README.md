@@ -15,11 +15,11 @@ the registers and the schedule and coefficient memories. The chip is one flat le
 
 **Not signed off.** The RTL is frozen at commit 3970bcd (see the plan). The last whole
 sign-off, run 007 on the layout rebuilt at that commit, ended SIGNOFF FAIL with 26 checks
-passed: DRC failed on metal density only, the shift-mode port skew failed as the check cannot
-follow the staggered shift clock, and the mutant check is open at 25 of 30. The metal density
-has since been answered by the project's own metal fill, which passes the kit's density rules
-on the same layout; a whole DRC of the final GDS with it has not finished. Each open item stands
-in `signoff/pending`, and `runs/` holds the record of every run that decided something.
+passed. Of its failures, metal density is closed: with the project's own metal fill, DRC and
+LVS of the final GDS pass (run 008, commit 80efbde). Still open, in `signoff/pending`: the
+mutant check at 25 of 30 caught (bar 85%), and the shift-mode port skew, which the check cannot
+meet on a shift clock that the specification staggers by flop group. `runs/` holds the record of
+every run that decided something; the figures below are from runs 007 and 008.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,7 +39,7 @@ in `signoff/pending`, and `runs/` holds the record of every run that decided som
 | Static IR drop, shift workload | 1.6% at the shift power | 0.21% VDD, 0.19% VSS (47.0 mW) | 007 |
 | Core supply pads | 5 VDD, 5 VSS, one of each per edge | 5 and 5: north, east, west one pair, south two | 007, own check |
 | Die | square, core at 53% | 2,341 um square (5.48 mm2); 52.9% estimated, 50.8% placed | 007 |
-| DRC and LVS | clean | LVS clean; DRC: metal density only (own fill passes it, whole run pending) | 007 |
+| DRC and LVS | clean | DRC and LVS clean, with fill and seal ring | 008 |
 | Throughput | 25 MS/s per line | 25.0 (`bench_line_msps`) | 007 |
 | Cells | about 31,000 (62,000 ceiling) | 34,819 synthesized, six MAC columns (the least) | 007 |
 
