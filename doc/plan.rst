@@ -126,7 +126,8 @@ Data changes between 1.0 and 4.0 ns after each ``in_clk`` edge, and each edge's 
 of slack at the slow corner. Hold against the word launched by the capturing edge is the tight side: the input pad's
 falling edge is about 0.6 ns slower than its rising edge, so without extra delay the ``in_clk`` path after its pad
 would have to stay under 0.4 to 0.6 ns, which the test mux and the inverter already use. Each ``in_data`` bit therefore
-passes about 1.2 ns of delay at slow (0.5 ns at fast) before its capture register.
+passes about 1.2 ns of delay at slow (0.5 ns at fast) before its capture register. Hold repair in the layout
+flow inserts it; in run 007 each bit has two delay cells, about 1.5 ns at slow.
 
 Output port
 ~~~~~~~~~~~

@@ -18,7 +18,7 @@ capture  fast_1p32V_m40C      9.835       0.132
 
 Power on the workload window was 85.1 mW and the static drop 0.55% (6.6 mV), against the
 specification's 1.6% at the workload power. Placement, grid, macros, antenna, equiv, corners,
-parasitics, constrained and exceptions passed. Six checks failed:
+parasitics, constrained and exceptions passed. Seven checks failed:
 
 * ``electrical``: the 19 output pads' outside pins carry the board's 8 pF, above their own
   Liberty limits (at most 2,095 fF and 1.2 ns at slow). The specification sets the load, so the
