@@ -93,3 +93,8 @@ load_ff = 8000
 [[goal]]
 figure = "bench_line_msps"         # input samples per line per microsecond, full-rate port
 min = 25.0
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"            # 2,341 um square: the ring for 67 pads, larger than the 53% core
+max = 5480281
