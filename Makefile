@@ -251,6 +251,20 @@ own-checks-bad:
 	for figure in 'insertion func_fast' 'skew func_fast' 'shift groups' 'stagger shift_slow' 'stagger shift_fast' 'hold buffers' 'pad ring'; do \
 	  grep "^CHECK FAIL $$figure:" $(OWN)/bad/layout_figures.log || exit 1; done
 
+# PIN TABLE
+# The pin order table of the integration notes, made from the layout's pad order. check-pin-table
+# remakes it aside and fails if the committed table differs.
+PIN_TABLE := doc/pin_order.rst
+
+.PHONY: pin-table check-pin-table
+pin-table:
+	python3 scripts/pin_table.py --out $(PIN_TABLE)
+
+check-pin-table:
+	table=$$(mktemp); trap 'rm -f $$table' EXIT; \
+	python3 scripts/pin_table.py --out $$table && diff -u $(PIN_TABLE) $$table \
+	  || { echo "check-pin-table: $(PIN_TABLE) differs from the layout's pad order (make pin-table)"; exit 1; }
+
 # LANDING SUMMARY
 # Reached only when every step of ci has passed, since make stops at the first failure.
 CI_STEPS := stitch check-floorplan equiv early function bench-fourstate
