@@ -1,0 +1,324 @@
+Kleve-MLD integration
+=====================
+
+Kleve-MLD sits in a 67-pad ring on a square die of 2,341 um. It takes four lines of RF samples on a 16-bit DDR input
+port with its own clock, sends I/Q bursts on a 16-bit output port with a forwarded clock, and is configured through a
+mode 0 SPI port. The core runs at 137.5 MHz from the ``clk`` pad. What the ports do is specified in the interface
+specification, and the figures of each run are in the run records.
+
+Timing is checked with the core supply at 1.08 V (slow), 1.2 V (typical) and 1.32 V (fast), and with the pad
+libraries at 3.0 V, 3.3 V and 3.6 V on IOVDD at the same corners.
+
+Pad ring
+--------
+
+Every signal has its own pad. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The input bus and
+its clock are on the west edge, the output bus and ``out_clk`` on the east edge, and the core clock, reset, test and
+SPI pins on the north edge. The south edge carries supplies only.
+
+Each edge has 2,341 - 2 x 320 = 1,701 um between its corner cells (70 um of seal ring offset, the 70 um bond pad and
+the 180 um pad cell), and the layout spreads the pads of an edge evenly over it. Each bond pad is 70 um square,
+centred on its pad cell and 70 to 140 um from the die edge. Positions are rounded down to whole microns, so the pitch
+varies by up to 1 um.
+
+=====  ==============  =====  ======  ======  ==========
+Edge   Order           Pads   Signal  Supply  Pitch
+=====  ==============  =====  ======  ======  ==========
+north  west to east    16     8       8       106.3 um
+west   south to north  21     17      4       81.0 um
+east   south to north  20     18      2       85.1 um
+south  west to east    10     0       10      170.1 um
+total                  67     43      24
+=====  ==============  =====  ======  ======  ==========
+
+Supplies
+~~~~~~~~
+
+There are five core pad pairs (VDD and VSS) and seven I/O pairs (IOVDD and IOVSS). Each edge has at least one core
+pair, and the power ring joins all of them.
+
+=====  ===  ===  =====  =====
+Edge   VDD  VSS  IOVDD  IOVSS
+=====  ===  ===  =====  =====
+north  1    1    3      3
+west   1    1    1      1
+east   1    1    0      0
+south  2    2    3      3
+=====  ===  ===  =====  =====
+
+The east edge holds 18 of the 19 output drivers but no I/O supply pad. The I/O supply reaches them along the pad
+ring from the three pairs at the east end of the north edge and the three at the east end of the south edge.
+
+Pin order
+~~~~~~~~~
+
+The table is generated from the pad order of the floorplan script and the pad ring's RTL, and
+``make check-pin-table`` fails when it no longer matches them. Pads are numbered along each edge in the order that the
+layout places them. North and south run from west to east and east and west from south to north, so N1 (``clk``)
+is the pad nearest the northwest corner and W1 the one nearest the southwest corner.
+
+In the test mode column, a tester input is driven by the tester and timed against the shift clock like a scan-in
+pad, and a tester output is strobed like a scan-out pad but carries no chain.
+
+.. include:: pin_order.rst
+
+Clocks and port timing
+----------------------
+
+====================  ==============  =========  ==========  ================================================
+Port                  Mode            Period     Frequency   Use
+====================  ==============  =========  ==========  ================================================
+``clk``               functional      7.272 ns   137.5 MHz   core clock
+``clk``               shift, capture  40 ns      25 MHz      test clock of every flop
+``in_clk``            functional      20 ns      50 MHz      input word on each edge, asynchronous to ``clk``
+``spi_sclk``          functional      50 ns      20 MHz max  SPI clock, runs only while ``spi_cs_n`` is low
+``out_clk`` (output)  functional      14.545 ns  68.75 MHz   ``clk`` divided by 2, forwarded with the data
+====================  ==============  =========  ==========  ================================================
+
+The constraints take every clock at 50% duty cycle. Note that the ``out_clk`` register turns on the falling edge of
+``clk``, so the duty cycle of ``clk`` moves ``out_clk`` against its data. Every clock carries 0.22 ns of setup and
+0.05 ns of hold uncertainty, with a 5% derate on cell and wire delays.
+
+Budgets
+~~~~~~~
+
+The budgets below hold at the chip's pins, so the source's own clock-to-data spread and the board's trace skew must
+both fit inside them. The slack is the worst that run 007 found on those ports at the slow and the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 30 18
+
+   * - Ports
+     - Reference
+     - Constraint
+     - At the pins
+     - Slack, run 007 (slow / fast)
+   * - ``in_data[15:0]``
+     - both edges of ``in_clk``
+     - input delay 1.0 ns min and 4.0 ns max on each edge
+     - changes 1.0 to 4.0 ns after every edge, so it is stable from 6.0 ns before to 1.0 ns after each capturing edge
+     - setup 3.95 / 5.00 ns, hold 0.49 / 0.75 ns
+   * - ``out_data[15:0]``, ``out_valid``
+     - rising ``out_clk`` at its pin
+     - output delay 6.0 ns max and -1.0 ns min
+     - valid at least 6.0 ns before and held at least 1.0 ns after each rising ``out_clk`` edge
+     - setup 1.83 / 3.68 ns, hold 3.36 / 2.50 ns
+   * - ``spi_mosi``, ``spi_cs_n``
+     - rising ``spi_sclk``
+     - input delay 0 min and 20 ns max (40% of 50 ns)
+     - settled within 20 ns after a rising edge and held until the next rising edge
+     - setup 27.7 / 28.7 ns, hold 0.62 / 0.29 ns
+   * - ``spi_miso``
+     - rising ``spi_sclk``
+     - output delay 0 min and 20 ns max (40% of 50 ns)
+     - changes after a rising edge and is valid 20 ns before the next one
+     - setup 23.3 / 27.1 ns, hold 5.28 / 1.95 ns
+   * - ``rst_n``
+     - none
+     - 7.272 ns max from the pad, no hold check
+     - asynchronous, released through a synchronizer in each clock domain
+     -
+
+For ``spi_cs_n`` the figures are the recovery and removal checks of the frame logic's reset.
+
+The input budget takes ``spi_mosi`` as settled 20 ns after a rising ``spi_sclk`` edge. A mode 0 host that changes
+``spi_mosi`` on the falling edge launches it 25 ns after the rising edge at 20 MHz, which is later than the budget.
+Run 007 has 27.7 ns of setup slack there at slow, so such a host has about 22 ns left for its own delay and the
+board, but the constraints do not cover it.
+
+In shift and capture, every input other than ``test_mode`` and ``scan_en`` may change up to 8 ns after the falling
+edge of ``clk`` (input delay 0 min, 8 ns max), and every output is valid 8 ns before each rising edge (output delay
+0 min, 8 ns max). ``rst_n`` is timed in this way in capture only, since it stays high through shift.
+
+Board loads
+~~~~~~~~~~~
+
+Every output is loaded with 8 pF in every mode, and every input is driven with a transition of 0.5 ns. The 8 pF lies
+above the capacitance limit in the output pad's own library but inside its delay tables, and sign-off holds the
+outside pins of the output pads to the range of those tables.
+
+Resets
+------
+
+The reset rules are those of the interface specification, section Resets. Their minimum lengths are:
+
+==========================  ==========  ==========================================================
+Reset                       Minimum     Made by
+==========================  ==========  ==========================================================
+``rst_n`` low               100 ns      the board or host
+``CONTROL.input_reset``     100 ns      an SPI write, so it lasts at least one frame
+``CONTROL.datapath_reset``  100 ns      an SPI write, so it lasts at least one frame
+``spi_cs_n`` high           50 ns       the host, between frames
+==========================  ==========  ==========================================================
+
+At power-up the host does this:
+
+1. Hold ``test_mode`` and ``scan_en`` at 0. They stay at 0 in functional mode.
+2. Hold ``rst_n`` low for at least 100 ns. ``out_data``, ``out_valid``, ``out_clk`` and ``spi_miso`` go to 0
+   asynchronously and stay there while it is low.
+3. Release ``rst_n`` with ``clk`` and ``in_clk`` running, because each domain leaves reset through its own
+   synchronizer.
+4. Raise ``spi_cs_n`` (or keep it high) after ``rst_n`` has risen, and start the first frame no earlier than 50 ns after
+   the release. A frame whose ``spi_cs_n`` was low across the release is ignored.
+5. Write the registers and memories. A schedule, ``ZONES`` or ``START_PHASE`` write applies to a whole event when it
+   completes at least 2 us before the event-start group.
+6. Launch the first event-start group after the third rising ``in_clk`` edge that follows the release.
+
+The order in which the core and I/O supplies come up is not specified.
+
+Test mode
+---------
+
+With ``test_mode`` at 1 every flop is on one of eight scan chains. Chain k runs from ``in_data[k]`` to
+``out_data[k]``, and ``clk`` at up to 25 MHz is the only clock. In test mode every asynchronous reset comes from
+``rst_n`` directly, without a synchronizer. The SRAMs have no test access, since their clocks stop in test mode and
+their BIST pins are tied to 0. The order of the control pins follows the interface specification, section Test mode:
+
+1. With ``rst_n`` low, set ``test_mode`` to 1. ``rst_n`` must be low whenever ``test_mode`` changes.
+2. Stop ``clk`` low and set ``scan_en`` to 1. ``scan_en`` changes only while ``clk`` is low and stopped.
+3. Release ``rst_n`` and keep it high while shifting, since it would clear every flop.
+4. Shift. Scan-in data change within 8 ns after each falling ``clk`` edge, and ``out_data[7:0]`` is strobed 8 ns
+   before each rising edge. A bit that enters at ``in_data[k]`` leaves at ``out_data[k]`` after as many cycles as
+   chain k has flops, since the lockup latches add no cycle.
+5. Capture. Stop ``clk`` low, set ``scan_en`` to 0, give one ``clk`` pulse of the 40 ns waveform (20 ns high), stop
+   ``clk`` low again and set ``scan_en`` back to 1. With ``scan_en`` at 0 every flop loads its functional input on the
+   rising edge, from the undelayed clock trunk. ``rst_n`` is timed as a tester input in capture, so a pattern can
+   pulse it there.
+6. To leave test mode, stop ``clk`` low, set ``scan_en`` to 0, pull ``rst_n`` low, set ``test_mode`` to 0 and
+   release ``rst_n`` as at power-up.
+
+In shift the four flop groups take the clock through successive steps of a delay line, so group 0 (at the scan-in
+end) clocks first and group 3 (at the scan-out end) last. In run 007 group 0 was clocked 2.17 to 2.80 ns and group 3
+21.04 to 23.51 ns after the edge at the pad, at slow. Scan-out therefore changes late in the cycle, and run 007 left
+2.68 ns of setup slack at slow against the strobe 8 ns before the next rising edge. A faster shift clock or an earlier
+strobe is not covered. ``out_clk``, ``out_valid`` and ``out_data[15:8]`` come from scan flops of group 3, so they
+change during shift as the chain data passes.
+
+The chains of run 007, as the stitching stage built them, are:
+
+=====  ================  =================  ======  ==============
+Chain  Scan-in           Scan-out           Flops   Lockup latches
+=====  ================  =================  ======  ==============
+0      ``in_data[0]``    ``out_data[0]``    614     3
+1      ``in_data[1]``    ``out_data[1]``    611     3
+2      ``in_data[2]``    ``out_data[2]``    614     3
+3      ``in_data[3]``    ``out_data[3]``    613     3
+4      ``in_data[4]``    ``out_data[4]``    613     3
+5      ``in_data[5]``    ``out_data[5]``    612     3
+6      ``in_data[6]``    ``out_data[6]``    613     3
+7      ``in_data[7]``    ``out_data[7]``    612     3
+total                                       4,902   24
+=====  ================  =================  ======  ==============
+
+Run 007 shifted patterns through all eight chains of the final netlist and saw every bit leave after the chain's own
+length, in two-state simulation from two random starts and in four-state simulation.
+
+Power and IR drop
+-----------------
+
+Power is taken at the typical corner (1.2 V, 25 C). The functional workload is four lines at the full port rate with
+a decimation of 4, and the shift workload is 20,000 shift cycles at 25 MHz with alternating data in every chain. The
+static drop limit of 2% per rail at 1.25 times the workload power is 1.6% at the workload power.
+
+=========================  ==========  ===============  ===============  ====
+Workload                   Power       Drop on VDD      Drop on VSS      Run
+=========================  ==========  ===============  ===============  ====
+functional                 85.1 mW     0.55% (6.6 mV)   0.50%            007
+shift                      47.0 mW     0.21% (2.5 mV)   0.19%            007
+=========================  ==========  ===============  ===============  ====
+
+Of these figures, run 007 counts 25.6 mW (functional) and 22.6 mW (shift) in the pad cells. It gives no split
+between the core and the I/O supplies.
+
+.. figure:: images/ir_VDD_func.png
+   :width: 48%
+
+   Static drop on VDD, functional workload, run 007.
+
+.. figure:: images/ir_VSS_func.png
+   :width: 48%
+
+   Static drop on VSS, functional workload, run 007.
+
+.. figure:: images/ir_VDD_shift.png
+   :width: 48%
+
+   Static drop on VDD, shift workload, run 007.
+
+.. figure:: images/ir_VSS_shift.png
+   :width: 48%
+
+   Static drop on VSS, shift workload, run 007.
+
+``make ir-maps`` draws these maps again from the results of ``make signoff``.
+
+Hand-off views
+--------------
+
+The views are built from the final layout under ``build/views/`` and are never committed. ``make views`` (or ``make``
+alone) builds all of them, after the whole layout flow if it has not run. Each file can also be made on its own by
+naming it, for example ``make build/views/kleve_chip.lef``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - View
+     - File in ``build/views/``
+     - Made from
+     - Checked
+   * - netlist
+     - ``kleve_chip.v``
+     - the final stage's netlist, copied
+     - scan shift through every chain and outputs known after reset, run 007
+   * - netlist with supplies
+     - ``kleve_chip_pg.v``
+     - the final stage's netlist with supply pins, copied
+     - not checked
+   * - layout
+     - ``kleve_chip.gds``
+     - the routed layout with the kit's cell layouts, the seal ring, the project's Metal1 to Metal5 fill and the
+       kit's fill for Activ, GatPoly and the top metals
+     - DRC and LVS by sign-off, run 008
+   * - abstract
+     - ``kleve_chip.lef``
+     - the final database, with every layer that holds shapes blocked
+     - not checked
+   * - constraints
+     - ``kleve_chip_func.sdc``, ``kleve_chip_shift.sdc``, ``kleve_chip_capture.sdc`` (made with the LEF)
+     - the three modes' constraints, with propagated clocks
+     - not checked as written, sign-off checked the source constraints in run 007
+   * - timing models
+     - ``kleve_chip_slow_1p08V_125C.lib``, ``kleve_chip_typ_1p20V_25C.lib``, ``kleve_chip_fast_1p32V_m40C.lib``
+     - the functional constraints and that corner's parasitics, with only that corner's libraries loaded
+     - not checked
+   * - parasitics
+     - ``kleve_chip_slow_1p08V_125C.spef``, ``kleve_chip_typ_1p20V_25C.spef``, ``kleve_chip_fast_1p32V_m40C.spef``
+     - extraction of the final database
+     - not checked
+
+The netlist checks of run 007 ran on the final stage's netlist, which the view copies unchanged. Sign-off's
+gate-level bench, equivalence and LVS run on a netlist that it writes itself from the final layout, and its timing
+uses its own extraction, so neither reads these views.
+
+Note these limits of the views:
+
+* The kit has one set of extraction rules, so the three SPEF files carry the same wires.
+* The timing models cover functional mode only, and are written without driving cells on the inputs.
+* The fast corner's model takes the SRAMs' library at -55 C, the only fast one that the kit has.
+
+Not signed off
+--------------
+
+The chip is not signed off. The last whole sign-off, run 007, ended SIGNOFF FAIL. Its DRC failures were metal
+density only, and with the project's own metal fill DRC and LVS of the final GDS pass (run 008). Two items stay open:
+
+* The mutant check caught 25 of 30 mutants (83.3%) against a bar of 85%. The five survivors are argued in the
+  verification plan, section Mutants.
+* The shift-mode port skew check fails on a spread that the design intends. It holds every port register of the
+  shift clock to one mean arrival, while scan-in registers sit in group 0 and scan-out registers in group 3, three
+  delay steps later (9.5 ns of spread at slow in run 007). The shift ports' own setup and hold pass at both
+  corners.
+
+Nothing in the project analyses simultaneous switching of the output pads, the package or the board.
