@@ -1,5 +1,12 @@
 # SRAM_MODELS, CELL_MODELS and TIMED_ENV come from sim.mk and the Makefile.
 
+# zero-delay cell models from the typical Liberty functions: output file
+define make_cell_models
+	mkdir -p $(dir $1)
+	gatesyn models --lib $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib -o $1 > $1.log 2>&1 \
+	  || { tail -5 $1.log; echo "SCAN FAIL: cell models, see $1.log"; exit 1; }
+endef
+
 # four-state scan shift with the kit's cell models: netlist, chain list, output folder
 define run_scan_fourstate
 	mkdir -p $3
