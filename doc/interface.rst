@@ -292,13 +292,19 @@ CONTROL.datapath_reset  100 ns      as input_reset, and the datapath, frame buff
 ======================  ==========  ==============================================================================
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. After ``rst_n`` rises,
-the core accepts an SPI frame whose ``spi_cs_n`` falls at least 50 ns later, and the input port admits an event-start
-group whose first word is launched after the third rising ``in_clk`` edge. An SPI frame is accepted only if
+the core accepts an SPI frame whose ``spi_cs_n`` falls at least 50 ns later. An SPI frame is accepted only if
 ``spi_cs_n`` was high at some time after ``rst_n`` last rose, so the rest of a frame that was running across a reset
 is ignored. A request that the SPI port has received is carried out even if ``spi_cs_n`` rises before it completes.
-The soft resets are register bits, so each lasts at least one SPI frame; after either is cleared, the input port admits
-an event-start group launched after the third rising ``in_clk`` edge that follows the completion of the write.
-After any reset the datapath waits for an event start. All resets may overlap.
+The soft resets are register bits, so each lasts at least one SPI frame, and each ends when the write that clears it
+completes. After any reset the datapath waits for an event start. All resets may overlap.
+
+The input port counts rising ``in_clk`` edges from the end of the last reset that was active: the rise of ``rst_n``
+or the completion of the write that clears a soft reset. Capture drops every word launched before the second edge.
+It admits an event-start group whose first word is launched after the second edge, provided that the first edge came
+at least 8 ns after the end of the reset. A first edge that comes sooner may be missed, and an event start is then
+sure to be admitted only after the third edge. An event start that is dropped leaves capture in drop mode, so the rest
+of its event is dropped as well. ``in_clk`` need not run during a reset or when it ends. Its edges are then counted
+from the first one after the end.
 
 Test mode
 ---------
@@ -311,3 +317,8 @@ inputs are applied up to 8 ns after a falling edge, and outputs are valid 8 ns b
 logic runs from ``clk`` alone and ``out_clk`` changes only after rising ``clk`` edges. In test mode every asynchronous reset comes from ``rst_n`` alone, the SRAM
 clocks are stopped, and ``rst_n`` must be held low while ``test_mode`` changes. ``scan_en`` changes only while ``clk``
 is low and stopped.
+
+``out_clk``, ``out_valid`` and ``out_data[15:8]`` come from flops of the chains. While ``scan_en`` is 1 they change
+only after rising ``clk`` edges and are valid 8 ns before each rising edge, as the scan outputs are. When every bit of
+``in_data[7:0]`` changes at every cycle, ``out_clk`` changes after every rising edge once that data has passed the
+longest chain.

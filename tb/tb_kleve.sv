@@ -308,17 +308,39 @@ module tb_kleve;
     event_record.rows_high = event_record.rows_sent_before(cut_late);
   endfunction
 
-  // Queues an event start so that its first word is launched right after the third rising in_clk edge
-  // that follows release_time; the two cycles before it carry a group that capture must drop.
-  task automatic queue_event_at_release(input realtime release_time, input int depth_count, input int amplitude,
-                                        output expected_event event_record);
-    if ($realtime < release_time)
-      #(release_time - $realtime);
+  // EDGES AFTER A RESET
+  // Capture drops every word launched before the second rising in_clk edge after the end of a reset, and
+  // admits an event start launched after the second edge, or after the third when the first edge comes
+  // within RELEASE_MARGIN of the end.
+  localparam realtime RELEASE_MARGIN = 8.0;
+  localparam int FIRST_ADMITTED = 0;
+  realtime last_in_clk_rise = -1.0;
+
+  always @(posedge in_clk)
+    last_in_clk_rise = $realtime;
+
+  // Waits for the given rising in_clk edge after reset_end, counted from 1, or with FIRST_ADMITTED for the
+  // first edge after which an event start must be admitted
+  task automatic wait_in_clk_edge(input realtime reset_end, input int number);
+    if (last_in_clk_rise > reset_end)
+      fail($sformatf("bench: edges counted from %0.3f ns, but in_clk already rose at %0.3f ns", reset_end,
+                     last_in_clk_rise));
+    if ($realtime < reset_end)
+      #(reset_end - $realtime);
     @(posedge in_clk);
+    if (number == FIRST_ADMITTED)
+      number = ($realtime - reset_end < RELEASE_MARGIN) ? 3 : 2;
+    for (int count = 1; count < number; count++)
+      @(posedge in_clk);
+  endtask
+
+  // Queues an event whose first word is launched right after that edge, in place of whatever was queued
+  task automatic queue_event_at_edge(input realtime reset_end, input int number, input int depth_count,
+                                     input int amplitude, output expected_event event_record,
+                                     input bit admitted = 1'b1);
+    wait_in_clk_edge(reset_end, number);
     clear_input_queue();
-    queue_stray_group();
-    @(posedge in_clk);
-    queue_event(depth_count, amplitude, 0, event_record);
+    queue_event(depth_count, amplitude, 0, event_record, admitted);
   endtask
 
   // SPI MASTER
@@ -327,6 +349,7 @@ module tb_kleve;
   int spi_bits_sent = 0;
   bit spi_release = 1'b0;
   realtime spi_last_bit_time = 0.0;
+  event spi_last_bit;
   realtime sclk_rise_time = -1.0;
 
   // Sends count bits MSB first from bits[255]; for a read, collects the data phase.
@@ -352,6 +375,8 @@ module tb_kleve;
       spi_last_bit_time = $realtime;
       spi_bits_sent = k;
       spi_sclk = 1'b1;
+      if (k == count)
+        -> spi_last_bit;
       #(SPI_HALF);
       spi_sclk = 1'b0;
       if (read && k >= 24 && k <= 87)
@@ -765,21 +790,30 @@ module tb_kleve;
     end
   endtask
 
-  // CAPTURE MODE MONITOR
-  bit capture_check_on = 1'b0;
-  int capture_out_clk_changes = 0;
+  // TEST MODE MONITOR
+  // out_clk, out_valid and out_data[15:8] change only after rising clk edges in shift and capture. The
+  // runs have no cell delays, so a change must come within 2 ns of its edge.
+  bit test_check_on = 1'b0;
+  string test_phase = "";
+  int test_out_clk_changes = 0;
   realtime last_clk_rise = 0.0;
 
   always @(posedge clk)
     last_clk_rise = $realtime;
 
   always @(out_clk) begin
-    if (capture_check_on) begin
-      capture_out_clk_changes++;
+    if (test_check_on) begin
+      test_out_clk_changes++;
       if ($realtime - last_clk_rise > 2.0)
-        fail($sformatf("out_clk changed %0.3f ns after a rising clk edge in capture mode",
-                       $realtime - last_clk_rise));
+        fail($sformatf("out_clk changed %0.3f ns after a rising clk edge in %s", $realtime - last_clk_rise,
+                       test_phase));
     end
+  end
+
+  always @(out_valid or out_data[15:8]) begin
+    if (test_check_on && $realtime - last_clk_rise > 2.0)
+      fail($sformatf("out_valid or out_data[15:8] changed %0.3f ns after a rising clk edge in %s",
+                     $realtime - last_clk_rise, test_phase));
   end
 
   // PORT TIMING MONITORS
@@ -1368,7 +1402,7 @@ module tb_kleve;
     bound_rows(record, cut_early, cut_late);
     reg_expect(REG_CONTROL, 32'h1, '1, "during the input soft reset");
     reg_write(REG_CONTROL, 32'h0);
-    queue_event_at_release(spi_last_bit_time + WRITE_LATENCY, 40, 8191, record);
+    queue_event_at_edge(spi_last_bit_time + WRITE_LATENCY, FIRST_ADMITTED, 40, 8191, record);
     queue_event(1, 8191, 0, record);
     wait_input_idle();
     drain_outputs();
@@ -1379,6 +1413,60 @@ module tb_kleve;
     reg_expect(REG_STATUS, 32'h0, '1, "after clearing abort");
     reg_write(REG_ABORT_COUNT, 32'h0);
     reg_expect(REG_ABORT_COUNT, 32'h0, '1, "after a write");
+  endtask
+
+  // A soft reset at its shortest: set, and cleared by the next frame 50 ns later. An event start launched
+  // after the first rising in_clk edge that follows the last bit of the clearing frame must be dropped,
+  // since the write cannot complete before that bit. One launched after the first edge that admits it
+  // for sure, counted from the 400 ns bound of the write, must be admitted. A memory read is the next frame.
+  task automatic short_soft_reset(input int reset_bit);
+    expected_event record;
+    expected_event dropped;
+    realtime set_time;
+    realtime cleared;
+
+    // The event outlasts both frames, so input flows when the bit is set and when it is cleared
+    queue_event(300, 8191, 0, record);
+    #3000.0;
+    if (reset_bit == 0) begin
+      record.ended = 1'b1;
+      record.aborted = 1'b1;
+      record.exact_rows = -1;
+      current_event = null;
+    end
+    else begin
+      cut_allowed = 1'b1;
+    end
+    spi_write(REGION_REGISTERS, REG_CONTROL, 64'(1 << reset_bit), 80, 50.0, 50.0);
+    set_time = spi_last_bit_time;
+    if (reset_bit == 0)
+      bound_rows(record, set_time, set_time + WRITE_LATENCY + 200.0);
+    fork
+      spi_write(REGION_REGISTERS, REG_CONTROL, 64'h0, 80, 50.0, 50.0);
+      begin
+        @(spi_last_bit);
+        cleared = $realtime;
+        queue_event_at_edge(cleared, 1, 8, 8191, dropped, 1'b0);
+      end
+
+      // The datapath reset cuts what the framer holds, so nothing more is owed for the events before it
+      if (reset_bit == 1) begin
+        #(set_time + WRITE_LATENCY + 2.0 * 2.0 * clk_period - $realtime);
+        if (out_valid !== 1'b0)
+          fail("out_valid still high two word times after the datapath soft reset took effect");
+        flush_expected();
+        out_state = 0;
+        cut_allowed = 1'b0;
+      end
+    join
+    fork
+      mem_expect(REGION_SCHEDULE, 200, "in the first frame after a soft reset");
+    join_none
+    queue_event_at_edge(cleared + WRITE_LATENCY, FIRST_ADMITTED, 40, 8191, record);
+    queue_event(1, 8191, 0, record);
+    wait_input_idle();
+    wait (!spi_busy);
+    drain_outputs();
   endtask
 
   // RUN: RESETS
@@ -1402,14 +1490,17 @@ module tb_kleve;
     reg_write(REG_IDLE_FLUSH, 300);
     settle_configuration();
 
-    // rst_n at its minimum length at offsets across an input cycle; the first frame and group follow at once
+    // rst_n at its minimum length at offsets across an input cycle, in mid-traffic, with the first frame
+    // 50 ns after release. In the first eight an event start launched after the first rising in_clk edge
+    // must be dropped and the next one, after the third edge, admitted. In the other eight the event start
+    // comes after the first edge that admits it for sure.
     offsets = '{0.5, 3.0, 5.5, 8.0, 10.5, 13.0, 15.5, 18.0};
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 16; k++) begin
       queue_event(60, 8191, 0, record);
-      while (record.group_time.size() < 30 + k)
+      while (record.group_time.size() < 30 + k % 8)
         @(posedge in_clk);
       @(posedge in_clk);
-      #(offsets[k]);
+      #(offsets[k % 8]);
       pulse_rst_n(100.0);
       ready = $realtime;
       fork
@@ -1421,18 +1512,24 @@ module tb_kleve;
             mem_expect(REGION_SCHEDULE, 0, "in the first frame after rst_n");
         end
       join_none
-      queue_event_at_release(ready, 40, 8191, record);
+      if (k < 8) begin
+        queue_event_at_edge(ready, 1, 1, 8191, record, 1'b0);
+        queue_event(40, 8191, 0, record);
+      end
+      else begin
+        queue_event_at_edge(ready, FIRST_ADMITTED, 40, 8191, record);
+      end
       if (record.number != 0)
         fail("bench: event numbering was not restarted");
       wait_input_idle();
       wait (!spi_busy);
+      reg_expect(REG_EVENT_COUNT, 32'd1, '1, $sformatf("after rst_n at offset %0.1f ns", offsets[k % 8]));
     end
     queue_event(1, 8191, 0, record);
     wait_input_idle();
     drain_outputs();
 
-    // rst_n while in_clk is stopped in mid-event; the event start follows the third rising edge after
-    // in_clk restarts
+    // rst_n while in_clk is stopped in mid-event; edges count from the restart
     queue_event(60, 8191, 0, record);
     while (record.group_time.size() < 25)
       @(posedge in_clk);
@@ -1441,7 +1538,7 @@ module tb_kleve;
     pulse_rst_n(100.0);
     #500.0;
     in_clk_enable = 1'b1;
-    queue_event_at_release($realtime, 40, 8191, record);
+    queue_event_at_edge($realtime, FIRST_ADMITTED, 40, 8191, record);
     if (record.number != 0)
       fail("bench: event numbering was not restarted");
     queue_event(1, 8191, 0, record);
@@ -1465,36 +1562,19 @@ module tb_kleve;
     ready = spi_last_bit_time + WRITE_LATENCY;
     #(ready + 300.0 - $realtime);
     in_clk_enable = 1'b1;
-    queue_event_at_release($realtime, 40, 8191, record);
+    queue_event_at_edge(ready, FIRST_ADMITTED, 40, 8191, record);
     queue_event(1, 8191, 0, record);
     wait_input_idle();
     drain_outputs();
     reg_expect(REG_STATUS, 32'h0, '1, "after an input soft reset with in_clk stopped");
 
-    // Input soft reset alone, in mid-traffic
-    queue_event(200, 8191, 0, record);
-    #3000.0;
-    record.ended = 1'b1;
-    record.aborted = 1'b1;
-    record.exact_rows = -1;
-    current_event = null;
-    reg_write(REG_CONTROL, 32'h1);
-    bound_rows(record, spi_last_bit_time, spi_last_bit_time + WRITE_LATENCY + 200.0);
-    reg_write(REG_CONTROL, 32'h0);
-    ready = spi_last_bit_time + WRITE_LATENCY;
-    fork
-      begin
-        #(ready - $realtime);
-        mem_expect(REGION_SCHEDULE, 200, "right after the input soft reset");
-      end
-    join_none
-    queue_event_at_release(ready, 40, 8191, record);
-    queue_event(1, 8191, 0, record);
-    wait_input_idle();
-    wait (!spi_busy);
-    drain_outputs();
+    // Each soft reset alone at its shortest, in mid-traffic
+    short_soft_reset(0);
     reg_expect(REG_ABORT_COUNT, 32'h0, '1, "after the input soft reset");
     reg_expect(REG_STATUS, 32'h0, '1, "after the input soft reset, which sets no abort");
+    reg_expect(REG_EVENT_COUNT, events_started, '1, "after the input soft reset");
+    short_soft_reset(1);
+    reg_expect(REG_EVENT_COUNT, 32'd2, '1, "after the shortest datapath soft reset");
 
     // Datapath soft reset alone, during a burst: the frame waits before its last bit until a burst is
     // half sent, then out_valid must fall within two word times of the write taking effect
@@ -1535,7 +1615,7 @@ module tb_kleve;
         mem_expect(REGION_SCHEDULE, 200, "right after the datapath soft reset");
       end
     join_none
-    queue_event_at_release(ready, 40, 8191, record);
+    queue_event_at_edge(ready, FIRST_ADMITTED, 40, 8191, record);
     queue_event(1, 8191, 0, record);
     wait_input_idle();
     wait (!spi_busy);
@@ -1593,10 +1673,15 @@ module tb_kleve;
     #2500.0;
     reg_write(REG_CONTROL, 32'h3);
     bits = {spi_command(1'b0, REGION_SCHEDULE), 8'd200, 64'h7777_7777_7777_7777, 176'h0};
-    spi_raw(bits, 80, 1'b0, data, 50.0, 60.0, 40, 100.0);
+    fork
+      spi_raw(bits, 80, 1'b0, data, 50.0, 60.0, 40, 100.0);
+      begin
+        @(posedge rst_n);
+        queue_event_at_edge($realtime, FIRST_ADMITTED, 50, 8191, record);
+      end
+    join
     reg_expect(REG_CONTROL, 32'h0, '1, "after rst_n over both soft resets");
     mem_expect(REGION_SCHEDULE, 200, "after a write frame cut by rst_n");
-    queue_event_at_release($realtime, 50, 8191, record);
     queue_event(1, 8191, 0, record);
     wait_input_idle();
     drain_outputs();
@@ -1705,11 +1790,16 @@ module tb_kleve;
   endtask
 
   // RUN: SHIFT
+  // Chain length that the out_clk check allows for; the chains of the final layout hold 614 to 617 flops
+  localparam int SHIFT_FILL = 800;
+
   task automatic run_shift();
     expected_event record;
     int phase;
     int shift_cycles;
     realtime shift_start;
+    logic out_clk_before;
+    int out_clk_missed;
 
     power_up();
     phase = 9;
@@ -1740,24 +1830,40 @@ module tb_kleve;
     scan_en = 1'b1;
     #20.0;
 
-    // Alternating chain data, applied 2 ns after each falling edge
+    // Alternating chain data, applied 2 ns after each falling edge. Once it has passed every chain,
+    // out_clk must change after every rising edge; with the functional logic running instead of
+    // chains it does so from the start.
     if (!$value$plusargs("shift_cycles=%d", shift_cycles)) begin
       shift_cycles = 1100;
     end
+    if (shift_cycles < SHIFT_FILL + 300)
+      fail($sformatf("bench: %0d shift cycles leave fewer than 300 after the chains are full", shift_cycles));
+    test_phase = "shift";
+    test_out_clk_changes = 0;
+    test_check_on = 1'b1;
     start_clk(40.0);
     shift_start = $realtime;
+    out_clk_before = out_clk;
+    out_clk_missed = 0;
     for (int c = 0; c < shift_cycles; c++) begin
       @(negedge clk);
+      if (c >= SHIFT_FILL && out_clk === out_clk_before)
+        out_clk_missed++;
+      out_clk_before = out_clk;
       #2.0;
       in_data = (c % 2 == 0) ? 16'h00FF : 16'h0000;
     end
     @(negedge clk);
     $display("FIGURE shift_start_ns %0.1f", shift_start);
     $display("FIGURE shift_end_ns %0.1f", $realtime);
+    if (out_clk_missed > 0)
+      fail($sformatf("out_clk kept its value over %0d of the last %0d rising clk edges in shift (%0d changes)",
+                     out_clk_missed, shift_cycles - SHIFT_FILL, test_out_clk_changes));
 
     // Capture: scan_en low with the clock stopped, and rst_n clears what the chains left, so the
     // functional logic then runs from clk alone
     stop_clk();
+    test_check_on = 1'b0;
     in_data = 16'h0000;
     scan_en = 1'b0;
     #20.0;
@@ -1765,15 +1871,16 @@ module tb_kleve;
     #100.0;
     rst_n = 1'b1;
     #20.0;
-    capture_out_clk_changes = 0;
-    capture_check_on = 1'b1;
+    test_phase = "capture";
+    test_out_clk_changes = 0;
+    test_check_on = 1'b1;
     start_clk(40.0);
     repeat (64)
       @(posedge clk);
     stop_clk();
-    capture_check_on = 1'b0;
-    if (capture_out_clk_changes < 32)
-      fail($sformatf("out_clk changed %0d times in 64 capture cycles", capture_out_clk_changes));
+    test_check_on = 1'b0;
+    if (test_out_clk_changes < 32)
+      fail($sformatf("out_clk changed %0d times in 64 capture cycles", test_out_clk_changes));
 
     // Back to func: rst_n low across the test_mode edge
     #20.0;
