@@ -3,12 +3,13 @@ set -euo pipefail
 
 netlist=$1            # final netlist
 chains=$2             # chain list of the stitching stage
-out=$3
-threads=${4:-4}
+cell_models=$3        # zero-delay models of the kit's cells, from their Liberty functions
+out=$4
+threads=${5:-4}
 here=$(cd "$(dirname "$0")/.." && pwd)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
-for file in "$netlist" "$chains"; do
+for file in "$netlist" "$chains" "$cell_models"; do
   [[ -s $file ]] || { echo "SCAN FAIL: $file is missing or empty"; exit 1; }
 done
 mkdir -p "$out"
@@ -22,14 +23,17 @@ awk 'FNR == NR && $1 ~ /^[0-9]+$/ { listed[$5] = 1; next }
   }' "$chains" "$netlist" || { echo "SCAN FAIL: $chains does not match $netlist"; exit 1; }
 
 # CELL MODELS
-# Zero-delay models from the Liberty functions. The clock gate has none there, and the pads
-# have no function, so both come from the bench's own models, which replace any cell of the
-# same name.
+# The clock gate has no function in the Liberty, and the pads have none at all, so both come
+# from the bench's own models, which replace any cell of the same name.
 bench_models=$here/tb/kit_cell_models.v
 replaced=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$bench_models" | tr '\n' ' ')
-yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib;
-  delete $replaced; write_verilog -noattr $out/liberty_models.v" > "$out/models.log" 2>&1 \
-  || { echo "SCAN FAIL: cell models, see $out/models.log"; exit 1; }
+awk -v replaced="$replaced" '
+  BEGIN { n = split(replaced, list, " "); for (k = 1; k <= n; k++) skip[list[k]] = 1 }
+  /^module / { name = $2; sub(/\(.*/, "", name); dropping = (name in skip) }
+  !dropping { print }
+  /^endmodule/ { dropping = 0 }' "$cell_models" > "$out/liberty_models.v"
+grep -q '^module sg13g2_sdfrbpq_1' "$out/liberty_models.v" \
+  || { echo "SCAN FAIL: no scan flop model in $cell_models"; exit 1; }
 
 # The C++ is built without optimization: that takes a sixth of the time, and the shift itself
 # runs in seconds either way.

@@ -165,6 +165,12 @@ module tb_scan_shift;
       #(INPUT_AFTER_FALL);
       for (int chain = 0; chain < CHAINS; chain++)
         in_data[chain] = stimulus[chain][cycle];
+      // The other inputs change at random, and the chains must not see them.
+      in_data[15:CHAINS] = $urandom();
+      spi_mosi = $urandom();
+      spi_cs_n = $urandom();
+      spi_sclk = $urandom();
+      in_clk = $urandom();
       #(PERIOD / 2 - STROBE_BEFORE_RISE - INPUT_AFTER_FALL);
       for (int chain = 0; chain < CHAINS; chain++)
         response[chain][cycle] = out_data[chain];
