@@ -12,7 +12,7 @@ KIT_SCRIPTS := flow/kit.tcl flow/settings.tcl
 TIMED_SCRIPTS := $(KIT_SCRIPTS) flow/scenes.tcl flow/report_stage.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 TIMED_ENV = FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_SHIFT_SDC=$(abspath $(SHIFT_SDC)) FLOW_CAPTURE_SDC=$(abspath $(CAPTURE_SDC))
 
-.PHONY: synth floorplan place stitch cts groute route final gds check-floorplan picture pictures ci clean-flow
+.PHONY: synth floorplan place stitch cts groute route final gds check-floorplan check-chain-ends picture pictures ci clean-flow
 synth: $(FLOW)/synth/$(TOP).v
 floorplan: $(FLOW)/floorplan/$(TOP).odb
 place: $(FLOW)/place/$(TOP).odb
@@ -24,7 +24,7 @@ final: $(FLOW)/final/$(TOP).odb
 gds: $(FLOW)/final/$(TOP).gds
 picture: $(FLOW)/$(TOP)_placed.png
 pictures: picture $(FLOW)/$(TOP)_clock.png $(FLOW)/$(TOP)_routed.png
-ci: stitch check-floorplan
+ci: stitch check-floorplan check-chain-ends
 
 # SYNTHESIS
 $(FLOW)/synth/$(TOP).v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
@@ -96,6 +96,15 @@ $(FLOW)/final/$(TOP).gds: $(FLOW)/final/$(TOP).odb flow/gds.py flow/metal_fill.p
 check-floorplan: $(FLOW)/stitch/$(TOP).odb scripts/check_floorplan.tcl
 	export FLOW_DEF=$(FLOW)/stitch/$(TOP).def; $(call run_viewer,scripts/check_floorplan.tcl,$(FLOW)/stitch/check_floorplan.log)
 	grep '^CHECK' $(FLOW)/stitch/check_floorplan.log
+
+# The chain ends that the stitch chose must be the ones that sign-off lists as clocked apart.
+# The damaged chain list from tests/cases must fail the same check.
+check-chain-ends: $(FLOW)/stitch/$(TOP).odb scripts/check_chain_ends.py signoff/kleve.toml
+	python3 scripts/check_chain_ends.py $(FLOW)/stitch/chains.txt signoff/kleve.toml
+	sed -f tests/cases/chain_ends_moved.sed $(FLOW)/stitch/chains.txt > $(FLOW)/stitch/chains_moved.txt
+	! cmp -s $(FLOW)/stitch/chains.txt $(FLOW)/stitch/chains_moved.txt
+	! python3 scripts/check_chain_ends.py $(FLOW)/stitch/chains_moved.txt signoff/kleve.toml > $(FLOW)/stitch/chains_moved.log 2>&1
+	grep '^CHAIN ENDS FAIL' $(FLOW)/stitch/chains_moved.log
 
 $(FLOW)/$(TOP)_placed.png: $(FLOW)/place/$(TOP).odb flow/picture.tcl
 	export FLOW_DEF=$(FLOW)/place/$(TOP).def FLOW_PICTURE=$@; $(call run_viewer,flow/picture.tcl,$(FLOW)/picture.log)
@@ -223,8 +232,10 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; done; exit $$status
 
 scan-shift:
-	mkdir -p $(OWN_OUT)
-	$(MEASURE) $(OWN_OUT)/scan_shift.time $(PIN) scripts/scan_shift.sh $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_OUT)/scan_shift $(FLOW_THREADS)
+	mkdir -p $(OWN_OUT)/scan_shift
+	$(call make_cell_models,$(OWN_OUT)/scan_shift/cell_models.v)
+	$(MEASURE) $(OWN_OUT)/scan_shift.time $(PIN) scripts/scan_shift.sh $(OWN_NETLIST) $(OWN_CHAINS) \
+	  $(OWN_OUT)/scan_shift/cell_models.v $(OWN_OUT)/scan_shift $(FLOW_THREADS)
 
 scan-shift-fourstate:
 	$(call run_scan_fourstate,$(OWN_NETLIST),$(OWN_CHAINS),$(OWN_OUT)/scan_fourstate)
@@ -265,9 +276,60 @@ check-pin-table:
 	python3 scripts/pin_table.py --out $$table && diff -u $(PIN_TABLE) $$table \
 	  || { echo "check-pin-table: $(PIN_TABLE) differs from the layout's pad order (make pin-table)"; exit 1; }
 
+# METAL FILL AND TIMING
+# The final DEF is extracted without and with the fill of the final GDS, which is added as
+# grounded shapes, and every mode is timed at the slow and fast corners with both, one
+# mode and corner per session. fill-timing-bad passes only when the run fails on a fill layer
+# map that matches nothing and on a core period too short for setup. The DEF and GDS are read
+# as they stand, never rebuilt from here.
+FILL_TIMING_OUT ?= $(FLOW)/fill_timing
+FILL_TIMING_GDS ?= $(FLOW)/final/$(TOP).gds
+FILL_TIMING_LAYERS ?=
+FILL_TIMING_DEF ?= $(FLOW)/final/$(TOP).def
+FILL_TIMING_ENV = FILL_TIMING_OUT=$(abspath $(FILL_TIMING_OUT)) FILL_TIMING_DEF=$(abspath $(FILL_TIMING_DEF))
+FILL_TIMING_RUN = $(PIN) openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/fill_timing.tcl
+FILL_TIMING_MODES = func:$(abspath $(FUNC_SDC)) shift:$(abspath $(SHIFT_SDC)) capture:$(abspath $(CAPTURE_SDC))
+
+.PHONY: fill-timing fill-timing-bad
+fill-timing: scripts/fill_timing.tcl scripts/fill_timing.py
+	mkdir -p $(FILL_TIMING_OUT)
+	$(PIN) $(FILL_PYTHON) scripts/fill_timing.py shapes $(FILL_TIMING_GDS) $(FILL_TIMING_OUT)/fill_boxes.txt \
+	  $(if $(FILL_TIMING_LAYERS),--layers $(FILL_TIMING_LAYERS)) > $(FILL_TIMING_OUT)/shapes.log 2>&1 \
+	  || { cat $(FILL_TIMING_OUT)/shapes.log; exit 1; }
+	grep '^FILL_TIMING' $(FILL_TIMING_OUT)/shapes.log
+	export $(FILL_TIMING_ENV) FILL_TIMING_STEP=extract; \
+	for parasitics in plain fill; do \
+	  boxes=; [ $$parasitics = fill ] && boxes=$(abspath $(FILL_TIMING_OUT))/fill_boxes.txt; \
+	  log=$(FILL_TIMING_OUT)/extract_$$parasitics.log; \
+	  FILL_TIMING_NAME=$$parasitics FILL_TIMING_BOXES=$$boxes $(FILL_TIMING_RUN) > $$log 2>&1 \
+	    || { tail -30 $$log; exit 1; }; \
+	  grep '^FILL_TIMING' $$log; \
+	done
+	export $(FILL_TIMING_ENV) FILL_TIMING_STEP=time; status=0; \
+	for corner in slow fast; do for pair in $(FILL_TIMING_MODES); do for parasitics in plain fill; do \
+	  log=$(FILL_TIMING_OUT)/time_$${pair%%:*}_$${corner}_$$parasitics.log; \
+	  FILL_TIMING_CORNER=$$corner FILL_TIMING_MODE=$${pair%%:*} FILL_TIMING_SDC=$${pair#*:} FILL_TIMING_NAME=$$parasitics \
+	    $(FILL_TIMING_RUN) > $$log 2>&1 || { grep '^FILL_TIMING FAIL' $$log || tail -30 $$log; status=1; }; \
+	done; done; done; \
+	$(FILL_PYTHON) scripts/fill_timing.py summary $(FILL_TIMING_OUT) || status=1; \
+	exit $$status
+
+fill-timing-bad: $(FILL_TIMING_OUT)/fill.spef
+	mkdir -p $(FILL_TIMING_OUT)/bad
+	! $(MAKE) --no-print-directory fill-timing FILL_TIMING_LAYERS=tests/cases/fill_layers_unmatched.txt \
+	  FILL_TIMING_OUT=$(FILL_TIMING_OUT)/bad > $(FILL_TIMING_OUT)/bad/layers.log 2>&1
+	grep '^FILL_TIMING FAIL: no fill shapes on' $(FILL_TIMING_OUT)/bad/layers.log
+	sed -f tests/cases/core_period_short.sed $(FUNC_SDC) > $(FILL_TIMING_OUT)/bad/func.sdc
+	! cmp -s $(FUNC_SDC) $(FILL_TIMING_OUT)/bad/func.sdc
+	! env FILL_TIMING_DEF=$(abspath $(FILL_TIMING_DEF)) FILL_TIMING_OUT=$(abspath $(FILL_TIMING_OUT))/bad \
+	  FILL_TIMING_SPEF_IN=$(abspath $(FILL_TIMING_OUT)) \
+	  FILL_TIMING_STEP=time FILL_TIMING_CORNER=slow FILL_TIMING_MODE=func FILL_TIMING_NAME=fill \
+	  FILL_TIMING_SDC=$(abspath $(FILL_TIMING_OUT))/bad/func.sdc $(FILL_TIMING_RUN) > $(FILL_TIMING_OUT)/bad/period.log 2>&1
+	grep '^FILL_TIMING FAIL: negative setup slack with fill in func at slow' $(FILL_TIMING_OUT)/bad/period.log
+
 # LANDING SUMMARY
 # Reached only when every step of ci has passed, since make stops at the first failure.
-CI_STEPS := stitch check-floorplan equiv early function bench-fourstate
+CI_STEPS := stitch check-floorplan check-chain-ends equiv early function bench-fourstate
 ci:
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -71,3 +71,16 @@ for {set group 0} {$group < 3} {incr group} {
   set_false_path -hold -from [lindex $group_flops $group] \
     -to [get_pins -of_objects $later_flops -filter "lib_pin_name == D"]
 }
+
+# FUNCTIONAL INPUTS
+# While scan_en is high every scan flop loads SCD, so a data input that reaches a D pin is not
+# taken. The scan shift simulation of the final netlist drives the chains through the same pads
+# and finds every bit where it belongs, which it would not if a D pin were loaded.
+set_false_path -from [get_ports {in_data* spi_mosi spi_cs_n}] \
+  -to [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
+
+# OUTPUTS OUTSIDE THE CHAINS
+# Only out_data[7:0] carry scan data in shift. The other outputs follow their flops' chain
+# bits and are not strobed by the tester until shift ends.
+set_false_path -to [get_ports {out_data[8] out_data[9] out_data[10] out_data[11] out_data[12]
+  out_data[13] out_data[14] out_data[15] out_valid out_clk spi_miso}]

@@ -115,6 +115,32 @@ for {set group 0} {$group < 4} {incr group} {
   puts "STITCH group $group: $count flops"
 }
 
+# PORT REGISTERS
+# The chain ends are clocked apart from the rest of the shift clock by the stagger, and
+# sign-off lets registers clocked apart stand only outside the functional port paths. So no
+# chain may start or end on a flop of such a path (from the data inputs, or to any output), nor
+# in a port clock's domain, where the scan-in path would make a head a port register.
+set port_flops {}
+foreach cell [all_registers -clock [get_clocks $port_clocks] -cells] {
+  dict set port_flops [get_full_name $cell] 1
+}
+set data_inputs [get_ports $functional_data_inputs]
+set port_pins [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+  [get_fanin -to [all_outputs] -startpoints_only -flat]]
+foreach pin $port_pins {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} { continue }
+  dict set port_flops [string range $name 0 [expr {[string last / $name] - 1}]] 1
+}
+puts "STITCH [dict size $port_flops] cells on functional port paths"
+if {[dict size $port_flops] == 0} { error "scan stitch: no cell found on a functional port path" }
+proc port_free {unit} {
+  foreach inst $unit {
+    if {[dict exists $::port_flops [string map {\\[ [ \\] ]} [$inst getName]]]} { return 0 }
+  }
+  return 1
+}
+
 # SLICES
 # Each group is cut into one slice a chain, by height, with equal flop counts. Chain 0 takes
 # the southern slice, next to its scan-in pad.
@@ -133,6 +159,37 @@ for {set group 0} {$group < 4} {incr group} {
     incr count [llength $unit]
     if {$chain < $scan_chains - 1 && $count >= round(double($total) * ($chain + 1) / $scan_chains)} { incr chain }
   }
+}
+
+# CHAIN ENDS
+# Each chain starts and ends on a register named in the settings, which moves into the
+# chain's slice if the cut by height put it elsewhere. Named ends keep the sign-off's list of
+# registers clocked apart the same from one layout to the next.
+proc register_name {inst} {
+  return [regsub {\$.*$} [string map {\\[ [ \\] ]} [$inst getName]] {}]
+}
+proc move_unit {name group chain where} {
+  foreach key [dict keys $::slices $group,*] {
+    set slice [dict get $::slices $key]
+    for {set index 0} {$index < [llength $slice]} {incr index} {
+      set unit [lindex $slice $index]
+      if {[lsearch -exact [lmap inst $unit { register_name $inst }] $name] < 0} { continue }
+      if {![port_free $unit]} { error "scan stitch: chain end $name lies on a functional port path" }
+      dict set ::slices $key [lreplace $slice $index $index]
+      set target [dict get $::slices $group,$chain]
+      if {$where == "first"} {
+        dict set ::slices $group,$chain [concat [list $unit] $target]
+      } else {
+        dict set ::slices $group,$chain [concat $target [list $unit]]
+      }
+      return
+    }
+  }
+  error "scan stitch: chain end $name is no flop of group $group"
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  move_unit [lindex $scan_chain_heads $chain] 0 $chain first
+  move_unit [lindex $scan_chain_tails $chain] 3 $chain last
 }
 
 # ORDER
@@ -244,7 +301,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set wire 0.0
   set longest_hop 0.0
   for {set group 0} {$group < 4} {incr group} {
-    foreach unit [nearest_order [dict get $slices $group,$chain] $point] {
+    set slice [dict get $slices $group,$chain]
+    if {$group == 0} {
+      set head [lindex $slice 0]
+      set order [concat [list $head] [nearest_order [lrange $slice 1 end] [center [lindex $head end]]]]
+    } elseif {$group == 3} {
+      set order [concat [nearest_order [lrange $slice 0 end-1] $point] [list [lindex $slice end]]]
+    } else {
+      set order [nearest_order $slice $point]
+    }
+    if {$group < 3 && ![port_free [lindex $order end]]} {
+      # The lockup latch after the group takes the core clock in func, so the flop before it
+      # must be of the core clock's domain too. The last such unit moves to the end.
+      for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
+        if {[port_free [lindex $order $index]]} { break }
+      }
+      if {$index == 0} { error "scan stitch: chain $chain has no core clock flop to end group $group" }
+      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    }
+    foreach unit $order {
       foreach inst $unit {
         if {$previous_group >= 0 && $group != $previous_group} {
           # Lockup latch on the launching group's clock: it holds while that clock is high,

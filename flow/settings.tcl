@@ -22,6 +22,21 @@ set scan_twin {
 set scan_chains 8
 set scan_in_pad u_pad_in_data_%d
 set scan_out_pad u_pad_out_data_%d
+set functional_data_inputs {in_data* spi_mosi spi_cs_n}
+set port_clocks {in_clk spi_sclk clk_half}
+# Chain k starts at the k-th head (flop group 0) and ends at the k-th tail (group 3).
+set scan_chain_heads {
+  u_core.u_reg_bank.start_phase_value[0][0] u_core.u_reg_bank.start_phase_value[0][1]
+  u_core.u_reg_bank.start_phase_value[1][0] u_core.u_reg_bank.start_phase_value[1][1]
+  u_core.u_reg_bank.start_phase_value[2][0] u_core.u_reg_bank.start_phase_value[2][1]
+  u_core.u_reg_bank.start_phase_value[3][0] u_core.u_reg_bank.start_phase_value[3][1]
+}
+set scan_chain_tails {
+  u_core.u_framer.queue_number[0][0] u_core.u_framer.queue_number[1][0]
+  u_core.u_framer.queue_number[2][0] u_core.u_framer.queue_number[3][0]
+  u_core.u_framer.queue_number[4][0] u_core.u_framer.queue_number[5][0]
+  u_core.u_framer.queue_number[6][0] u_core.u_framer.queue_number[7][0]
+}
 set shift_group_muxes {*u_group_mux0.u_cell *u_group_mux1.u_cell *u_group_mux2.u_cell *u_group_mux3.u_cell}
 # Test-mode clock muxes of the other domains, by the group whose clock they take in test mode
 set domain_muxes {

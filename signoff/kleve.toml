@@ -92,6 +92,30 @@ name = ["u_core.u_in_capture.rise_word*"]
 reason = "falling-edge DDR capture registers, clocked apart from the rising-edge ones by the in_clk pad's slower falling edge"
 
 
+# SCAN CHAIN ENDS
+# In shift each chain starts in flop group 0 and ends in group 3, three delay steps later, so
+# its first and last flops sit far from the shift clock's mean arrival by design. The chain
+# ends are named in the layout settings and lie off the functional port paths and out of the
+# port clocks' domains, so this list takes nothing out of the functional port skew check.
+[[timing.offset]]
+name = ["u_core.u_reg_bank.start_phase_value[0][0]$*",
+        "u_core.u_reg_bank.start_phase_value[0][1]$*",
+        "u_core.u_reg_bank.start_phase_value[1][0]$*",
+        "u_core.u_reg_bank.start_phase_value[1][1]$*",
+        "u_core.u_reg_bank.start_phase_value[2][0]$*",
+        "u_core.u_reg_bank.start_phase_value[2][1]$*",
+        "u_core.u_reg_bank.start_phase_value[3][0]$*",
+        "u_core.u_reg_bank.start_phase_value[3][1]$*",
+        "u_core.u_framer.queue_number[0][0]$*",
+        "u_core.u_framer.queue_number[1][0]$*",
+        "u_core.u_framer.queue_number[2][0]$*",
+        "u_core.u_framer.queue_number[3][0]$*",
+        "u_core.u_framer.queue_number[4][0]$*",
+        "u_core.u_framer.queue_number[5][0]$*",
+        "u_core.u_framer.queue_number[6][0]$*",
+        "u_core.u_framer.queue_number[7][0]$*"]
+reason = "scan chain heads in shift group 0 and tails in group 3, clocked apart by the shift clock stagger"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
