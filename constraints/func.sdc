@@ -56,8 +56,9 @@ set_output_delay -clock out_clk -min -1.0 $output_bus
 
 # SPI
 set spi_budget [expr {0.4 * $spi_period}]
-set_input_delay -clock spi_sclk -max $spi_budget [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+# A mode 0 host changes spi_mosi and spi_cs_n after falling edges of spi_sclk.
+set_input_delay -clock spi_sclk -clock_fall -max $spi_budget [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay -clock spi_sclk -max $spi_budget [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
