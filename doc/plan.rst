@@ -192,8 +192,9 @@ Pads
 =====  =====  ==============================================================================
 Edge   Pads   Contents
 =====  =====  ==============================================================================
-north  16     ``clk`` (first from the northwest corner), ``rst_n``, ``test_mode``, ``scan_en``, four SPI,
-              VDD, VSS, three IOVDD and three IOVSS at the east end
+north  16     ``clk`` (first from the northwest corner), ``rst_n``, ``test_mode``, ``scan_en``,
+              ``spi_cs_n``, ``spi_sclk``, VDD, VSS, ``spi_mosi``, ``spi_miso``, three IOVDD and
+              three IOVSS at the east end
 west   21     ``in_data[15:8]``, ``in_clk``, ``in_data[7:0]``, VDD, VSS, IOVDD, IOVSS
 east   20     ``out_data[15:8]``, ``out_clk``, ``out_valid``, ``out_data[7:0]``, VDD, VSS
 south  10     two VDD, two VSS, three IOVDD and three IOVSS at the east end

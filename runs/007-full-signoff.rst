@@ -11,7 +11,7 @@ open.
 Figure                      Slow          Fast
 ==========================  ============  ============
 setup slack, func           0.583 ns      2.18 ns
-hold slack, func            0.333 ns      0.113 ns
+hold slack, func            0.299 ns      0.113 ns
 setup slack, shift          2.677 ns
 hold slack, shift                         0.128 ns
 setup slack, capture        5.984 ns
