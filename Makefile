@@ -184,12 +184,13 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FLOW)/final/$(TOP).odb $(VIEWS)/
 
 # SIGN-OFF RUNS
 # The whole run, then power and IR drop of the shift workload. Only one run goes at a time.
+# The whole run writes its figures to runs/signoff.csv, which is committed with its record.
 .NOTPARALLEL: signoff
 signoff: signoff-func signoff-shift ir-maps own-checks
 
 signoff-func: views $(FLOW)/synth/$(TOP).v
 	mkdir -p $(SIGNOFF_OUT)
-	$(PIN) signoff run signoff/kleve.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/kleve \
+	$(PIN) signoff run signoff/kleve.toml -j $(FLOW_THREADS) --record --out $(SIGNOFF_OUT)/kleve \
 	  > $(SIGNOFF_OUT)/kleve.log 2>&1 || { tail -30 $(SIGNOFF_OUT)/kleve.log; exit 1; }
 	tail -1 $(SIGNOFF_OUT)/kleve.log
 
