@@ -5,7 +5,7 @@ Kleve-MLD demodulates four beamformed receive lines at once. Each line arrives a
 a shared DDR port, is mixed to baseband by its own NCO, filtered by a 16-tap polyphase filter and decimated by 4 to 8,
 and leaves as 16-bit I/Q pairs in line-interleaved bursts. The filter, the decimation and the NCO follow a depth
 profile of up to 256 zones. The chip is one flat level, ``kleve`` (top module ``kleve_chip``), in IHP SG13G2 with a
-67-pad ring, seven SRAMs and about 31,000 cells, clocked at 137.5 MHz. What is seen at the ports is specified in the
+67-pad ring, seven SRAMs and about 35,000 cells, clocked at 137.5 MHz. What is seen at the ports is specified in the
 interface document; this page gives the structure, the floorplan and clocking, and derives the main sizes and margins.
 
 Clocks and modes
@@ -68,8 +68,13 @@ N_COLUMNS    samples per cycle   aggregate rate    per line
 ===========  ==================  ================  ===============
 
 The port carries 100 M words/s (one word on each edge of 50 MHz), which is 25 MS/s per line, so six columns leave 3.1%
-of margin. Five columns would spread one sample's products over three issue cycles and break the eight-cycle latency,
-so the parameter is checked to lie between 6 and 8 at elaboration.
+of margin. Five columns would give 21.5 MS/s per line, and they would also spread one sample's products over three
+issue cycles and break the eight-cycle latency, so the parameter is checked to lie between 6 and 8 at elaboration.
+
+The first estimate of the size was about 31,000 cells. The frozen RTL with six columns, the least that carries the
+port's rate, synthesizes to 34,819 cells (33,119 logic cells and 4,903 registers, run 001 and run 007), 12% over the
+estimate and well under the ceiling of 62,000. The size follows from the function at that parameter and is neither
+padded nor cut to meet the estimate.
 
 The latency from a FIFO read to the products entering the accumulators is eight cycles for every line and zone:
 
@@ -166,6 +171,11 @@ OCV, which leaves about 0.5 ns for the width of each group's arrival window. At 
 half period, and group 3 arrives near 19.2 + 2.6 = 22 ns after the edge at the pad. Chains run from group 0 (scan-in, earliest) to group 3 (scan-out) with a lockup
 latch at each group change, and group 3's scan-out reaches its pad near 29 ns, before the strobe at 32 ns.
 
+While shifting, every scan flop loads its scan input, so the shift constraints leave out the paths from the functional
+data inputs into D pins, and the tester strobes only the scan-out pads, so the other outputs are not timed in shift.
+Between groups only the setup of functional paths stays timed, since a later group's edge comes one to three steps
+after the launch.
+
 Test structure
 --------------
 
@@ -176,6 +186,13 @@ stage and the framer, at the east edge next to the scan-out pads. In test mode t
 take group 0's clock through their own muxes, the inversions ahead of falling-edge registers are bypassed, the SRAM
 clocks are stopped and every asynchronous reset comes from ``rst_n`` alone. The group muxes select the delay line only
 while ``scan_en`` is 1, so capture clocks all flops from the trunk.
+
+Each chain starts on a named register bank flop (``start_phase_value``) and ends on a named framer flop
+(``queue_number[k][0]``). The scan-in and scan-out flops are then clocked three delay steps apart in shift, and the
+sign-off lists them as clocked apart, which takes them out of the port skew check in every mode. For that reason they
+are chosen in the core clock domain and off every functional port path, so the functional port skew check keeps every
+register it covers. The stitch verifies both, and also ends each group's part of a chain on a core clock flop, since the
+lockup latch after it takes the core clock in func.
 
 Resets
 ------
