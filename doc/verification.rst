@@ -51,15 +51,26 @@ These checks are active in every run:
   ``spi_cs_n`` is high,
 * ``out_valid``, ``out_data``, ``out_clk`` and ``spi_miso`` at 0 while ``rst_n`` is low, and known after reset.
 
-Nothing is checked while ``scan_en`` is 1, since the chains of the final netlist then carry their own data. In
-capture mode (``test_mode`` 1, ``scan_en`` 0) the functional logic runs from ``clk`` on every netlist alike, and the
-``shift`` run checks there that ``out_clk`` changes only at rising ``clk`` edges.
+In test mode the bench checks only what holds with and without chains. On the RTL and the synthesized netlist
+the functional logic runs from ``clk`` in shift as in capture, while on the final netlist ``out_clk``, ``out_valid``
+and ``out_data[15:8]`` carry chain data in shift. Either way they change only at rising ``clk`` edges, and with
+alternating chain data ``out_clk`` changes at every edge once the chains are full. The ``shift`` run checks that:
+
+* ``out_clk``, ``out_valid`` and ``out_data[15:8]`` change only within 2 ns after a rising ``clk`` edge, in shift
+  and in capture (the runs have no cell delays, so a change comes at its edge),
+* ``out_clk`` changes after each of the last 300 rising edges of the 1,100 shift cycles. The first 800 cycles are
+  left for the chains to fill, and the final layout's chains hold 614 to 617 flops,
+* ``out_clk`` changes at least 32 times in 64 capture cycles.
+
+The ``shift`` and ``resets`` runs also pass on the synthesized netlist and on the final netlist from which the
+views were written, in Verilator with the zero-delay cell models of the scan shift check below. On the final netlist
+``out_clk`` changes 660 times in shift, and at every edge from cycle 607 on.
 
 Runs
 ----
 
-Simulated times are those of the current runs. All seven runs together take 1.7 s of wall time in the sign-off
-Verilator build (13 s unoptimized), against the 40 s budget.
+Simulated times are those of the current runs. All seven runs together take 1.5 s of wall time in the sign-off
+Verilator build (11 s unoptimized), against the 40 s budget.
 
 .. list-table::
    :header-rows: 1
@@ -102,17 +113,23 @@ Verilator build (13 s unoptimized), against the 40 s budget.
      - R3, S4
      - 142 us
    * - ``resets``
-     - ``rst_n`` at 100 ns at eight offsets across an ``in_clk`` cycle in mid-traffic, each followed at once by an
-       SPI frame 50 ns after release and by an event start launched after the third ``in_clk`` edge. ``rst_n``
-       while ``in_clk`` is stopped in mid-event, with the event start after the third edge once it runs again.
-       Each soft reset alone in mid-traffic with a memory read and an event start right after it is cleared, and
-       the input soft reset also set and cleared while ``in_clk`` is stopped. ``STATUS`` must stay 0 after the
-       input soft reset alone. The datapath reset cuts a burst, drops memory accesses and input while set, and
-       restarts event numbering. Frames cut by ``spi_cs_n`` at 50 ns, a short frame, a long frame, ``spi_cs_n``
-       rising 25 ns after the last bit of a write, ``rst_n`` inside a frame whose tail is a whole write frame,
-       ``rst_n`` at eight offsets from 3 to 411 ns after the last bit of a memory write, and all resets together.
+     - ``rst_n`` at 100 ns in mid-traffic, twice at each of eight offsets across an ``in_clk`` cycle, each followed
+       by an SPI frame 50 ns after release. The first time an event start launched after the first ``in_clk``
+       edge must be dropped and the next, after the third edge, admitted. The second time the event start comes
+       after the second edge, or after the third where the first edge comes within 8 ns of the release.
+       ``EVENT_COUNT`` is read after each. ``rst_n`` while ``in_clk`` is stopped in mid-event, with the event
+       start after the second edge once it runs again. Each soft reset alone at its shortest in mid-traffic, set
+       and cleared by frames 50 ns apart: an event start launched after the first edge that follows the last bit
+       of the clearing frame must be dropped, one after the second edge past the write's 400 ns bound admitted,
+       and a memory read is the next frame. The input soft reset also set and cleared while ``in_clk`` is
+       stopped. ``STATUS`` must stay 0 after the input soft reset alone. The datapath reset cuts a burst, drops
+       memory accesses and input while set, and restarts event numbering. Frames cut by ``spi_cs_n`` at 50 ns, a
+       short frame, a long frame, ``spi_cs_n`` rising 25 ns after the last bit of a write, ``rst_n`` inside a
+       frame whose tail is a whole write frame, ``rst_n`` at eight offsets from 3 to 411 ns after the last bit of
+       a memory write, and all resets together with the event start after the second edge that follows
+       ``rst_n``.
      - R4, R5, S2, S4, S6
-     - 349 us
+     - 494 us
    * - ``spi``
      - Reset values of every register and of unmapped addresses, read and write of every RW register with unused
        bits set, ``ZONES`` 300 read back, writes to read-only registers, RW1C of ``STATUS``, clear of
@@ -124,9 +141,9 @@ Verilator build (13 s unoptimized), against the 40 s budget.
      - A short event, then ``test_mode`` and ``scan_en`` at 1 with ``clk`` at 40 ns for 1,100 cycles of alternating
        data on ``in_data[7:0]`` and ``spi_cs_n`` high, entered and left with ``rst_n`` low across ``test_mode`` and
        the clock stopped low for ``scan_en``. Then capture: ``scan_en`` at 0, ``rst_n`` pulsed to clear what the
-       chains left, and 64 cycles at 40 ns in which ``out_clk`` must change at least 32 times and only within 2 ns
-       of a rising ``clk`` edge. Afterwards every configured memory word is read back and an event runs again.
-       Prints ``shift_start_ns`` and ``shift_end_ns`` for the shift power window.
+       chains left, and 64 cycles at 40 ns. The test mode checks above apply to both. Afterwards every configured
+       memory word is read back and an event runs again. Prints ``shift_start_ns`` and ``shift_end_ns`` for the
+       shift power window.
      - R6
      - 132 us
    * - spare
@@ -152,6 +169,23 @@ The other findings are timing and layout cases (R9 to R12) and are covered by si
 side of R10 and R12: ``spi_miso`` moves on rising edges only, and output data change 1.5 core cycles ahead of each
 rising ``out_clk`` edge.
 
+First event start after a reset
+-------------------------------
+
+The interface specification used to admit an event start only after the third rising ``in_clk`` edge that follows a
+reset. A run of the RTL outside the bench launched the event start after the first, second and third edge that
+follow the release of ``rst_n``, at the eight release points of the ``resets`` run and with ``in_clk`` stopped
+through the reset. At every point the start after the first edge was dropped and those after the second and third
+were admitted. The
+specification now gives the second edge, and one edge more where the first edge comes within 8 ns of the release,
+since ``rst_n`` may reach a synchronizer up to one core period (7.27 ns) after the pin. The bench checks both sides.
+
+A soft reset ends when the clearing write completes, and the pins only bound that time (within 400 ns of the last
+bit). In the same runs an event start after the first edge that followed the end of the clearing frame, 50 ns after
+its last bit, was already admitted, so the write completes well inside its bound. The bench puts the admitted start
+after the bound, and the dropped one after the first edge that follows the last bit, which the completion cannot
+precede.
+
 Not covered
 -----------
 
@@ -165,8 +199,25 @@ Not covered
 Mutants
 ~~~~~~~
 
-Of the 30 mutants of the last sign-off draw, 25 were caught and five change nothing that a run can see. The two reset mutants were
-also made by hand on a copy of the RTL, and all seven runs pass on it.
+Of the 30 mutants of the sign-off draw, 26 are caught (86.7%, against a bar of 85%), and all 20 of the control
+draw. The function checks of sign-off (lock, design, bench, coverage and mutants) were run at commit 975199b, before
+the test mode and reset checks above, and at 6194f54, which adds them. They caught 25 and 26 of the 30. The new
+checks catch one mutant of the draw:
+
+* ``kleve_core``, input of the shift delay line stuck at 0. No group clock runs in shift, and the ``shift`` run
+  fails with ``out_clk`` unchanged over all of the last 300 edges.
+
+The earliest event start after each reset was also seen to fail on copies of the RTL with a one-stage and a
+three-stage ``in_clk`` reset synchronizer. With one stage, the start after the first edge was admitted at all eight
+release points. With three, the start after the second edge was dropped. A copy in which the input soft reset holds
+capture for only 128 core cycles failed on the start after the first edge that follows the clearing frame. The
+check that the outputs follow rising edges in shift failed on two copies of the final netlist, one with the
+``out_valid`` flop and one with the ``out_clk`` flop clocked from the inverted clock, with changes 20 ns after the
+rising edges. The bench's own guards failed as intended on a run with 500 shift cycles and on edges counted from a
+time that an edge had already passed.
+
+Four mutants change nothing that a run can see. The two reset mutants were also made by hand, each on a copy of the
+RTL, and all seven runs pass on both, the new checks included.
 
 .. list-table::
    :header-rows: 1
@@ -177,30 +228,32 @@ also made by hand on a copy of the RTL, and all seven runs pass on it.
      - Reason
    * - ``reset_mux``, select of the FIFO read-side reset synchronizer
      - stuck at 1
-     - The read side then leaves reset as soon as its reset source rises instead of two ``clk`` edges later. Both
-       sides of the FIFO are reset from the same source, and the write side leaves reset two ``in_clk`` edges after
-       it and writes no earlier than two edges later still. At the rated clocks the read side sees an empty FIFO
-       in both cases. In test mode the select is 1 anyway.
+     - The read side then leaves reset as soon as its reset source rises instead of two ``clk`` edges (14.5 ns)
+       later. Both sides are reset from the same source. The write side leaves reset at the second ``in_clk``
+       edge, and the first pair that it can take is written at the fourth edge, at least 60 ns after the source
+       rose. At the rated clocks the read side is out of reset long before, in both cases. A difference needs a
+       ``clk`` period above 30 ns across the end of an input reset, and then the read side only sees the first
+       pairs two ``clk`` periods sooner. If the FIFO fills in that time, the mutant can admit a group that the
+       design aborts. The specification leaves the datapath's read latency free, so either outcome meets it. In
+       test mode the select is 1 anyway.
    * - ``output_stage``, product of the Q path
      - bit 7 inverted
      - Exactly equivalent. The rounding constant 2^19 has no bit below bit 19, so no carry from bit 7 can reach
        bit 20, and the shift drops bits 19 to 0.
-   * - ``kleve_core``, input of the shift delay line
-     - stuck at 0
-     - The delay line clocks flop groups 1 to 3 in shift mode only, where nothing can be checked on the RTL, and
-       ``rst_n`` clears every flop before capture or functional mode. The scan shift simulation of the final netlist
-       covers it. The line itself is kept out of the draw, since its delays are its function; in an earlier draw its
-       last tap, stuck at 0, survived for the same reason.
    * - ``in_capture``, data of the abort mark
      - one bit of the constant inverted
      - The datapath reads no data from an abort mark, and a FIFO entry is read as a sample only after a pair has
        overwritten it.
    * - ``sync_2ff``, first stage of the read pointer synchronizer on the write side
      - never reset
-     - The stage takes the read pointer at the first ``in_clk`` edge after the reset source rises, while the write
-       side is still held in reset by its synchronizer, and the read pointer is then 0 because the read side is
-       reset from the same source. In test mode ``rst_n`` bypasses the synchronizer, so a stale value reaches the
-       FIFO level for one cycle, but capture cannot write before its second edge.
+     - The stage takes the read pointer at every ``in_clk`` edge, in reset or not. After a reset the second stage
+       is held through the second edge, so it first takes the first stage at the third edge. The first stage then
+       holds the read pointer of the second edge, which is 0, because nothing can have been written or read
+       before it. In test mode ``rst_n`` bypasses the synchronizer, and if ``clk`` was stopped through the reset,
+       the second stage takes a read pointer from before the reset at the first edge. The FIFO level is then
+       wrong until the second edge. A write at the second edge would come from the pair taken at the first edge,
+       whose rising word is still the capture register's reset value (idle), so nothing is written and no output
+       changes.
 
 Coverage
 ~~~~~~~~
