@@ -311,7 +311,8 @@ Test mode
 
 With ``test_mode`` at 1 every flop is on a scan chain. Eight chains run from ``in_data[k]`` to ``out_data[k]``
 (k = 0 to 7), balanced within 5%. With ``scan_en`` at 1 the chains shift on rising edges of ``clk`` at up to 25 MHz;
-inputs are applied up to 8 ns after a falling edge, and outputs are valid 8 ns before each rising edge. With
+inputs are applied up to 8 ns after a falling edge, ``out_data[7:0]`` is valid 8 ns before each rising edge, and
+``rst_n`` is held high. With
 ``scan_en`` at 0 a clock pulse captures. In test mode every flop is clocked on the rising edge of ``clk``, the
 ``in_clk`` and ``spi_sclk`` domains and the output clock register included, so with ``scan_en`` at 0 the functional
 logic runs from ``clk`` alone and ``out_clk`` changes only after rising ``clk`` edges. In test mode every asynchronous reset comes from ``rst_n`` alone, the SRAM
@@ -319,6 +320,7 @@ clocks are stopped, and ``rst_n`` must be held low while ``test_mode`` changes. 
 is low and stopped.
 
 ``out_clk``, ``out_valid`` and ``out_data[15:8]`` come from flops of the chains. While ``scan_en`` is 1 they change
-only after rising ``clk`` edges and are valid 8 ns before each rising edge, as the scan outputs are. When every bit of
+only after rising ``clk`` edges, but they carry no chain and the tester does not strobe them, so no valid window is
+given for them in shift (nor for ``spi_miso``). When every bit of
 ``in_data[7:0]`` changes at every cycle, ``out_clk`` changes after every rising edge once that data has passed the
 longest chain.
