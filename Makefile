@@ -24,7 +24,7 @@ final: $(FLOW)/final/$(TOP).odb
 gds: $(FLOW)/final/$(TOP).gds
 picture: $(FLOW)/$(TOP)_placed.png
 pictures: picture $(FLOW)/$(TOP)_clock.png $(FLOW)/$(TOP)_routed.png
-ci: stitch check-floorplan check-chain-ends
+ci: stitch check-floorplan check-chain-ends check-pin-table
 
 # SYNTHESIS
 $(FLOW)/synth/$(TOP).v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
@@ -183,10 +183,11 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FLOW)/final/$(TOP).odb $(VIEWS)/
 	export $(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$*; $(call run_views,$(FLOW)/views/model_$*)
 
 # SIGN-OFF RUNS
-# The whole run, then power and IR drop of the shift workload. Only one run goes at a time.
+# The whole run, then power and IR drop of the shift workload, then the project's own checks
+# and the timing with the metal fill. Only one run goes at a time.
 # The whole run writes its figures to runs/signoff.csv, which is committed with its record.
 .NOTPARALLEL: signoff
-signoff: signoff-func signoff-shift ir-maps own-checks
+signoff: signoff-func signoff-shift ir-maps own-checks fill-timing
 
 signoff-func: views $(FLOW)/synth/$(TOP).v
 	mkdir -p $(SIGNOFF_OUT)
@@ -292,7 +293,7 @@ FILL_TIMING_RUN = $(PIN) openroad -no_splash -threads $(FLOW_THREADS) -exit scri
 FILL_TIMING_MODES = func:$(abspath $(FUNC_SDC)) shift:$(abspath $(SHIFT_SDC)) capture:$(abspath $(CAPTURE_SDC))
 
 .PHONY: fill-timing fill-timing-bad
-fill-timing: scripts/fill_timing.tcl scripts/fill_timing.py
+fill-timing: scripts/fill_timing.tcl scripts/fill_timing.py $(FILL_TIMING_GDS) $(FILL_TIMING_DEF)
 	mkdir -p $(FILL_TIMING_OUT)
 	$(PIN) $(FILL_PYTHON) scripts/fill_timing.py shapes $(FILL_TIMING_GDS) $(FILL_TIMING_OUT)/fill_boxes.txt \
 	  $(if $(FILL_TIMING_LAYERS),--layers $(FILL_TIMING_LAYERS)) > $(FILL_TIMING_OUT)/shapes.log 2>&1 \
@@ -330,7 +331,7 @@ fill-timing-bad: $(FILL_TIMING_OUT)/fill.spef
 
 # LANDING SUMMARY
 # Reached only when every step of ci has passed, since make stops at the first failure.
-CI_STEPS := stitch check-floorplan check-chain-ends equiv early function bench-fourstate
+CI_STEPS := stitch check-floorplan check-chain-ends check-pin-table equiv early function bench-fourstate
 ci:
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
