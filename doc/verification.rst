@@ -303,8 +303,8 @@ Scan shift
 ``tb/scan/tb_scan_shift.sv`` shifts patterns through every chain of the final netlist. It runs twice:
 
 * ``make scan-shift`` runs ``scripts/scan_shift.sh``, which simulates it in Verilator. The cells are zero-delay
-  models that Yosys makes from the Liberty functions, and the pads and the clock gate, which have no Liberty
-  function, take the bench's models in ``tb/kit_cell_models.v``. The run is made from two random start states, and
+  models that the synthesis program writes from the Liberty functions, and the pads and the clock gate, which have
+  no Liberty function, take the bench's models in ``tb/kit_cell_models.v``. The run is made from two random start states, and
   a bit that depends on the start state differs between them.
 * ``make scan-shift-fourstate`` runs it in the four-state simulator with the kit's own cell models and without their
   specify blocks, so every register starts unknown and an unknown bit at ``out_data`` is seen as such.
@@ -312,9 +312,12 @@ Scan shift
 Both take the kit's SRAM models and read the chain lengths from ``chains.txt``. The bench does this:
 
 * ``rst_n`` is low while ``test_mode`` rises, ``scan_en`` rises with ``clk`` stopped low, four clock pulses follow in
-  reset, and ``rst_n`` then stays high. ``spi_cs_n`` is high throughout.
-* ``clk`` runs at 40 ns for 1,991 cycles. Inputs change 4 ns after each falling edge and ``out_data`` is strobed
-  8 ns before each rising edge.
+  reset, and ``rst_n`` then stays high.
+* ``clk`` runs at 40 ns for about 2,000 cycles. Inputs change 4 ns after each falling edge and ``out_data`` is
+  strobed 8 ns before each rising edge.
+* The inputs outside the chains (``in_data[15:8]``, the SPI pins and ``in_clk``) take random values in every
+  cycle. Many of them reach D pins of scan flops, and ``in_data[7:0]`` reach the D pins of the capture registers as
+  well as the chain heads, so a flop that loaded its D input while shifting would corrupt its chain.
 * Each chain takes 640 cycles of alternating data (in opposite phase on neighbouring chains), a single one in
   zeros at a cycle of its own, and 640 pseudo-random bits from a seed of its own, followed by zeros.
 * Each bit must come out at ``out_data[k]`` exactly L cycles after it went in at ``in_data[k]``, where L is the
@@ -336,6 +339,30 @@ It does not check:
   and the layout figures below cover the stagger),
 * the first L strobes of each chain, which show what reset left and include flops without a reset,
 * capture mode.
+
+Timing exceptions inside one clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift constraints hold three exceptions inside the shift clock. Each rests on the scan flop's function (with
+``SCE`` at 1 the flop loads ``SCD``, whatever its D input does) and on the scan shift run above as its assertion.
+
+* Hold is not checked on functional paths from one flop group into the D pins of a later group. The later group's
+  edge comes one to three delay steps after the launch, and the D pin is not loaded while shifting.
+* The paths from the functional data inputs into D pins are false, for the same reason. The run drives every such
+  input at random and finds every chain bit in place.
+* The paths to the outputs outside the chains are false, since the tester does not strobe them while shifting (the
+  interface specification, section Test mode).
+
+The functional constraints have no multicycle path and no false path inside one clock. Their exceptions are the
+bounds on the asynchronous reset and on the crossings between clocks.
+
+Chain ends
+~~~~~~~~~~
+
+``make check-chain-ends`` (in CI) holds the first and last flop of every chain in ``chains.txt`` to the sign-off's list
+of registers clocked apart, so that list never drifts from the stitch. It was seen to fail on a chain list with chain
+0's first flop removed (``tests/cases/chain_ends_moved.sed``), with two differences, and it also failed on the chains
+of run 007, whose ends were chosen by distance.
 
 Outputs known after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~

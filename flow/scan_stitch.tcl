@@ -175,8 +175,35 @@ proc move_unit {name group chain where} {
       set unit [lindex $slice $index]
       if {[lsearch -exact [lmap inst $unit { register_name $inst }] $name] < 0} { continue }
       if {![port_free $unit]} { error "scan stitch: chain end $name lies on a functional port path" }
-      dict set ::slices $key [lreplace $slice $index $index]
-      set target [dict get $::slices $group,$chain]
+      set slice [lreplace $slice $index $index]
+      set target [expr {$key == "$group,$chain" ? $slice : [dict get $::slices $group,$chain]}]
+      if {$key != "$group,$chain"} {
+        # The chain's unit nearest in height to the end, and of its size, goes the other way,
+        # so every chain keeps its share of the group.
+        set moved_y [lindex [center [lindex $unit 0]] 1]
+        set best -1
+        set best_distance inf
+        set position 0
+        foreach other $target {
+          set names [lmap inst $other { register_name $inst }]
+          set named [expr {[llength [lsearch -all -inline -exact [concat $::scan_chain_heads $::scan_chain_tails] [lindex $names 0]]] > 0}]
+          set distance [expr {abs([lindex [center [lindex $other 0]] 1] - $moved_y)}]
+          if {!$named && [llength $other] == [llength $unit] && $distance < $best_distance} {
+            set best $position
+            set best_distance $distance
+          }
+          incr position
+        }
+        if {$best < 0} { error "scan stitch: no unit of chain $chain can take the place of $name" }
+        # It joins the end of the other slice that holds no named end.
+        if {$where == "first"} {
+          lappend slice [lindex $target $best]
+        } else {
+          set slice [linsert $slice 0 [lindex $target $best]]
+        }
+        set target [lreplace $target $best $best]
+      }
+      dict set ::slices $key $slice
       if {$where == "first"} {
         dict set ::slices $group,$chain [concat [list $unit] $target]
       } else {

@@ -36,23 +36,34 @@ run 007 layout, SDC changes and its ends    clocks pass                     so_t
 chain ends chosen by distance               ends change with every netlist  flow_new
 named ends                                  crossings fail at two lockups   so_try4
 named ends, core clock before lockups       all seven checks pass           so_try5
+ends trade places, no duplicate head         all seven checks pass           so_try6
 ==========================================  ==============================  =============
+
+A CI run on the committed stitch then failed the floorplan check twice. Moving a named end
+into its chain's slice had left some chains with up to nine flops fewer of a group than others
+(the check allows two), so each end now trades places with the chain's unit nearest to it in
+height. And where a named head already lay in its own chain's slice, the stitch listed it twice,
+so the head was stitched once from the pad and again later in the chain, and chain 5 had no
+scan load at its pad. The trial layout of ``so_try5`` had that fault too, which the sign-off
+checks cannot see. With both mended the chains are 611 to 614 flops long (0.5% apart), every
+group is shared within one flop, and the scan shift simulation passes on the final netlist of
+the trial layout ``flow_new3``.
 
 The first trial declared the shift ports as timed against the clock pin (``against = "pin"``),
 which is how the tester times them; the check still held the registers to the mean, so that
-setting was dropped. On the last trial layout the chains were 606 to 616 flops long (1.6%
-apart) and the checks ``crossings``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
-``slack`` and ``electrical`` passed::
+setting was dropped. On the last trial layout (``flow_new3``) the checks ``crossings``,
+``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``slack`` and ``electrical`` passed::
 
-    PASS  clocks       21 of 21 items passed, 205 s
+    PASS  clocks       21 of 21 items passed, 182 s
             note: 32 listed registers are not held to the mean arrival
-    PASS  crossings    13 of 13 items passed, 22 s
-    figures: period_ns=7.272 setup_slack_ns=0.27162 hold_slack_ns=0.099301
+    PASS  crossings    13 of 13 items passed, 16 s
+    figures: period_ns=7.272 setup_slack_ns=0.35526 hold_slack_ns=0.099508
 
 The functional port skew items are unchanged in number (17 ``in_clk``, 6 ``spi_sclk`` and 17
 ``clk_half`` registers). The pending row for the shift port skew was removed. The same trial
 layouts also carried the SPI input budget from the falling ``spi_sclk`` edge, which moved
-synthesis and so the whole layout. The worst functional slack at slow went from 0.583 ns
-(setup, run 007) to 0.272 ns, now the recovery of the core reset's release at the ``out_clk``
-flop, with setup at 0.529 ns. Hold at fast went from 0.113 to 0.099 ns. The SPI inputs kept
-3.45 ns at slow, on the recovery of the frame reset from ``spi_cs_n``.
+synthesis and so the whole layout. On ``so_try5`` the worst functional slack at slow went from
+0.583 ns (setup, run 007) to 0.272 ns, the recovery of the core reset's release at the
+``out_clk`` flop, with setup at 0.529 ns, and on ``so_try6`` it was 0.355 ns. Hold at fast went
+from 0.113 to 0.099 ns. The SPI inputs kept 3.45 ns at slow, on the recovery of the frame reset
+from ``spi_cs_n``.
