@@ -133,7 +133,7 @@ def table_rows(order, pads, scan_uses):
             elif signal in TEST_USE:
                 use = TEST_USE[signal]
             else:
-                use = "tester input" if direction == "in" else "tester output"
+                use = "tester input" if direction == "in" else "strobed in capture, not in shift"
             rows.append((f"{EDGE_LABELS[edge]}{position}", signal, direction, use, cell, instance))
     return rows
 
