@@ -57,8 +57,8 @@ The table is generated from the pad order of the floorplan script and the pad ri
 layout places them. North and south run from west to east and east and west from south to north, so N1 (``clk``)
 is the pad nearest the northwest corner and W1 the one nearest the southwest corner.
 
-In the test mode column, a tester input is driven by the tester and timed against the shift clock like a scan-in
-pad, and a tester output is strobed like a scan-out pad but carries no chain.
+In the test mode column, a tester input is driven by the tester, and an output marked for capture is strobed after a
+capture pulse but not while shifting, since it carries no chain.
 
 .. include:: pin_order.rst
 
@@ -105,9 +105,10 @@ both fit inside them. The slack is the worst that run 007 found on those ports a
      - valid at least 6.0 ns before and held at least 1.0 ns after each rising ``out_clk`` edge
      - setup 1.83 / 3.68 ns, hold 3.36 / 2.50 ns
    * - ``spi_mosi``, ``spi_cs_n``
-     - rising ``spi_sclk``
+     - falling ``spi_sclk``
      - input delay 0 min and 20 ns max (40% of 50 ns)
-     - settled within 20 ns after a rising edge and held until the next rising edge
+     - changed by the host after a falling edge and settled within 20 ns, so stable from 5 ns before each rising
+       edge at 20 MHz
      - setup 27.7 / 28.7 ns, hold 0.62 / 0.29 ns
    * - ``spi_miso``
      - rising ``spi_sclk``
@@ -122,14 +123,10 @@ both fit inside them. The slack is the worst that run 007 found on those ports a
 
 For ``spi_cs_n`` the figures are the recovery and removal checks of the frame logic's reset.
 
-The input budget takes ``spi_mosi`` as settled 20 ns after a rising ``spi_sclk`` edge. A mode 0 host that changes
-``spi_mosi`` on the falling edge launches it 25 ns after the rising edge at 20 MHz, which is later than the budget.
-Run 007 has 27.7 ns of setup slack there at slow, so such a host has about 22 ns left for its own delay and the
-board, but the constraints do not cover it.
-
 In shift and capture, every input other than ``test_mode`` and ``scan_en`` may change up to 8 ns after the falling
-edge of ``clk`` (input delay 0 min, 8 ns max), and every output is valid 8 ns before each rising edge (output delay
-0 min, 8 ns max). ``rst_n`` is timed in this way in capture only, since it stays high through shift.
+edge of ``clk`` (input delay 0 min, 8 ns max), and outputs are valid 8 ns before each rising edge (output delay
+0 min, 8 ns max). In shift only ``out_data[7:0]`` is timed, since the other outputs carry no chain and are not
+strobed. ``rst_n`` is timed in this way in capture only, since it stays high through shift.
 
 Board loads
 ~~~~~~~~~~~
@@ -193,7 +190,7 @@ end) clocks first and group 3 (at the scan-out end) last. In run 007 group 0 was
 21.04 to 23.51 ns after the edge at the pad, at slow. Scan-out therefore changes late in the cycle, and run 007 left
 2.68 ns of setup slack at slow against the strobe 8 ns before the next rising edge. A faster shift clock or an earlier
 strobe is not covered. ``out_clk``, ``out_valid`` and ``out_data[15:8]`` come from scan flops of group 3, so they
-change during shift as the chain data passes.
+change during shift as the chain data passes, but they have no valid window in shift.
 
 The chains of run 007, as the stitching stage built them, are:
 
