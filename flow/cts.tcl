@@ -336,6 +336,50 @@ for {set round 0} {$round < 16} {incr round} {
   global_connect
   estimate_parasitics -placement
 }
+
+# FUNC: FORWARDED CLOCK REGISTER BALANCE
+# The out_clk register's branch from the trunk is shorter than the group trees, so it came out
+# the earliest register at slow by about 0.25 ns. Buffers between its inverter and its mux
+# bring its falling-edge insertion within one buffer of the other registers' mean.
+proc late_arrival {scene pin edge} {
+  set report [with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }]
+  foreach line [split $text \n] {
+    set pattern [format {\(clk %s\) ([rf]) (\S+):(\S+) ([rf]) (\S+):(\S+)} [expr {$edge == "^" ? "\\^" : "v"}]]
+    if {[regexp $pattern $line - - rise_early rise_late - fall_early fall_late]} {
+      return [expr {$rise_late != "---" ? $rise_late : $fall_late}]
+    }
+  }
+  error "cts: no arrival of the clk [expr {$edge == "v" ? "falling" : "rising"}] edge at [get_full_name $pin]"
+}
+set forward_clock_pins [tree_sinks [[$forward_mux findITerm X] getNet]]
+if {[llength $forward_clock_pins] != 1} {
+  error "cts: the forwarded clock mux reaches [llength $forward_clock_pins] registers"
+}
+set forward_clock_pin [lindex $forward_clock_pins 0]
+set all_group_pins [concat {*}[dict values $by_group]]
+set all_group_pins [lsearch -all -inline -not -exact $all_group_pins $forward_clock_pin]
+set half_period [expr {[late_arrival func_slow [get_ports clk] v] - [late_arrival func_slow [get_ports clk] ^]}]
+for {set round 0} {$round < 8} {incr round} {
+  set register_mean [mean_arrival func_slow $all_group_pins]
+  set forward_insertion [expr {[late_arrival func_slow $forward_clock_pin v] - $half_period}]
+  puts [format "CTS forwarded clock register round %d: %.3f ns against a mean of %.3f ns" $round $forward_insertion $register_mean]
+  if {$forward_insertion >= $register_mean - 0.75 * $balance_step} { break }
+  set input [$forward_mux findITerm A0]
+  set name "clk_forward_balance_$round"
+  set buffer [odb::dbInst_create $block $balance_master $name]
+  lassign [$forward_mux getLocation] x y
+  $buffer setLocation $x [expr {$y + $row_height}]
+  $buffer setPlacementStatus PLACED
+  set feed [$input getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm X] connect $net
+  global_connect
+  estimate_parasitics -placement
+}
 detailed_placement
 
 # TIMING REPAIR
