@@ -108,6 +108,50 @@ extraction; the others are the sign-off's.
      -
      -
      - 008-decks-with-own-fill
+   * - 009
+     - 42f47da
+     - timing with the metal fill, run 007 layout
+     - 0.139 with fill (flow Liberty)
+     - 0
+     - 0.111 with fill
+     -
+     -
+     -
+     -
+     - 009-fill-timing
+   * - 010
+     - 1ffc68f
+     - shift port skew, trial layouts
+     - 0.355
+     - 0
+     - 0.0995
+     - 0
+     -
+     -
+     - 34,624 synthesized
+     - 010-shift-port-skew
+   * - 011
+     - 6194f54
+     - function checks, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 011-mutant-tests
+   * - 012
+     - 1ffc68f
+     - whole sign-off from a clean clone, SIGNOFF PASS
+     - 0.355
+     - 0
+     - 0.0995
+     - 0
+     - 0
+     - 650,114
+     - 34,624 synthesized, 41,949 placed
+     - 012-first-signoff-pass
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and compared by the
 sign-off's record check.
