@@ -1,5 +1,19 @@
 name,figure,value
-kleve,cell_area_um2,653919
+kleve,bench_line_msps,25
+kleve,bench_shift_end_ns,81019
+kleve,bench_shift_start_ns,36979
+kleve,bench_workload_end_ns,87413.1
+kleve,bench_workload_start_ns,39413.1
+kleve,cell_area_um2,651449
 kleve,core_area_um2,2.59397e+06
 kleve,die_area_um2,5.48028e+06
-kleve,synth_cells,34819
+kleve,excepted_endpoints,2274
+kleve,exceptions,16
+kleve,hold_slack_ns,0.131452
+kleve,max_delays_ns,57.272
+kleve,period_ns,7.272
+kleve,power_mw,84.8665
+kleve,setup_slack_ns,0.515604
+kleve,synth_cells,34624
+kleve,timed_endpoints,32825
+kleve,wire_length_um,2.13955e+06
