@@ -56,7 +56,7 @@ First review
        reset flops toggle with chain data, and a frame buffer can write a random word on return to func.
      - In test mode every asynchronous reset comes from ``rst_n`` alone, ``rst_n`` is low across ``test_mode`` edges,
        and SRAM enables are low while their domain is in reset.
-     - bench run ``shift``; scan shift simulation through every chain of the final netlist with ``spi_cs_n`` high (passed in run 007)
+     - bench run ``shift``; scan shift simulation through every chain of the final netlist with ``spi_cs_n`` and the other functional inputs at random (passed in run 013)
    * - R7
      - medium
      - An SPI read at 20 MHz has 25 ns from its address to its first data bit, against 100 to 150 ns of crossing and
@@ -72,7 +72,7 @@ First review
      - high
      - Eight delay cells a step give 1.87 to 1.92 ns at fast after OCV, under the 2 ns shift-window separation.
      - Eleven cells a step (2.61 ns at fast after OCV).
-     - stagger figures of the final layout stage (gaps of 2.16 ns at fast, 5.03 ns at slow in run 004); own stagger check (passed in run 007)
+     - stagger figures of the final layout stage (gaps of 2.16 ns at fast, 5.03 ns at slow in run 004); own stagger check (passed in run 013: 2.15 ns at fast, 5.06 ns at slow)
    * - R10
      - high
      - MISO launched on the falling ``spi_sclk`` edge needs 6.2 ns against the 5.0 ns that a 40% output delay leaves.

@@ -83,7 +83,7 @@ Budgets
 ~~~~~~~
 
 The budgets below hold at the chip's pins, so the source's own clock-to-data spread and the board's trace skew must
-both fit inside them. The slack is the worst that run 007 found on those ports at the slow and the fast corner.
+both fit inside them. The slack is the worst that run 013 found on those ports at the slow and the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -93,35 +93,35 @@ both fit inside them. The slack is the worst that run 007 found on those ports a
      - Reference
      - Constraint
      - At the pins
-     - Slack, run 007 (slow / fast)
+     - Slack, run 013 (slow / fast)
    * - ``in_data[15:0]``
      - both edges of ``in_clk``
      - input delay 1.0 ns min and 4.0 ns max on each edge
      - changes 1.0 to 4.0 ns after every edge, so it is stable from 6.0 ns before to 1.0 ns after each capturing edge
-     - setup 3.95 / 5.00 ns, hold 0.49 / 0.75 ns
+     - setup 3.74 / 4.90 ns, hold 0.52 / 0.74 ns
    * - ``out_data[15:0]``, ``out_valid``
      - rising ``out_clk`` at its pin
      - output delay 6.0 ns max and -1.0 ns min
      - valid at least 6.0 ns before and held at least 1.0 ns after each rising ``out_clk`` edge
-     - setup 1.83 / 3.68 ns, hold 3.36 / 2.50 ns
+     - setup 2.61 / 4.07 ns, hold 2.44 / 2.09 ns
    * - ``spi_mosi``, ``spi_cs_n``
      - falling ``spi_sclk``
      - input delay 0 min and 20 ns max (40% of 50 ns)
      - changed by the host after a falling edge and settled within 20 ns, so stable from 5 ns before each rising
        edge at 20 MHz
-     - setup 27.7 / 28.7 ns, hold 0.62 / 0.29 ns
+     - setup 4.17 / 4.33 ns, recovery 3.60 / 4.09 ns, removal 25.4 / 25.3 ns
    * - ``spi_miso``
      - rising ``spi_sclk``
      - output delay 0 min and 20 ns max (40% of 50 ns)
      - changes after a rising edge and is valid 20 ns before the next one
-     - setup 23.3 / 27.1 ns, hold 5.28 / 1.95 ns
+     - setup 23.2 / 27.0 ns, hold 5.39 / 2.01 ns
    * - ``rst_n``
      - none
      - 7.272 ns max from the pad, no hold check
      - asynchronous, released through a synchronizer in each clock domain
      -
 
-For ``spi_cs_n`` the figures are the recovery and removal checks of the frame logic's reset.
+For ``spi_cs_n`` the recovery and removal figures are those of the frame logic's reset.
 
 In shift and capture, every input other than ``test_mode`` and ``scan_en`` may change up to 8 ns after the falling
 edge of ``clk`` (input delay 0 min, 8 ns max), and outputs are valid 8 ns before each rising edge (output delay
@@ -186,13 +186,14 @@ their BIST pins are tied to 0. The order of the control pins follows the interfa
    release ``rst_n`` as at power-up.
 
 In shift the four flop groups take the clock through successive steps of a delay line, so group 0 (at the scan-in
-end) clocks first and group 3 (at the scan-out end) last. In run 007 group 0 was clocked 2.17 to 2.80 ns and group 3
-21.04 to 23.51 ns after the edge at the pad, at slow. Scan-out therefore changes late in the cycle, and run 007 left
-2.68 ns of setup slack at slow against the strobe 8 ns before the next rising edge. A faster shift clock or an earlier
+end) clocks first and group 3 (at the scan-out end) last. In run 013 group 0 was clocked 2.22 to 2.82 ns and group 3
+21.39 to 24.10 ns after the edge at the pad, at slow. Scan-out therefore changes late in the cycle, and run 013 left
+2.47 ns of setup slack at slow against the strobe 8 ns before the next rising edge. A faster shift clock or an earlier
 strobe is not covered. ``out_clk``, ``out_valid`` and ``out_data[15:8]`` come from scan flops of group 3, so they
 change during shift as the chain data passes, but they have no valid window in shift.
 
-The chains of run 007, as the stitching stage built them, are:
+The chains of run 013, as the stitching stage built them, are below. Chain k starts on the register bank flop
+``start_phase_value[k / 2][k mod 2]`` and ends on the framer flop ``queue_number[k][0]``, which the layout settings name.
 
 =====  ================  =================  ======  ==============
 Chain  Scan-in           Scan-out           Flops   Lockup latches
@@ -208,7 +209,7 @@ Chain  Scan-in           Scan-out           Flops   Lockup latches
 total                                       4,902   24
 =====  ================  =================  ======  ==============
 
-Run 007 shifted patterns through all eight chains of the final netlist and saw every bit leave after the chain's own
+Run 013 shifted patterns through all eight chains of the final netlist and saw every bit leave after the chain's own
 length, in two-state simulation from two random starts and in four-state simulation.
 
 Power and IR drop
@@ -221,32 +222,32 @@ static drop limit of 2% per rail at 1.25 times the workload power is 1.6% at the
 =========================  ==========  ===============  ===============  ====
 Workload                   Power       Drop on VDD      Drop on VSS      Run
 =========================  ==========  ===============  ===============  ====
-functional                 85.1 mW     0.55% (6.6 mV)   0.50%            007
-shift                      47.0 mW     0.21% (2.5 mV)   0.19%            007
+functional                 84.9 mW     0.545% (6.5 mV)  0.499%           013
+shift                      46.8 mW     0.209% (2.5 mV)  0.198%           013
 =========================  ==========  ===============  ===============  ====
 
-Of these figures, run 007 counts 25.6 mW (functional) and 22.6 mW (shift) in the pad cells. It gives no split
+Of these figures, run 013 counts 25.6 mW (functional) and 22.6 mW (shift) in the pad cells. It gives no split
 between the core and the I/O supplies.
 
 .. figure:: images/ir_VDD_func.png
    :width: 48%
 
-   Static drop on VDD, functional workload, run 007.
+   Static drop on VDD, functional workload, run 013.
 
 .. figure:: images/ir_VSS_func.png
    :width: 48%
 
-   Static drop on VSS, functional workload, run 007.
+   Static drop on VSS, functional workload, run 013.
 
 .. figure:: images/ir_VDD_shift.png
    :width: 48%
 
-   Static drop on VDD, shift workload, run 007.
+   Static drop on VDD, shift workload, run 013.
 
 .. figure:: images/ir_VSS_shift.png
    :width: 48%
 
-   Static drop on VSS, shift workload, run 007.
+   Static drop on VSS, shift workload, run 013.
 
 ``make ir-maps`` draws these maps again from the results of ``make signoff``.
 
@@ -268,7 +269,7 @@ naming it, for example ``make build/views/kleve_chip.lef``.
    * - netlist
      - ``kleve_chip.v``
      - the final stage's netlist, copied
-     - scan shift through every chain and outputs known after reset, run 007
+     - scan shift through every chain and outputs known after reset, run 013
    * - netlist with supplies
      - ``kleve_chip_pg.v``
      - the final stage's netlist with supply pins, copied
@@ -277,7 +278,7 @@ naming it, for example ``make build/views/kleve_chip.lef``.
      - ``kleve_chip.gds``
      - the routed layout with the kit's cell layouts, the seal ring, the project's Metal1 to Metal5 fill and the
        kit's fill for Activ, GatPoly and the top metals
-     - DRC and LVS by sign-off, run 008
+     - DRC and LVS by sign-off, run 013
    * - abstract
      - ``kleve_chip.lef``
      - the final database, with every layer that holds shapes blocked
@@ -285,7 +286,7 @@ naming it, for example ``make build/views/kleve_chip.lef``.
    * - constraints
      - ``kleve_chip_func.sdc``, ``kleve_chip_shift.sdc``, ``kleve_chip_capture.sdc`` (made with the LEF)
      - the three modes' constraints, with propagated clocks
-     - not checked as written, sign-off checked the source constraints in run 007
+     - not checked as written, sign-off checked the source constraints in run 013
    * - timing models
      - ``kleve_chip_slow_1p08V_125C.lib``, ``kleve_chip_typ_1p20V_25C.lib``, ``kleve_chip_fast_1p32V_m40C.lib``
      - the functional constraints and that corner's parasitics, with only that corner's libraries loaded
@@ -295,7 +296,7 @@ naming it, for example ``make build/views/kleve_chip.lef``.
      - extraction of the final database
      - not checked
 
-The netlist checks of run 007 ran on the final stage's netlist, which the view copies unchanged. Sign-off's
+The netlist checks of run 013 ran on the final stage's netlist, which the view copies unchanged. Sign-off's
 gate-level bench, equivalence and LVS run on a netlist that it writes itself from the final layout, and its timing
 uses its own extraction, so neither reads these views.
 
@@ -305,17 +306,11 @@ Note these limits of the views:
 * The timing models cover functional mode only, and are written without driving cells on the inputs.
 * The fast corner's model takes the SRAMs' library at -55 C, the only fast one that the kit has.
 
-Not signed off
---------------
+Sign-off status
+---------------
 
-The chip is not signed off. The last whole sign-off, run 007, ended SIGNOFF FAIL. Its DRC failures were metal
-density only, and with the project's own metal fill DRC and LVS of the final GDS pass (run 008). Two items stay open:
-
-* The mutant check caught 25 of 30 mutants (83.3%) against a bar of 85%. The five survivors are argued in the
-  verification plan, section Mutants.
-* The shift-mode port skew check fails on a spread that the design intends. It holds every port register of the
-  shift clock to one mean arrival, while scan-in registers sit in group 0 and scan-out registers in group 3, three
-  delay steps later (9.5 ns of spread at slow in run 007). The shift ports' own setup and hold pass at both
-  corners.
+Release 1.0 is signed off. The whole sign-off of its layout, run 013, ended SIGNOFF PASS with 28 checks passed and
+nothing pending, and the project's own checks and the timing with the metal fill passed in the same run. The
+release run (run 014) applied the release bars to the same layout.
 
 Nothing in the project analyses simultaneous switching of the output pads, the package or the board.

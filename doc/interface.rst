@@ -10,25 +10,25 @@ outside. The numbers below are the ones that the reference model and the testben
 Ports
 -----
 
-=============  ====  ======  ==========================================================================
-Port           Dir   Edge    Function
-=============  ====  ======  ==========================================================================
-clk            in    north   core clock, 137.5 MHz in functional mode, 25 MHz shift clock in test mode
-rst_n          in    north   chip reset, active low, asynchronous assertion
-test_mode      in    north   1 selects test mode
-scan_en        in    north   1 shifts the scan chains (test mode only)
-in_clk         in    west    forwarded input clock, 50 MHz, asynchronous to ``clk``
-in_data[15:0]  in    west    input words, one on each ``in_clk`` edge; scan-in on bits 7 to 0 in test mode
-out_clk        out   east    forwarded output clock, ``clk`` divided by 2
-out_data[15:0] out   east    output words; scan-out on bits 7 to 0 in test mode
-out_valid      out   east    1 while a burst word is on ``out_data``
-spi_sclk       in    north   SPI clock, 20 MHz at most, runs only while ``spi_cs_n`` is low
-spi_cs_n       in    north   SPI chip select, active low
-spi_mosi       in    north   SPI data in
-spi_miso       out   north   SPI data out; 0 outside the data phase of a read frame
-=============  ====  ======  ==========================================================================
+==============  ====  ======  ==========================================================================
+Port            Dir   Edge    Function
+==============  ====  ======  ==========================================================================
+clk             in    north   core clock, 137.5 MHz in functional mode, 25 MHz shift clock in test mode
+rst_n           in    north   chip reset, active low, asynchronous assertion
+test_mode       in    north   1 selects test mode
+scan_en         in    north   1 shifts the scan chains (test mode only)
+in_clk          in    west    forwarded input clock, 50 MHz, asynchronous to ``clk``
+in_data[15:0]   in    west    input words, one on each ``in_clk`` edge; scan-in on bits 7 to 0 in test mode
+out_clk         out   east    forwarded output clock, ``clk`` divided by 2
+out_data[15:0]  out   east    output words; scan-out on bits 7 to 0 in test mode
+out_valid       out   east    1 while a burst word is on ``out_data``
+spi_sclk        in    north   SPI clock, 20 MHz at most, runs only while ``spi_cs_n`` is low
+spi_cs_n        in    north   SPI chip select, active low
+spi_mosi        in    north   SPI data in
+spi_miso        out   north   SPI data out; 0 outside the data phase of a read frame
+==============  ====  ======  ==========================================================================
 
-In functional mode ``test_mode`` and ``scan_en`` are held at 0. The pin order is given in the plan.
+In functional mode ``test_mode`` and ``scan_en`` are held at 0. The pin order is given in the integration notes.
 
 Input port
 ----------
@@ -225,21 +225,21 @@ follow each other with ``spi_cs_n`` high for at least 50 ns.
 Registers
 ~~~~~~~~~
 
-=======  ============  ======  =========  =============================================================
-Address  Name          Access  Reset      Content
-=======  ============  ======  =========  =============================================================
-0x00     ID            RO      0x4B4C4D31 identification
-0x01     CONTROL       RW      0          bit 0 input_reset, bit 1 datapath_reset (soft resets, level)
-0x02     ZONES         RW      1          bits 8:0 schedule entries in use, 1 to 256; 0 acts as 1
-0x03     IDLE_FLUSH    RW      2048       bits 15:0 idle core cycles before waiting rows are sent; 0 never
-0x04     START_PHASE0  RW      0          start phase of line 0
-0x05     START_PHASE1  RW      0          start phase of line 1
-0x06     START_PHASE2  RW      0          start phase of line 2
-0x07     START_PHASE3  RW      0          start phase of line 3
-0x08     STATUS        RW1C    0          bit 0 abort, bit 1 zone_reject, bit 2 frame_overflow, bit 3 close_overflow
-0x09     ABORT_COUNT   RO/W    0          bits 15:0 aborts, saturating at 65,535; any write clears it
-0x0A     EVENT_COUNT   RO      0          bits 15:0 events started, modulo 65,536
-=======  ============  ======  =========  =============================================================
+=======  ============  ======  ==========  =================================================================================
+Address  Name          Access  Reset       Content
+=======  ============  ======  ==========  =================================================================================
+0x00     ID            RO      0x4B4C4D31  identification
+0x01     CONTROL       RW      0           bit 0 input_reset, bit 1 datapath_reset (soft resets, level)
+0x02     ZONES         RW      1           bits 8:0 schedule entries in use, 1 to 256; 0 acts as 1
+0x03     IDLE_FLUSH    RW      2048        bits 15:0 idle core cycles before waiting rows are sent; 0 never
+0x04     START_PHASE0  RW      0           start phase of line 0
+0x05     START_PHASE1  RW      0           start phase of line 1
+0x06     START_PHASE2  RW      0           start phase of line 2
+0x07     START_PHASE3  RW      0           start phase of line 3
+0x08     STATUS        RW1C    0           bit 0 abort, bit 1 zone_reject, bit 2 frame_overflow, bit 3 close_overflow
+0x09     ABORT_COUNT   RO/W    0           bits 15:0 aborts, saturating at 65,535; any write clears it
+0x0A     EVENT_COUNT   RO      0           bits 15:0 events started, modulo 65,536
+=======  ============  ======  ==========  =================================================================================
 
 Register bits that the table does not name read 0. Reads of other addresses return 0 and writes to them are ignored. ``STATUS``, ``ABORT_COUNT`` and ``EVENT_COUNT`` are
 cleared by ``rst_n`` and by the datapath soft reset; the other registers only by ``rst_n``.

@@ -73,7 +73,8 @@ issue cycles and break the eight-cycle latency, so the parameter is checked to l
 
 The first estimate of the size was about 31,000 cells. The frozen RTL with six columns, the least that carries the
 port's rate, synthesizes to 34,819 cells (33,119 logic cells and 4,903 registers, run 001 and run 007), 12% over the
-estimate and well under the ceiling of 62,000. The size follows from the function at that parameter and is neither
+estimate and well under the ceiling of 62,000. With the SPI inputs timed from the falling edge, release 1.0 synthesizes
+to 34,624 cells (run 013). The size follows from the function at that parameter and is neither
 padded nor cut to meet the estimate.
 
 The latency from a FIFO read to the products entering the accumulators is eight cycles for every line and zone:

@@ -364,6 +364,22 @@ of registers clocked apart, so that list never drifts from the stitch. It was se
 0's first flop removed (``tests/cases/chain_ends_moved.sed``), with two differences, and it also failed on the chains
 of run 007, whose ends were chosen by distance.
 
+Timing with the metal fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts the routed DEF, which holds no fill, while the GDS carries the project's Metal1 to Metal5 fill at
+0.5 um from signal metal and the kit's top-metal fill. ``make fill-timing`` (part of ``make signoff``) reads every
+fill box of the final GDS, adds the boxes to the DEF as shapes of a grounded net in OpenROAD, and extracts with the
+kit's rules once without and once with them. It then times each mode at the slow and fast corners with both, one
+mode, corner and SPEF a session, with the flow's Liberty, and fails on any negative slack with the fill. Grounded
+fill takes the full capacitance of every wire beside, above and below it, while real fill floats, so the figures
+bound the effect from above. It was seen to fail on a layer map that matches no fill
+(``tests/cases/fill_layers_unmatched.txt``) and on a core period of 3 ns (``tests/cases/core_period_short.sed``),
+which ``make fill-timing-bad`` repeats.
+
+It does not check crosstalk, the typical corner, slew and capacitance limits with the fill, or the kit's Activ and
+GatPoly fill, which lies below the metals.
+
 Outputs known after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,5 +1,5 @@
 Better tests for the surviving mutants
-=====================================
+======================================
 
 Run 007 left the mutant check open at 25 of the 30 drawn mutants (83.3%, bar 85%). Three of
 the five survivors could in principle show at the pins: the shift delay line's input stuck at
