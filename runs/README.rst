@@ -152,6 +152,28 @@ extraction; the others are the sign-off's.
      - 650,114
      - 34,624 synthesized, 41,949 placed
      - 012-first-signoff-pass
+   * - 013
+     - 8bf5365
+     - release 1.0: make signoff from a clean clone, SIGNOFF PASS
+     - 0.516
+     - 0
+     - 0.131
+     - 0
+     - 0
+     - 651,449
+     - 34,624 synthesized, 42,132 placed
+     - 013-release-signoff
+   * - 014
+     - d027ea7
+     - signoff --release on the run 013 build, SIGNOFF PASS
+     - 0.516
+     - 0
+     - 0.131
+     - 0
+     - 0
+     - 651,449
+     - 34,624 synthesized, 42,132 placed
+     - 014-release-run
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and compared by the
 sign-off's record check.
