@@ -328,8 +328,12 @@ Both take the kit's SRAM models and read the chain lengths from ``chains.txt``. 
 The script also fails if a flop or latch of ``chains.txt`` is missing from the netlist.
 
 The Verilator run was seen to fail on ``tests/cases/scan_flop_without_scan_enable.sed``, which ties ``SCE`` of the
-output stage's ``event_start`` register to 0, so that the flop loads its D input while shifting. Chain 7, which holds
-it, showed 328 mismatches from both start states and the other seven chains none. The four-state run was seen to fail
+capture register ``rise_word[12]`` to 0, so that the flop loads its D input while shifting. On the layout of run 013
+chain 2, which holds it, showed 711 and 694 mismatches from the two start states, and the other chains none. An earlier
+version of this input tied ``SCE`` of the output stage's ``event_start`` register instead. With the chain order of
+run 013 that flop follows the register that drives its D input, so it loaded the same bit either way and the run
+passed. A bad input for this check must load a D input that differs from the scan input.
+The four-state run was seen to fail
 on ``tests/cases/scan_data_unknown.sed``, which feeds an unknown value to ``SCD`` of the ``out_valid`` register.
 All 1,378 bits of chain 4, which holds it, came out unknown.
 

@@ -11,8 +11,8 @@ release run (run 014) compared it. Excerpts are in ``excerpts/013-*.txt``.
 
 ::
 
-    PASS  slack        57 of 57 items passed, 877 s
-    PASS  clocks       21 of 21 items passed, 966 s
+    PASS  slack        57 of 57 items passed, 461 s
+    PASS  clocks       21 of 21 items passed, 937 s
     PASS  drc          3 of 3 items passed, 1844 s
     SIGNOFF PASS kleve: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     FILL_TIMING PASS: every slack with fill is positive
@@ -52,6 +52,12 @@ workload power the drop is 0.68% on VDD (limit 2%).
 The metal fill, taken as grounded shapes and timed with the flow's Liberty, cost 0.205 ns of
 func setup at slow (0.403 to 0.198 ns) and 0.288 ns of shift setup, and moved hold by at most
 0.007 ns; every slack stayed positive.
+
+After the run, ``make own-checks-bad`` on the same build showed that the scan shift check no
+longer failed on its bad input: the flop whose scan enable it ties low (``event_start``) now
+follows the register that drives its D input in its chain, so it loaded the same bit either way.
+The bad input now ties the scan enable of ``rise_word[12]``, whose D input comes from a pad, and
+chain 2 then showed 711 and 694 mismatches. Every own check failed on its bad input after that.
 
 Not checked in this run: the lock (no lock folder beside the clone), crosstalk, the typical
 corner with the fill, and anything that needs silicon or a package model.

@@ -17,7 +17,7 @@ the registers and the schedule and coefficient memories. The chip is one flat le
 commit (run 013) ended SIGNOFF PASS at the `kleve` level with 28 checks passed, and the shift
 power variant, the IR maps, the project's own checks and the timing with the metal fill all
 passed in the same run. The release run on the same build (run 014, `signoff run --release`,
-at commit d027ea7, which adds only records) ended SIGNOFF PASS with 30 checks passed, the lock
+at commit d027ea7, which adds only records and pictures) ended SIGNOFF PASS with 30 checks passed, the lock
 and the recorded figures included. Nothing is listed in `signoff/pending`. The RTL is frozen at
 commit 3970bcd (see the plan), and the layout flow, constraints and tests have changed since, as
 `runs/` records. Every figure below is from run 013 unless the table says otherwise.
