@@ -112,7 +112,7 @@ is rejected there if not.
 
 A rejected candidate sets ``STATUS.zone_reject``, and zone z runs to the end of the event; no later entry is used in
 that event. If entry 0 has an invalid code, no window opens in the event and ``STATUS.zone_reject`` is
-set. The zone change takes effect exactly on the boundary sample, for all four lines.
+set. In revision 2, ``REJECT_ZONE`` also records which entry was rejected and why (see Registers). The zone change takes effect exactly on the boundary sample, for all four lines.
 
 NCO and mixer
 ~~~~~~~~~~~~~
@@ -228,7 +228,7 @@ Registers
 =======  ============  ======  ==========  =================================================================================
 Address  Name          Access  Reset       Content
 =======  ============  ======  ==========  =================================================================================
-0x00     ID            RO      0x4B4C4D31  identification
+0x00     ID            RO      see below   identification: 0x4B4C4D31 in revision 1, 0x4B4C4D32 in revision 2
 0x01     CONTROL       RW      0           bit 0 input_reset, bit 1 datapath_reset (soft resets, level)
 0x02     ZONES         RW      1           bits 8:0 schedule entries in use, 1 to 256; 0 acts as 1
 0x03     IDLE_FLUSH    RW      2048        bits 15:0 idle core cycles before waiting rows are sent; 0 never
@@ -239,10 +239,48 @@ Address  Name          Access  Reset       Content
 0x08     STATUS        RW1C    0           bit 0 abort, bit 1 zone_reject, bit 2 frame_overflow, bit 3 close_overflow
 0x09     ABORT_COUNT   RO/W    0           bits 15:0 aborts, saturating at 65,535; any write clears it
 0x0A     EVENT_COUNT   RO      0           bits 15:0 events started, modulo 65,536
+0x0B     REJECT_ZONE   RO/W    0           revision 2: bits 7:0 entry, bits 9:8 cause of the latest rejection; any write clears it
 =======  ============  ======  ==========  =================================================================================
 
-Register bits that the table does not name read 0. Reads of other addresses return 0 and writes to them are ignored. ``STATUS``, ``ABORT_COUNT`` and ``EVENT_COUNT`` are
-cleared by ``rst_n`` and by the datapath soft reset; the other registers only by ``rst_n``.
+Register bits that the table does not name read 0. Reads of other addresses return 0 and writes to them are ignored
+(in revision 1 this includes 0x0B). ``STATUS``, ``ABORT_COUNT``, ``EVENT_COUNT`` and ``REJECT_ZONE`` are
+cleared by ``rst_n`` and by the datapath soft reset, and stay 0 while it is set; the other registers only by ``rst_n``.
+A status event in the same core cycle as the write-one-to-clear of its ``STATUS`` bit leaves the bit set, and an
+abort in the same core cycle as a write to ``ABORT_COUNT`` leaves it at 1.
+
+Rejected schedule entries (revision 2)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``REJECT_ZONE`` names the schedule entry that was rejected last (see Depth and zones) and why. In the core cycle in
+which a rejection sets ``STATUS.zone_reject``, bits 7:0 take the entry's number and bits 9:8 its cause:
+
+=====  ==========================================================================================================
+Cause  Meaning
+=====  ==========================================================================================================
+0      no rejection since the register was last cleared (bits 7:0 are then 0)
+1      invalid decimation code (codes 5 to 7): entry 0 at an event start, or a candidate when it is read; a
+       candidate whose code is invalid gives cause 1 even if its start depth is not greater either
+2      the candidate's start depth is not greater than the start depth of the running zone (found when it is read)
+3      the candidate's start depth is not a depth at which a window of the running zone opens (found at that depth)
+=====  ==========================================================================================================
+
+An entry 0 with an invalid code thus reads as entry 0 with cause 1. Each rejection overwrites the register, so after
+several rejections it holds the last one. Any write to ``REJECT_ZONE`` clears it, whatever its data; a rejection in
+the same core cycle as the clearing write wins, and the register then holds that rejection. ``rst_n`` and the
+datapath soft reset clear it.
+
+Revisions
+^^^^^^^^^
+
+========  =======  ==========  ===============================================================================
+Revision  Release  ``ID``      Changes
+========  =======  ==========  ===============================================================================
+1         1.0      0x4B4C4D31  first release
+2         1.1      0x4B4C4D32  register ``REJECT_ZONE`` at 0x0B; nothing else changes at the ports or in the
+                               other registers
+========  =======  ==========  ===============================================================================
+
+The host tells the revisions apart by ``ID``.
 
 Memories
 ~~~~~~~~

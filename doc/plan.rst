@@ -286,3 +286,94 @@ core box                                               1,610.88 x 1,610.28 um
 The 21 pads of the west edge each keep a 1 um I/O filler beside them, so that no supply pad
 abuts another pad; they set the die by 2.2 um over the core. The floorplan script derives both
 figures from the netlist and stops if the netlist no longer fits the frozen die.
+
+Revision 2 by ECO
+-----------------
+
+Release 1.1 adds the register ``REJECT_ZONE`` and the new ``ID`` (revision 2 in the interface specification) as a
+functional ECO on the routed database of release 1.0. Synthesis, placement, the clock tree and routing of release 1.0
+stay as they are, and ``make`` rebuilds that database first. The RTL, model and testbench of revision 2 are a patch in
+``eco/`` that the build applies to a copy. The patched RTL is synthesized on its own as the reference for equivalence,
+and the netlist change is written gate by gate from the release 1.0 netlist and that reference.
+
+Logic
+~~~~~
+
+The register is loaded in the cycle after the rejection, when ``zone_reject_pulse`` sets ``STATUS.zone_reject``. In
+that cycle the scheduler's own registers still tell the rejection's kind, so the new logic reads only register
+outputs and has a whole cycle:
+
+==================  ==================================================================================
+Register (Q)        Use
+==================  ==================================================================================
+zone_reject_pulse   load (P)
+event_pulse         entry 0 rejected at an event start (E): entry 0, cause 1
+group_stepped       candidate rejected at its start depth (G): cause 3
+fetch_index         the candidate's entry number
+candidate_code      the candidate's code when it was rejected on arrival: cause 1 if above 4, else 2
+control[1]          datapath soft reset (R)
+access_state,       register access decode: execute state (01), region 0, read or write, address 0x0B
+op_region,          or 0x00
+op_write,
+op_address
+==================  ==================================================================================
+
+The gates, with the cell used for each (Y inverting, X not):
+
+==========================================  ===========  =====
+Function                                    Cell         Count
+==========================================  ===========  =====
+bad code: C2 and (C1 or C0), inverted       o21ai        1
+not E                                       inv          1
+cause 0 = E or G or bad code                nor2b, nand2 2
+cause 1 = not E and (G or not bad code)     nor2, nor2b  2
+execute state and region 0                  inv, nor4    2
+address bits 7:4 zero; 0x0B; 0x00           nor4, nand3, 3
+                                            nor2
+access to 0x0B; read of 0x0B (two copies    and3, nor2b, 4
+for fanout); write of 0x0B                  and2
+read of 0x00 (ID)                           and3, nor2b  2
+load L = P and not R; entry load L and      nor2b, and2  2
+not E
+hold H = not P, not R, no write of 0x0B     nor3         2
+(two copies for fanout)
+next state of each bit: L and value, or H   and2, a21o   20
+and Q (8 entry, 2 cause bits)
+read data bits 9:0: old D or (read of       a21o         10
+0x0B and Q), at each response_data D pin
+ID bit 0: old D and not (read of 0x00)      nor2b        1
+ID bit 1: old D or read of 0x00             or2          1
+new flops, scan flops with reset            sdfrbpq_1    10
+==========================================  ===========  =====
+
+That is 63 cells. The estimate for the ECO, with a few hold buffers on the new scan connections and any buffering
+that the reset or scan enable loads need, is 70 cells. Every new net keeps within the library's fanout limit of 8;
+``event_pulse`` already drives six loads, so it feeds one inverter. The response_data D paths that gain a gate have
+1.9 ns of setup slack at slow in release 1.0.
+
+Placement, clock, scan and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Each new cell starts at the mean of the cells it connects to, found by query (register names match between the
+  netlists, gate names do not). The fill cells are taken out, every start cell is set LOCKED, detailed placement
+  legalizes only the new cells, the start cells are set PLACED again, and the rows are filled.
+* The register bank and the scheduler are both in shift group 0. Each new flop's clock pin joins the nearest leaf
+  net of group 0's tree that drives fewer than 8 flops. In release 1.0 most leaf nets in the register bank's area
+  drive 6 or 7 flops, so no clock buffer is added or moved, and the stagger and skew stay within their targets.
+* The new flops join the shortest chain, between two group-0 flops of that chain nearest to them, in nearest
+  order. The chain list gets the new flops at that place. The chains of release 1.0 hold 611 to 614 flops, so the
+  longest becomes 621 and they stay within 5%.
+* Reset and scan enable pins take the register bank's own nets, the nearest that drive fewer than 8 loads.
+
+Repair, routing and views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Global routing is incremental: the new nets and every net whose pins changed lose their wires and get new guides.
+* Timing repair runs on the extracted database and acts only on endpoints that fail, which can only be paths through
+  the change; its result is checked against the list of touched nets.
+* The touched nets are then routed in detail, with the antenna check and repair repeated if needed, the rows
+  are filled, and the GDS is made with seal ring and fill as for release 1.0.
+* Sign-off of the ECO has its own configuration with the same limits, the patched RTL as its design, the reference
+  netlist for equivalence, and ``[frozen]`` against the release 1.0 database: ports, pins, pin order, outline,
+  placement and clock tree. The new flops are listed as exceptions. Its goals are no moved start cell, at most twice
+  the estimate in added cells, and the count of rerouted nets.
