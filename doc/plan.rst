@@ -328,8 +328,8 @@ not E                                       inv          1
 cause 0 = E or G or bad code                nor2b, nand2 2
 cause 1 = not E and (G or not bad code)     nor2, nor2b  2
 execute state and region 0                  inv, nor4    2
-address bits 7:4 zero; 0x0B; 0x00           nor4, nand3, 3
-                                            nor2
+address bits 7:4 zero; 0x0B; 0x00           nor4, nand3, 4
+                                            nor2, nor4
 access to 0x0B; read of 0x0B (two copies    and3, nor2b, 4
 for fanout); write of 0x0B                  and2
 read of 0x00 (ID)                           and3, nor2b  2
@@ -346,33 +346,42 @@ ID bit 1: old D or read of 0x00             or2          1
 new flops, scan flops with reset            sdfrbpq_1    10
 ==========================================  ===========  =====
 
-That is 63 cells. The estimate for the ECO, with a few hold buffers on the new scan connections and any buffering
-that the reset or scan enable loads need, is 70 cells. Every new net keeps within the library's fanout limit of 8;
-``event_pulse`` already drives six loads, so it feeds one inverter. The response_data D paths that gain a gate have
-1.9 ns of setup slack at slow in release 1.0.
+That is 64 cells. ``group_stepped`` lies about 450 um south of the register bank and its own paths have 1.3 ns of
+setup slack, so it gets a buffer beside it for the new loads; any other source net whose driver is that far does the
+same. With these, a few hold buffers on the new scan and functional connections and any buffering that the reset or
+scan enable loads need, the estimate for the ECO is 70 cells. Every new net keeps within the library's fanout limit
+of 8; ``event_pulse`` already drives six loads, so it feeds one inverter, and ``op_address[3]`` reaches exactly 8.
+The response_data D paths that gain a gate (two for bits 0 and 1) have 1.9 ns of setup slack at slow in release 1.0.
 
 Placement, clock, scan and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Each new cell starts at the mean of the cells it connects to, found by query (register names match between the
-  netlists, gate names do not). The fill cells are taken out, every start cell is set LOCKED, detailed placement
-  legalizes only the new cells, the start cells are set PLACED again, and the rows are filled.
+  netlists, gate names do not), repeated so that cells joined only to new cells follow them. The fill cells are taken
+  out once, every start cell is set LOCKED, detailed placement legalizes only the new cells within a bounded
+  displacement, and each start cell gets its own status back (pads, macros and I/O fillers stay FIXED). The rows are
+  filled again only after every repair.
 * The register bank and the scheduler are both in shift group 0. Each new flop's clock pin joins the nearest leaf
   net of group 0's tree that drives fewer than 8 flops. In release 1.0 most leaf nets in the register bank's area
   drive 6 or 7 flops, so no clock buffer is added or moved, and the stagger and skew stay within their targets.
-* The new flops join the shortest chain, between two group-0 flops of that chain nearest to them, in nearest
-  order. The chain list gets the new flops at that place. The chains of release 1.0 hold 611 to 614 flops, so the
-  longest becomes 621 and they stay within 5%.
-* Reset and scan enable pins take the register bank's own nets, the nearest that drive fewer than 8 loads.
+* The new flops join a chain at the group-0 link nearest to them, in nearest order, cut at the scan input of the
+  link's second flop, so that hold buffers and inverter pairs on the link stay whole. No link out of a chain head's
+  place or out of a synchronizer's first stage is cut. The chain list gets the new flops at that place. The chains of
+  release 1.0 hold 611 to 614 flops, so the longest becomes at most 624 and they stay within 5%.
+* Reset and scan enable pins take nets that already drive register bank flops, the nearest that drive fewer than 8
+  loads, and only those whose trace through buffers and inverters reaches the same source with the same polarity as
+  the register bank's own (the scheduler's area also holds datapath reset and tie nets).
 
 Repair, routing and views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Global routing is incremental: the new nets and every net whose pins changed lose their wires and get new guides.
-* Timing repair runs on the extracted database and acts only on endpoints that fail, which can only be paths through
-  the change; its result is checked against the list of touched nets.
-* The touched nets are then routed in detail, with the antenna check and repair repeated if needed, the rows
-  are filled, and the GDS is made with seal ring and fill as for release 1.0.
+* The start cells are set dont_touch, so repair can only add cells. Repair of slew, capacitance and fanout, then of
+  setup and hold, runs on the extracted database after the touched nets are routed. A rerouted net or a clock leaf
+  with a new sink can also move paths that do not pass the new logic, so the worst slack of every mode and corner is
+  reported before and after.
+* The touched nets are routed in detail, with the antenna check and repair repeated if needed, the rows are filled
+  once at the end, and the GDS is made with seal ring and fill as for release 1.0.
 * Sign-off of the ECO has its own configuration with the same limits, the patched RTL as its design, the reference
   netlist for equivalence, and ``[frozen]`` against the release 1.0 database: ports, pins, pin order, outline,
   placement and clock tree. The new flops are listed as exceptions. Its goals are no moved start cell, at most twice
