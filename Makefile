@@ -64,6 +64,8 @@ $(FLOW)/stitch/$(TOP).odb: $(FLOW)/place/$(TOP).odb flow/scan_stitch.tcl $(FUNC_
 	export FLOW_IN=$(<D) FLOW_OUT=$(@D) FLOW_SDC=$(abspath $(FUNC_SDC)); $(call run_layout,flow/scan_stitch.tcl,$(@D))
 	grep '^STITCH' $(@D)/run.log
 
+$(FLOW)/stitch/chains.txt: $(FLOW)/stitch/$(TOP).odb ;
+
 # CLOCK TREE AND REPAIR
 $(FLOW)/cts/$(TOP).odb: $(FLOW)/stitch/$(TOP).odb flow/cts.tcl $(TIMED_SCRIPTS)
 	mkdir -p $(@D)
@@ -136,7 +138,7 @@ early: $(FLOW)/stitch/$(TOP).odb $(CONSTRAINTS)
 include tools/sim.mk
 
 .PHONY: bench bench-fourstate function
-ci: function bench-fourstate
+ci: function bench-fourstate eco-function
 
 bench: $(BENCH_FILES) tb/kit_cell_models.v
 	$(call run_bench_verilator,$(FLOW)/bench)
@@ -150,15 +152,99 @@ function: $(BENCH_FILES) design.json signoff/kleve.toml
 	  > $(FLOW)/signoff/function.log 2>&1 || { tail -30 $(FLOW)/signoff/function.log; exit 1; }
 	tail -1 $(FLOW)/signoff/function.log
 
+# REVISION 2 BY ECO
+# Release 1.1 is release 1.0's final database with the revision 2 change made by ECO. Its RTL,
+# model and bench are release 1.0's with the patches of eco/ applied to a copy, and that RTL
+# synthesized on its own is the reference netlist for equivalence.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch
+ECO_ESTIMATE := 70
+
+.PHONY: eco-src eco-synth eco-edit eco eco-gds eco-function
+eco-src: $(ECO_SRC)/design.json
+eco-synth: $(ECO)/synth/$(TOP).v
+eco-edit: $(ECO)/edit/$(TOP).odb
+eco: $(ECO)/final/$(TOP).odb
+eco-gds: $(ECO)/final/$(TOP).gds
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) $(BENCH_FILES) tb/kit_cell_models.v design.json
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	sed -i -e 's#"\(rtl\|model\|tb\)/#"$(ECO_SRC)/\1/#' $@
+
+$(ECO)/synth/$(TOP).v: $(ECO_SRC)/design.json $(FUNC_SDC) tools/synth.tcl
+	mkdir -p $(@D)
+	$(call run_synthesis,$@,$(FUNC_SDC),$(TOP),$$(ls $(ECO_SRC)/rtl/*.sv | sort))
+
+# Gates, placement, clock, scan and resets of the change, on release 1.0's final database
+$(ECO)/edit/$(TOP).odb: $(FLOW)/final/$(TOP).odb $(FLOW)/stitch/chains.txt $(ECO)/synth/$(TOP).v flow/eco_edit.tcl $(TIMED_SCRIPTS)
+	mkdir -p $(@D)
+	export FLOW_IN=$(FLOW)/final FLOW_OUT=$(@D) ECO_CHAINS=$(FLOW)/stitch/chains.txt ECO_REFERENCE=$(ECO)/synth/$(TOP).v \
+	  ECO_ESTIMATE=$(ECO_ESTIMATE) $(TIMED_ENV); $(call run_layout,flow/eco_edit.tcl,$(@D))
+	grep '^ECO' $(@D)/run.log
+
+# Repair of the touched paths, routing of the touched nets, fill
+$(ECO)/final/$(TOP).odb $(ECO)/final/chains.txt &: $(ECO)/edit/$(TOP).odb flow/eco_route.tcl $(TIMED_SCRIPTS)
+	mkdir -p $(ECO)/final
+	cp $(ECO)/edit/chains.txt $(ECO)/final/chains.txt
+	export FLOW_IN=$(ECO)/edit FLOW_OUT=$(ECO)/final ECO_ESTIMATE=$(ECO_ESTIMATE) $(TIMED_ENV); $(call run_layout,flow/eco_route.tcl,$(ECO)/final)
+	grep '^ECO' $(ECO)/final/run.log
+
+$(ECO)/final/$(TOP).v $(ECO)/final/$(TOP)_pg.v $(ECO)/final/$(TOP).def: $(ECO)/final/$(TOP).odb ;
+
+$(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).odb flow/gds.py flow/metal_fill.py
+	$(call run_gds,$(ECO)/final)
+
+$(ECO)/$(TOP)_routed.png: $(ECO)/final/$(TOP).odb flow/picture.tcl
+	export FLOW_DEF=$(ECO)/final/$(TOP).def FLOW_PICTURE=$@ FLOW_VIEW=routing; $(call run_viewer,flow/picture.tcl,$(ECO)/picture_routed.log)
+
+# The patched copy's lock, design and bench, as CI runs them
+eco-function: $(ECO_SRC)/design.json signoff/kleve_eco.toml
+	mkdir -p $(ECO)/signoff
+	signoff run signoff/kleve_eco.toml --only lock,design,bench --out $(ECO)/signoff/function \
+	  > $(ECO)/signoff/function.log 2>&1 || { tail -30 $(ECO)/signoff/function.log; exit 1; }
+	tail -1 $(ECO)/signoff/function.log
+
+# RELEASES
+# Views, sign-off and own checks are made for release 1.1 unless RELEASE=1.0 is given; the
+# targets ending in -1.0 do that.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+FINAL := $(FLOW)/final
+SYNTH_NETLIST := $(FLOW)/synth/$(TOP).v
+CHAINS := $(FLOW)/stitch/chains.txt
+VIEWS := build/views-1.0
+SIGNOFF_CONFIG := signoff/kleve.toml
+SIGNOFF_DESIGN := design.json
+SIGNOFF_NAME := kleve
+else
+FINAL := $(ECO)/final
+SYNTH_NETLIST := $(ECO)/synth/$(TOP).v
+CHAINS := $(ECO)/final/chains.txt
+VIEWS := build/views
+SIGNOFF_CONFIG := signoff/kleve_eco.toml
+SIGNOFF_DESIGN := $(ECO_SRC)/design.json
+SIGNOFF_NAME := kleve-eco
+endif
+
+.PHONY: views-1.0 signoff-1.0
+views-1.0:
+	$(MAKE) --no-print-directory views RELEASE=1.0
+
+signoff-1.0:
+	$(MAKE) --no-print-directory signoff RELEASE=1.0
+
 # HAND-OFF VIEWS AND SIGN-OFF
 include tools/views.mk
-VIEWS := build/views
-SIGNOFF_OUT := build/signoff
+SIGNOFF_OUT := build/signoff/$(RELEASE)
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_SDCS := $(addprefix $(VIEWS)/$(TOP)_,func.sdc shift.sdc capture.sdc)
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.v _pg.v .gds .lef) $(VIEW_SDCS) \
   $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
-VIEWS_ENV = VIEWS_IN=$(FLOW)/final VIEWS_OUT=$(VIEWS) VIEWS_WORK=$(FLOW)/views
+VIEWS_ENV = VIEWS_IN=$(FINAL) VIEWS_OUT=$(VIEWS) VIEWS_WORK=$(dir $(FINAL))views
 
 .PHONY: all views signoff signoff-func signoff-shift ir-maps
 .DEFAULT_GOAL := all
@@ -168,19 +254,19 @@ views: $(VIEW_FILES)
 # The final stage writes its netlists and DEF with the database.
 $(FLOW)/final/$(TOP).v $(FLOW)/final/$(TOP)_pg.v $(FLOW)/final/$(TOP).def: $(FLOW)/final/$(TOP).odb ;
 
-$(addprefix $(VIEWS)/$(TOP),.v _pg.v .gds): $(VIEWS)/%: $(FLOW)/final/%
+$(addprefix $(VIEWS)/$(TOP),.v _pg.v .gds): $(VIEWS)/%: $(FINAL)/%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(TOP).lef $(VIEW_SDCS) &: $(FLOW)/final/$(TOP).odb flow/views.tcl tools/views.mk $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
-	mkdir -p $(VIEWS) $(FLOW)/views
+$(VIEWS)/$(TOP).lef $(VIEW_SDCS) &: $(FINAL)/$(TOP).odb flow/views.tcl tools/views.mk $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+	mkdir -p $(VIEWS) $(dir $(FINAL))views
 	export $(VIEWS_ENV) $(TIMED_ENV) VIEWS_STEP=constraints VIEWS_CORNER=slow_1p08V_125C; \
-	  $(call run_views,$(FLOW)/views/constraints)
+	  $(call run_views,$(dir $(FINAL))views/constraints)
 
 # Each corner's model in a session of its own, with only that corner's libraries loaded
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FLOW)/final/$(TOP).odb $(VIEWS)/$(TOP)_func.sdc flow/views.tcl tools/views.mk
-	mkdir -p $(FLOW)/views
-	export $(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$*; $(call run_views,$(FLOW)/views/model_$*)
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_func.sdc flow/views.tcl tools/views.mk
+	mkdir -p $(dir $(FINAL))views
+	export $(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$*; $(call run_views,$(dir $(FINAL))views/model_$*)
 
 # SIGN-OFF RUNS
 # The whole run, then power and IR drop of the shift workload, then the project's own checks
@@ -189,18 +275,18 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FLOW)/final/$(TOP).odb $(VIEWS)/
 .NOTPARALLEL: signoff
 signoff: signoff-func signoff-shift ir-maps own-checks fill-timing
 
-signoff-func: views $(FLOW)/synth/$(TOP).v
+signoff-func: views $(SYNTH_NETLIST) $(SIGNOFF_DESIGN)
 	mkdir -p $(SIGNOFF_OUT)
-	$(PIN) signoff run signoff/kleve.toml -j $(FLOW_THREADS) --record --out $(SIGNOFF_OUT)/kleve \
-	  > $(SIGNOFF_OUT)/kleve.log 2>&1 || { tail -30 $(SIGNOFF_OUT)/kleve.log; exit 1; }
-	tail -1 $(SIGNOFF_OUT)/kleve.log
+	$(PIN) signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --record --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) \
+	  > $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log 2>&1 || { tail -30 $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log; exit 1; }
+	tail -1 $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log
 
-signoff-shift: $(FLOW)/final/$(TOP).def $(FLOW)/synth/$(TOP).v
+signoff-shift: $(FINAL)/$(TOP).def $(SYNTH_NETLIST) $(SIGNOFF_DESIGN)
 	mkdir -p $(SIGNOFF_OUT)
-	$(PIN) signoff run signoff/kleve.toml --only power,ir -D variant=shift -j $(FLOW_THREADS) \
-	  --out $(SIGNOFF_OUT)/kleve-shift > $(SIGNOFF_OUT)/kleve-shift.log 2>&1 \
-	  || { tail -30 $(SIGNOFF_OUT)/kleve-shift.log; exit 1; }
-	tail -1 $(SIGNOFF_OUT)/kleve-shift.log
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --only power,ir -D variant=shift -j $(FLOW_THREADS) \
+	  --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-shift > $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-shift.log 2>&1 \
+	  || { tail -30 $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-shift.log; exit 1; }
+	tail -1 $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-shift.log
 
 # IR MAPS
 # Drop of each supply net over the die, for both workloads. Sign-off takes power at the
@@ -208,11 +294,11 @@ signoff-shift: $(FLOW)/final/$(TOP).def $(FLOW)/synth/$(TOP).v
 IR_SUPPLY := 1.2
 ir-maps: scripts/ir_map.py
 	for workload in func shift; do \
-	  run=$(SIGNOFF_OUT)/kleve; [ $$workload = shift ] && run=$(SIGNOFF_OUT)/kleve-shift; \
+	  run=$(SIGNOFF_OUT)/$(SIGNOFF_NAME); [ $$workload = shift ] && run=$(SIGNOFF_OUT)/$(SIGNOFF_NAME)-shift; \
 	  for net in VDD VSS; do \
 	    reference=$(IR_SUPPLY); [ $$net = VSS ] && reference=0; \
 	    python3 scripts/ir_map.py $$run/ir/$$net.voltage.csv $(SIGNOFF_OUT)/ir_$${net}_$$workload.png \
-	      --def $(FLOW)/final/$(TOP).def --reference $$reference --supply $(IR_SUPPLY) \
+	      --def $(FINAL)/$(TOP).def --reference $$reference --supply $(IR_SUPPLY) \
 	      --limits signoff/kleve.limits.toml --title "$$net $$workload" || exit 1; \
 	  done; \
 	done
@@ -222,9 +308,9 @@ ir-maps: scripts/ir_map.py
 # pad ring figures, on the final layout as it stands. own-checks-bad passes only when each
 # check fails on its bad input from tests/cases.
 include tools/checks_own.mk
-OWN := $(FLOW)/own
-OWN_NETLIST ?= $(FLOW)/final/$(TOP).v
-OWN_CHAINS ?= $(FLOW)/stitch/chains.txt
+OWN := $(dir $(FINAL))own
+OWN_NETLIST ?= $(FINAL)/$(TOP).v
+OWN_CHAINS ?= $(CHAINS)
 OWN_OUT ?= $(OWN)
 OWN_DAMAGE ?=
 
@@ -246,7 +332,7 @@ known-outputs:
 	$(call run_known_outputs,$(OWN_NETLIST),$(OWN_OUT)/known_outputs)
 
 layout-figures:
-	$(call run_layout_figures,$(FLOW)/final,$(OWN_OUT)/layout_figures,$(OWN_DAMAGE))
+	$(call run_layout_figures,$(FINAL),$(OWN_OUT)/layout_figures,$(OWN_DAMAGE))
 
 own-checks-bad:
 	mkdir -p $(OWN)/bad
@@ -284,10 +370,10 @@ check-pin-table:
 # mode and corner per session. fill-timing-bad passes only when the run fails on a fill layer
 # map that matches nothing and on a core period too short for setup. The DEF and GDS are read
 # as they stand, never rebuilt from here.
-FILL_TIMING_OUT ?= $(FLOW)/fill_timing
-FILL_TIMING_GDS ?= $(FLOW)/final/$(TOP).gds
+FILL_TIMING_OUT ?= $(dir $(FINAL))fill_timing
+FILL_TIMING_GDS ?= $(FINAL)/$(TOP).gds
 FILL_TIMING_LAYERS ?=
-FILL_TIMING_DEF ?= $(FLOW)/final/$(TOP).def
+FILL_TIMING_DEF ?= $(FINAL)/$(TOP).def
 FILL_TIMING_ENV = FILL_TIMING_OUT=$(abspath $(FILL_TIMING_OUT)) FILL_TIMING_DEF=$(abspath $(FILL_TIMING_DEF))
 FILL_TIMING_RUN = $(PIN) openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/fill_timing.tcl
 FILL_TIMING_MODES = func:$(abspath $(FUNC_SDC)) shift:$(abspath $(SHIFT_SDC)) capture:$(abspath $(CAPTURE_SDC))
@@ -331,7 +417,7 @@ fill-timing-bad: $(FILL_TIMING_OUT)/fill.spef
 
 # LANDING SUMMARY
 # Reached only when every step of ci has passed, since make stops at the first failure.
-CI_STEPS := stitch check-floorplan check-chain-ends check-pin-table equiv early function bench-fourstate
+CI_STEPS := stitch check-floorplan check-chain-ends check-pin-table equiv early function bench-fourstate eco-function
 ci:
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
