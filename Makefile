@@ -161,7 +161,8 @@ ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch
 ECO_ESTIMATE := 70
 
-.PHONY: eco-src eco-synth eco-edit eco eco-gds eco-function
+.PHONY: eco-src eco-synth eco-edit eco eco-gds eco-function eco-picture
+eco-picture: $(ECO)/$(TOP)_eco_cells.png
 eco-src: $(ECO_SRC)/design.json
 eco-synth: $(ECO)/synth/$(TOP).v
 eco-edit: $(ECO)/edit/$(TOP).odb
@@ -201,10 +202,16 @@ $(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).odb flow/gds.py flow/metal_fill.py
 $(ECO)/$(TOP)_routed.png: $(ECO)/final/$(TOP).odb flow/picture.tcl
 	export FLOW_DEF=$(ECO)/final/$(TOP).def FLOW_PICTURE=$@ FLOW_VIEW=routing; $(call run_viewer,flow/picture.tcl,$(ECO)/picture_routed.log)
 
+# Cells that the ECO added, in red, in the 200 um around them
+ECO_PICTURE_LEF := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+$(ECO)/$(TOP)_eco_cells.png: $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def $@ --lef $(ECO_PICTURE_LEF) --window 100
+
 # The patched copy's lock, design and bench, as CI runs them
 eco-function: $(ECO_SRC)/design.json signoff/kleve_eco.toml
 	mkdir -p $(ECO)/signoff
-	signoff run signoff/kleve_eco.toml --only lock,design,bench --out $(ECO)/signoff/function \
+	signoff run signoff/kleve_eco.toml --only lock,design,bench -j 4 --out $(ECO)/signoff/function \
 	  > $(ECO)/signoff/function.log 2>&1 || { tail -30 $(ECO)/signoff/function.log; exit 1; }
 	tail -1 $(ECO)/signoff/function.log
 

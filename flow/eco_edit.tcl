@@ -123,7 +123,7 @@ proc cell {name master pins {output {}}} {
   }
   lappend ::new_cells $inst
   if {$output == {}} { return $inst }
-  set net [new_net $name]
+  set net [new_net ${name}_out]
   [$inst findITerm $output] connect $net
   return $net
 }
@@ -255,9 +255,16 @@ for {set round 0} {$round < 20} {incr round} {
 }
 
 # LEGALIZATION
-# Fill comes out once and goes back after every repair. Every start cell is locked, so only
-# the new cells move; each then gets its own status back.
-remove_fillers
+# Fill cells come out once and go back after every repair; the decap cells among them stay.
+# Every start cell is locked, so only the new cells move; each then gets its own status back.
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+    incr fill_count
+  }
+}
+puts "ECO $fill_count fill cells taken out"
 set start_status {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_cells $inst] >= 0} { continue }
