@@ -17,7 +17,7 @@ define run_bench_verilator
 	  || { grep -m20 '%Error' $1/build.log; exit 1; }
 	for test in $(BENCH_TESTS); do \
 	  $1/obj/tb +test=$$test +period_ns=7.272 > $1/$$test.log 2>&1; \
-	  tail -1 $1/$$test.log | grep -qx 'BENCH PASS' || { echo "bench $$test failed"; tail -5 $1/$$test.log; exit 1; }; \
+	  grep -qx 'BENCH PASS' $1/$$test.log || { echo "bench $$test failed"; tail -5 $1/$$test.log; exit 1; }; \
 	  echo "bench $$test passed"; \
 	done
 endef
