@@ -158,7 +158,7 @@ function: $(BENCH_FILES) design.json signoff/kleve.toml
 # synthesized on its own is the reference netlist for equivalence.
 ECO := build/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_ESTIMATE := 70
 
 .PHONY: eco-src eco-synth eco-edit eco eco-gds eco-function eco-picture

@@ -1,0 +1,659 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -67,7 +67,8 @@
+       "+test=errors",
+       "+test=resets",
+       "+test=spi",
+-      "+test=shift"
++      "+test=shift",
++      "+test=schedule"
+     ]
+   },
+   "spec": "doc/interface.rst",
+diff -ruN a/model/kleve_model_pkg.sv b/model/kleve_model_pkg.sv
+--- a/model/kleve_model_pkg.sv
++++ b/model/kleve_model_pkg.sv
+@@ -8,6 +8,12 @@
+   localparam int TAPS = 16;
+   localparam int LINES = 4;
+ 
++  // REJECT_ZONE CAUSES
++  localparam int CAUSE_NONE = 0;
++  localparam int CAUSE_CODE = 1;             // invalid decimation code
++  localparam int CAUSE_DEPTH = 2;            // start not after the running zone's
++  localparam int CAUSE_WINDOW = 3;           // start not on a window of the running zone
++
+   function automatic logic [15:0] header_word0(bit first, bit last, bit aborted, int rows);
+     logic [5:0] count;
+     count = rows[5:0];
+@@ -68,6 +74,8 @@
+     logic [63:0] coefficients [2][256];
+     int zones;
+     logic [31:0] start_phase [LINES];
++    int reject_entry;                        // of the last run_event
++    int reject_cause;
+ 
+     function new();
+       foreach (quarter_table[i])
+@@ -79,6 +87,8 @@
+       zones = 1;
+       foreach (start_phase[l])
+         start_phase[l] = '0;
++      reject_entry = 0;
++      reject_cause = CAUSE_NONE;
+     endfunction
+ 
+     function int sine(logic [9:0] theta);
+@@ -119,7 +129,8 @@
+ 
+     // Runs one event of depth_count groups; samples[4n + l] is line l at depth n.
+     // rows gets every row that the event completes, row_last_depth the depth whose group completes it,
+-    // and reject_depth the depth at which a schedule entry was rejected (-1 if none).
++    // and reject_depth the depth at which a schedule entry was rejected (-1 if none). The entry and its
++    // cause are left in reject_entry and reject_cause (both 0 if none).
+     function void run_event(const ref int samples[$], input int depth_count, output row_t rows[$],
+                             output int row_last_depth[$], output int reject_depth);
+       int entries;
+@@ -143,12 +154,15 @@
+       rows.delete();
+       row_last_depth.delete();
+       reject_depth = -1;
++      reject_entry = 0;
++      reject_cause = CAUSE_NONE;
+       entries = (zones == 0) ? 1 : ((zones > 256) ? 256 : zones);
+ 
+       // Zone 0
+       entry = schedule[0];
+       if (entry_code(entry) > 4) begin
+         reject_depth = 0;
++        reject_cause = CAUSE_CODE;
+         return;
+       end
+       zone_start = 0;
+@@ -164,27 +178,34 @@
+         int mi;
+         int mq;
+ 
+-        // Zone change or rejection
+-        if (!frozen && candidate < entries) begin
++        // Zone change at the candidate's start depth, or rejection there if no window opens
++        if (!frozen && candidate < entries && n > zone_start && entry_start(schedule[candidate]) == n) begin
+           entry = schedule[candidate];
+-          if (entry_start(entry) <= zone_start) begin
++          if ((n - zone_start) % decimation == 0) begin
++            zone_start = n;
++            decimation = 4 + entry_code(entry);
++            zone_set = int'(entry[6]);
++            zone_phase = int'(entry[12:7]);
++            zone_gain = int'(entry[5:0]);
++            increment = entry[47:16];
++            candidate++;
++          end
++          else begin
+             frozen = 1;
+             reject_depth = n;
++            reject_entry = candidate;
++            reject_cause = CAUSE_WINDOW;
+           end
+-          else if (entry_start(entry) == n) begin
+-            if (entry_code(entry) <= 4 && (n - zone_start) % decimation == 0) begin
+-              zone_start = n;
+-              decimation = 4 + entry_code(entry);
+-              zone_set = int'(entry[6]);
+-              zone_phase = int'(entry[12:7]);
+-              zone_gain = int'(entry[5:0]);
+-              increment = entry[47:16];
+-              candidate++;
+-            end
+-            else begin
+-              frozen = 1;
+-              reject_depth = n;
+-            end
++        end
++
++        // Candidate read as the running zone begins; an invalid code outranks a start that is not greater
++        if (!frozen && candidate < entries && n == zone_start) begin
++          entry = schedule[candidate];
++          if (entry_code(entry) > 4 || entry_start(entry) <= zone_start) begin
++            frozen = 1;
++            reject_depth = n;
++            reject_entry = candidate;
++            reject_cause = (entry_code(entry) > 4) ? CAUSE_CODE : CAUSE_DEPTH;
+           end
+         end
+ 
+diff -ruN a/tb/kleve_tb_pkg.sv b/tb/kleve_tb_pkg.sv
+--- a/tb/kleve_tb_pkg.sv
++++ b/tb/kleve_tb_pkg.sv
+@@ -8,6 +8,8 @@
+     row_t rows[$];                   // rows of all queued groups
+     int row_last_depth[$];
+     int reject_depth;
++    int reject_entry;
++    int reject_cause;
+     realtime group_edge[$];          // rising in_clk edge that starts each group
+     realtime group_time[$];          // launch of each group's last word
+     int exact_rows;                  // -1 while the end point is uncertain
+@@ -23,6 +25,8 @@
+       this.number = number;
+       depth_count = 0;
+       reject_depth = -1;
++      reject_entry = 0;
++      reject_cause = CAUSE_NONE;
+       exact_rows = 0;
+       rows_low = 0;
+       rows_high = 0;
+@@ -43,6 +47,17 @@
+       return count;
+     endfunction
+ 
++    // REJECT_ZONE as the event leaves it, given what it held before
++    function logic [31:0] reject_zone(logic [31:0] previous);
++      logic [7:0] entry;
++      logic [1:0] cause;
++      if (reject_cause == CAUSE_NONE)
++        return previous;
++      entry = reject_entry[7:0];
++      cause = reject_cause[1:0];
++      return {22'h0, cause, entry};
++    endfunction
++
+     function int rows_within(int depth);
+       int count;
+       count = 0;
+diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
+--- a/tb/tb_kleve.sv
++++ b/tb/tb_kleve.sv
+@@ -13,7 +13,8 @@
+   localparam int REG_STATUS = 8'h08;
+   localparam int REG_ABORT_COUNT = 8'h09;
+   localparam int REG_EVENT_COUNT = 8'h0A;
+-  localparam logic [31:0] CHIP_ID = 32'h4B4C4D31;
++  localparam int REG_REJECT_ZONE = 8'h0B;
++  localparam logic [31:0] CHIP_ID = 32'h4B4C4D32;
+ 
+   localparam int REGION_REGISTERS = 0;
+   localparam int REGION_SCHEDULE = 1;
+@@ -137,6 +138,7 @@
+   int expected_aborts = 0;
+   int flush_cycles = 2048;
+   realtime flush_set_time = 0.0;
++  logic [31:0] reject_zone_expected = '0;
+   bit output_check_on = 1'b0;
+   bit timing_check_on = 1'b0;
+   bit cut_allowed = 1'b0;
+@@ -155,6 +157,7 @@
+       model.start_phase[l] = '0;
+     flush_cycles = 2048;
+     flush_set_time = $realtime;
++    reject_zone_expected = '0;
+   endfunction
+ 
+   // INPUT DRIVER
+@@ -264,6 +267,8 @@
+     event_record = new(number);
+     model.run_event(samples, depth_count, event_record.rows, event_record.row_last_depth,
+                     event_record.reject_depth);
++    event_record.reject_entry = model.reject_entry;
++    event_record.reject_cause = model.reject_cause;
+     event_record.depth_count = depth_count;
+     event_record.exact_rows = event_record.rows.size();
+     event_record.rows_low = event_record.exact_rows;
+@@ -276,6 +281,7 @@
+       events_started++;
+       pending.push_back(event_record);
+       all_events.push_back(event_record);
++      reject_zone_expected = event_record.reject_zone(reject_zone_expected);
+     end
+     for (int n = 0; n < depth_count; n++) begin
+       int tag;
+@@ -437,6 +443,8 @@
+       flush_cycles = int'(value[15:0]);
+       flush_set_time = spi_last_bit_time + WRITE_LATENCY;
+     end
++    if (address == REG_REJECT_ZONE || (address == REG_CONTROL && value[1]))
++      reject_zone_expected = '0;
+   endtask
+ 
+   task automatic reg_expect(input int address, input logic [31:0] expected, input logic [31:0] mask = '1,
+@@ -447,6 +455,20 @@
+       fail($sformatf("register 0x%02h %s: expected %h (mask %h), got %h", address, what, expected, mask, data));
+   endtask
+ 
++  task automatic reject_zone_expect(input string what);
++    reg_expect(REG_REJECT_ZONE, reject_zone_expected, '1, what);
++  endtask
++
++  // The model's rejection for an event, against what the run's schedule implies
++  function automatic void model_reject_check(expected_event event_record, int depth, int entry, int cause,
++                                             string what);
++    if (event_record.reject_depth != depth || event_record.reject_entry != entry ||
++        event_record.reject_cause != cause)
++      fail($sformatf("model: %s rejected at depth %0d as entry %0d cause %0d, expected %0d, %0d and %0d", what,
++                     event_record.reject_depth, event_record.reject_entry, event_record.reject_cause, depth, entry,
++                     cause));
++  endfunction
++
+   task automatic mem_write(input int region, input int address, input logic [63:0] value,
+                            input bit effective = 1'b1);
+     spi_write(region, address, value);
+@@ -962,26 +984,42 @@
+     reg_write(REG_ZONES, 10);
+     configure_start_phases();
+     settle_configuration();
++    reg_expect(REG_REJECT_ZONE, 32'h0, '1, "after reset");
+ 
+     // Off-grid entry rejected; zone 7 runs to the end
+     queue_event(220, 8191, 0, record);
+     if (record.reject_depth != 181)
+       fail($sformatf("model: off-grid entry rejected at %0d", record.reject_depth));
++    model_reject_check(record, 181, 8, CAUSE_WINDOW, "off-grid entry 8");
+     wait_input_idle();
+     #2000.0;
+     reg_expect(REG_STATUS, 32'h2, '1, "after an off-grid entry");
++    reject_zone_expect("after an off-grid entry");
+     reg_write(REG_STATUS, 32'h2);
+     reg_expect(REG_STATUS, 32'h0, '1, "after clearing zone_reject");
++    reject_zone_expect("after a write to STATUS");
+ 
+-    // Entry 8 on the grid but with an invalid code; entry 9 must stay unused
++    // Entry 8 on the grid but with an invalid code; entry 9 must stay unused. The code is checked when
++    // the entry is read, as zone 7 begins at 152, and the event that follows ends before 184.
+     mem_write(REGION_SCHEDULE, 8, schedule_entry(184, increment_a, 5, phase_a, 0, 8));
+     settle_configuration();
+     queue_event(230, 8191, 4, record);
+-    if (record.reject_depth != 184)
++    if (record.reject_depth != 152)
+       fail($sformatf("model: invalid code rejected at %0d", record.reject_depth));
++    model_reject_check(record, 152, 8, CAUSE_CODE, "entry 8 with code 5");
+     wait_input_idle();
+     #2000.0;
+     reg_expect(REG_STATUS, 32'h2, '1, "after an invalid code");
++    reject_zone_expect("after an invalid code that followed an off-grid entry");
++    reg_write(REG_STATUS, 32'h2);
++    reg_write(REG_REJECT_ZONE, 32'hFFFF_FFFF);
++    reject_zone_expect("after a write of all ones");
++    queue_event(170, 8191, 0, record);
++    model_reject_check(record, 152, 8, CAUSE_CODE, "entry 8 with code 5 beyond the event");
++    wait_input_idle();
++    #2000.0;
++    reg_expect(REG_STATUS, 32'h2, '1, "after an invalid code beyond the event");
++    reject_zone_expect("after an invalid code beyond the event");
+     reg_write(REG_STATUS, 32'h2);
+ 
+     // Entry 8 back on the grid and valid, from D 8 back to D 4
+@@ -991,12 +1029,16 @@
+     wait_input_idle();
+     #2000.0;
+     reg_expect(REG_STATUS, 32'h0, '1, "after a schedule without rejection");
++    reject_zone_expect("after an event without rejection");
++    reg_write(REG_REJECT_ZONE, 32'h0000_03FF);
++    reject_zone_expect("after a write of 0x3FF");
+ 
+     // ZONES 0 acts as 1
+     reg_write(REG_ZONES, 0);
+     settle_configuration();
+     queue_event(70, 8191, 0, record);
+     wait_input_idle();
++    reg_expect(REG_REJECT_ZONE, 32'h0, '1, "after an event without rejection, cleared before");
+ 
+     // A candidate that does not start after the running zone is rejected
+     reg_write(REG_ZONES, 3);
+@@ -1004,9 +1046,24 @@
+     mem_write(REGION_SCHEDULE, 2, schedule_entry(24, increment_a, 0, phase_a, 0, 9));
+     settle_configuration();
+     queue_event(60, 8191, 0, record);
++    model_reject_check(record, 24, 2, CAUSE_DEPTH, "entry 2 starting with zone 1");
+     wait_input_idle();
+     #2000.0;
+     reg_expect(REG_STATUS, 32'h2, '1, "after an entry that starts with the running zone");
++    reject_zone_expect("after an entry that starts with the running zone");
++    reg_write(REG_STATUS, 32'h2);
++    reg_write(REG_REJECT_ZONE, 32'h0);
++    reject_zone_expect("after a write of 0");
++
++    // An invalid code outranks a start that is not greater
++    mem_write(REGION_SCHEDULE, 2, schedule_entry(16, increment_a, 7, phase_a, 0, 9));
++    settle_configuration();
++    queue_event(60, 8191, 0, record);
++    model_reject_check(record, 24, 2, CAUSE_CODE, "entry 2 with code 7 starting before zone 1");
++    wait_input_idle();
++    #2000.0;
++    reg_expect(REG_STATUS, 32'h2, '1, "after an invalid entry that starts before the running zone");
++    reject_zone_expect("after an invalid entry that starts before the running zone");
+     reg_write(REG_STATUS, 32'h2);
+ 
+     // Entry 0 with an invalid code: no window opens
+@@ -1015,10 +1072,13 @@
+     queue_event(40, 8191, 0, record);
+     if (record.rows.size() != 0)
+       fail("model: rows from an invalid entry 0");
++    model_reject_check(record, 0, 0, CAUSE_CODE, "entry 0 with code 6");
+     queue_event(1, 100, 0, record);
+     wait_input_idle();
+     drain_outputs();
+     reg_expect(REG_STATUS, 32'h2, '1, "after an invalid entry 0");
++    reg_expect(REG_REJECT_ZONE, 32'h0000_0100, '1, "after an invalid entry 0");
++    reject_zone_expect("after an invalid entry 0");
+     reg_expect(REG_EVENT_COUNT, events_started, '1, "after the zone events");
+     reg_write(REG_STATUS, 32'h2);
+ 
+@@ -1026,6 +1086,11 @@
+     run_table_sweep();
+     reg_expect(REG_STATUS, 32'h0, '1, "after the rounding and table events");
+     reg_expect(REG_EVENT_COUNT, events_started, '1, "after the rounding and table events");
++    reject_zone_expect("after the table events, which reject nothing");
++
++    run_reject_sequence(phase_a);
++    run_reject_clear_sweep(phase_a);
++    reg_expect(REG_EVENT_COUNT, events_started, '1, "after the clearing sweep");
+   endtask
+ 
+   // ARITHMETIC STIMULUS
+@@ -1163,10 +1228,12 @@
+     queue_event_samples(samples, 0, record);
+     if (record.reject_depth < 256)
+       fail($sformatf("model: entry 5 rejected at %0d, before zone 4 began", record.reject_depth));
++    model_reject_check(record, 256, 5, CAUSE_DEPTH, "entry 5 starting before zone 4");
+     queue_event(1, 8191, 0, record);
+     wait_input_idle();
+     drain_outputs();
+     reg_expect(REG_STATUS, 32'h2, '1, "after the rounding event");
++    reject_zone_expect("after the rounding event, over an invalid entry 0");
+     reg_write(REG_STATUS, 32'h2);
+   endtask
+ 
+@@ -1205,6 +1272,170 @@
+     drain_outputs();
+   endtask
+ 
++  // Three events with a rejection each and no read between them; REJECT_ZONE keeps the last
++  task automatic run_reject_sequence(input int phase);
++    expected_event record;
++    int entries [3];
++    int causes [3];
++
++    mem_write(REGION_SCHEDULE, 0, schedule_entry(0, 32'h1234_5678, 0, phase, 0, 8));
++    mem_write(REGION_SCHEDULE, 1, schedule_entry(16, 32'h0765_4321, 0, phase, 0, 8));
++    mem_write(REGION_SCHEDULE, 2, schedule_entry(8, 32'h0765_4321, 0, phase, 0, 8));
++    reg_write(REG_ZONES, 3);
++    entries = '{2, 1, 1};
++    causes = '{CAUSE_DEPTH, CAUSE_CODE, CAUSE_WINDOW};
++    for (int k = 0; k < 3; k++) begin
++      if (k == 1)
++        mem_write(REGION_SCHEDULE, 1, schedule_entry(16, 32'h0765_4321, 6, phase, 0, 8));
++      if (k == 2)
++        mem_write(REGION_SCHEDULE, 1, schedule_entry(18, 32'h0765_4321, 0, phase, 0, 8));
++      settle_configuration();
++      queue_event(30, 8191, 0, record);
++      if (record.reject_entry != entries[k] || record.reject_cause != causes[k])
++        fail($sformatf("model: event %0d of the sequence rejects entry %0d cause %0d, expected %0d and %0d", k,
++                       record.reject_entry, record.reject_cause, entries[k], causes[k]));
++      wait_input_idle();
++    end
++    #1000.0;
++    reg_expect(REG_REJECT_ZONE, 32'h0000_0301, '1, "after three rejections");
++    reject_zone_expect("after three rejections");
++    reg_write(REG_STATUS, 32'h2);
++  endtask
++
++  // CLEARING WRITE AGAINST A REJECTION
++  // The probe counts core cycles in the register bank and notes the cycles of a rejection and of a
++  // register write to REJECT_ZONE. It samples on the falling edge, where both are stable.
++  int probe_cycle = 0;
++  int probe_rejects = 0;
++  int probe_reject_cycle = -1;
++  int probe_clears = 0;
++  int probe_clear_cycle = -1;
++
++  always @(negedge dut.u_core.u_reg_bank.clk) begin
++    probe_cycle++;
++    if (dut.u_core.u_reg_bank.zone_reject_pulse === 1'b1) begin
++      probe_rejects++;
++      probe_reject_cycle = probe_cycle;
++    end
++    if (dut.u_core.u_reg_bank.register_write === 1'b1 &&
++        dut.u_core.u_reg_bank.op_address === 8'(REG_REJECT_ZONE)) begin
++      probe_clears++;
++      probe_clear_cycle = probe_cycle;
++    end
++  end
++
++  // Entry 1 is off the grid at depth SWEEP_DEPTH. A write frame to REJECT_ZONE waits before its last bit,
++  // which is then sent at a swept offset from the rising in_clk edge of that depth's group. One step must
++  // put the write into the cycle of the rejection, and the rejection must then stay.
++  localparam int SWEEP_DEPTH = 18;
++  localparam int SWEEP_STEPS = 22;
++  localparam realtime SWEEP_FIRST = 30.0;
++  localparam realtime SWEEP_STEP = 2.5;
++
++  task automatic run_reject_clear_sweep(input int phase);
++    expected_event record;
++    logic [255:0] bits;
++    logic [63:0] unused;
++    logic [31:0] rejection;
++    logic [31:0] expected;
++    realtime release_time;
++    int same;
++    int earlier;
++    int later;
++
++    mem_write(REGION_SCHEDULE, 0, schedule_entry(0, 32'h1234_5678, 0, phase, 0, 8));
++    mem_write(REGION_SCHEDULE, 1, schedule_entry(SWEEP_DEPTH, 32'h0765_4321, 0, phase, 0, 8));
++    reg_write(REG_ZONES, 2);
++    reg_write(REG_REJECT_ZONE, 32'h0);
++    settle_configuration();
++    rejection = {22'h0, 2'(CAUSE_WINDOW), 8'd1};
++    same = 0;
++    earlier = 0;
++    later = 0;
++
++    for (int step = 0; step < SWEEP_STEPS; step++) begin
++      probe_rejects = 0;
++      probe_clears = 0;
++      bits = {spi_command(1'b0, REGION_REGISTERS), 8'(REG_REJECT_ZONE), 32'h0, $urandom, 176'h0};
++      fork
++        spi_raw(bits, 80, 1'b0, unused, 50.0, 60.0, 0, 100.0, 80);
++      join_none
++      wait (spi_bits_sent == 79);
++      #(2.0 * SPI_HALF);
++      queue_event(30, 8191, 0, record);
++      model_reject_check(record, SWEEP_DEPTH, 1, CAUSE_WINDOW, "off-grid entry 1 of the sweep");
++      while (record.group_edge.size() == 0)
++        @(posedge in_clk);
++      release_time = record.group_edge[0] + 2.0 * in_clk_period * SWEEP_DEPTH + SWEEP_FIRST + SWEEP_STEP * step;
++      #(release_time - $realtime);
++      spi_release = 1'b1;
++      wait_input_idle();
++      wait (!spi_busy);
++      #500.0;
++
++      if (probe_rejects != 1 || probe_clears != 1) begin
++        fail($sformatf("bench: sweep step %0d saw %0d rejections and %0d clearing writes, expected one each", step,
++                       probe_rejects, probe_clears));
++        continue;
++      end
++      if (probe_clear_cycle > probe_reject_cycle) begin
++        expected = 32'h0;
++        later++;
++      end
++      else begin
++        expected = rejection;
++        if (probe_clear_cycle == probe_reject_cycle)
++          same++;
++        else
++          earlier++;
++      end
++      reg_expect(REG_REJECT_ZONE, expected, '1, $sformatf("with the clearing write %0d cycles after the rejection",
++                                                          probe_clear_cycle - probe_reject_cycle));
++      reject_zone_expected = expected;
++      if (expected != 32'h0)
++        reg_write(REG_REJECT_ZONE, 32'h0);
++    end
++    $display("clearing sweep: write before the rejection in %0d steps, in its cycle in %0d, after it in %0d",
++             earlier, same, later);
++    if (same == 0)
++      fail("no step of the sweep put the clearing write into the cycle of the rejection");
++    if (earlier == 0 || later == 0)
++      fail("bench: the sweep does not reach both sides of the rejection");
++    queue_event(1, 8191, 0, record);
++    wait_input_idle();
++    drain_outputs();
++    reg_write(REG_STATUS, 32'h2);
++  endtask
++
++  // RUN: SCHEDULE
++  // Every entry in use, zone z four deep from depth 4z; entry 255 is off the grid of zone 254, so the
++  // rejection sets every bit of the entry field
++  task automatic run_schedule();
++    expected_event record;
++    int phase;
++
++    power_up();
++    phase = 21;
++    configure_phase(1, phase, 6000);
++    for (int z = 0; z < 255; z++)
++      mem_write(REGION_SCHEDULE, z,
++                schedule_entry(4 * z, 32'h0101_0101 * z + 32'h0800_0000, 0, phase, 1, 8 + z % 8));
++    mem_write(REGION_SCHEDULE, 255, schedule_entry(4 * 254 + 6, 32'h1000_0000, 0, phase, 1, 8));
++    reg_write(REG_ZONES, 256);
++    configure_start_phases();
++    settle_configuration();
++
++    queue_event(4 * 255 + 10, 8191, 0, record);
++    model_reject_check(record, 4 * 254 + 6, 255, CAUSE_WINDOW, "off-grid entry 255");
++    queue_event(1, 8191, 0, record);
++    wait_input_idle();
++    drain_outputs();
++    reg_expect(REG_STATUS, 32'h2, '1, "after entry 255 off the grid");
++    reg_expect(REG_REJECT_ZONE, 32'h0000_03FF, '1, "after entry 255 off the grid");
++    reject_zone_expect("after entry 255 off the grid");
++    reg_expect(REG_EVENT_COUNT, events_started, '1, "after the full schedule");
++  endtask
++
+   // RUN: EVENTS
+   task automatic run_events();
+     expected_event record;
+@@ -1413,6 +1644,22 @@
+     reg_expect(REG_STATUS, 32'h0, '1, "after clearing abort");
+     reg_write(REG_ABORT_COUNT, 32'h0);
+     reg_expect(REG_ABORT_COUNT, 32'h0, '1, "after a write");
++
++    // An abort right behind the event-start group, with entry 1 rejected for its code as the event starts
++    mem_write(REGION_SCHEDULE, 1, schedule_entry(500, 32'h0, 5, phase, 0, 8));
++    reg_write(REG_ZONES, 2);
++    settle_configuration();
++    queue_event(1, 8191, 0, record);
++    model_reject_check(record, 0, 1, CAUSE_CODE, "entry 1 with code 5");
++    queue_cycle(input_word(TAG_CONTINUATION, 1), input_word(TAG_CONTINUATION, 2));
++    queue_cycle(input_word(TAG_CONTINUATION, 3), input_word(TAG_CONTINUATION, 4));
++    abort_current(1'b1, 1'b1);
++    queue_idle(4);
++    wait_input_idle();
++    #1000.0;
++    reg_expect(REG_STATUS, 32'h3, '1, "after an abort right behind the event start");
++    reg_expect(REG_ABORT_COUNT, 32'h1, '1, "after an abort right behind the event start");
++    reg_expect(REG_REJECT_ZONE, 32'h0000_0101, '1, "after an abort right behind the event start");
+   endtask
+ 
+   // A soft reset at its shortest: set, and cleared by the next frame 50 ns later. An event start launched
+@@ -1576,6 +1823,17 @@
+     short_soft_reset(1);
+     reg_expect(REG_EVENT_COUNT, 32'd2, '1, "after the shortest datapath soft reset");
+ 
++    // From here to the next rst_n every event rejects entry 1, whose code is invalid, as it starts.
++    // Zone 0 runs on unchanged.
++    mem_write(REGION_SCHEDULE, 1, schedule_entry(1000, 32'h0, 7, phase, 0, 8));
++    reg_write(REG_ZONES, 2);
++    settle_configuration();
++    queue_event(10, 8191, 0, record);
++    model_reject_check(record, 0, 1, CAUSE_CODE, "entry 1 with code 7");
++    wait_input_idle();
++    #1000.0;
++    reg_expect(REG_REJECT_ZONE, 32'h0000_0101, '1, "before the datapath soft reset");
++
+     // Datapath soft reset alone, during a burst: the frame waits before its last bit until a burst is
+     // half sent, then out_valid must fall within two word times of the write taking effect
+     queue_event(400, 8191, 0, record);
+@@ -1600,6 +1858,8 @@
+     reg_expect(REG_STATUS, 32'h0, '1, "during the datapath soft reset");
+     reg_expect(REG_EVENT_COUNT, 32'h0, '1, "during the datapath soft reset");
+     reg_expect(REG_ABORT_COUNT, 32'h0, '1, "during the datapath soft reset");
++    reg_expect(REG_REJECT_ZONE, 32'h0, '1, "during the datapath soft reset");
++    reject_zone_expected = '0;
+     mem_expect_value(REGION_SCHEDULE, 200, 64'h0, "read during the datapath soft reset");
+     mem_write(REGION_SCHEDULE, 200, 64'hFFFF_0000_FFFF_0000, 1'b0);
+     clear_input_queue();
+@@ -1621,6 +1881,7 @@
+     wait (!spi_busy);
+     drain_outputs();
+     reg_expect(REG_EVENT_COUNT, 32'd2, '1, "after the datapath soft reset");
++    reg_expect(REG_REJECT_ZONE, 32'h0000_0101, '1, "after the datapath soft reset");
+ 
+     // spi_cs_n: a cut frame is ignored, the next frame follows after 50 ns, a short frame is ignored,
+     // extra bits are ignored, and a write survives spi_cs_n rising 25 ns after its last bit
+@@ -1638,11 +1899,13 @@
+     mem_expect(REGION_SCHEDULE, 202, "after spi_cs_n rose 25 ns behind the last bit");
+ 
+     // rst_n inside a frame; what follows the reset is a whole write frame, which must be ignored
++    reg_expect(REG_REJECT_ZONE, 32'h0000_0101, '1, "before rst_n");
+     bits = {spi_command(1'b0, REGION_REGISTERS), 8'(REG_START_PHASE0 + 1), 4'h0,
+             spi_command(1'b0, REGION_REGISTERS), 8'(REG_START_PHASE0 + 2), 64'h0000_0000_CAFE_F00D, 156'h0};
+     spi_raw(bits, 100, 1'b0, data, 50.0, 60.0, 20, 100.0);
+     reg_expect(REG_START_PHASE0 + 1, 32'h0, '1, "after a frame cut by rst_n");
+     reg_expect(REG_START_PHASE0 + 2, 32'h0, '1, "after a frame cut by rst_n");
++    reg_expect(REG_REJECT_ZONE, 32'h0, '1, "after rst_n");
+ 
+     // rst_n at offsets across the crossing of a memory write; the read is the first frame after rst_n
+     old_word = model.schedule[201];
+@@ -1708,7 +1971,8 @@
+     reg_expect(REG_STATUS, 32'h0, '1, "reset value");
+     reg_expect(REG_ABORT_COUNT, 32'h0, '1, "reset value");
+     reg_expect(REG_EVENT_COUNT, 32'h0, '1, "reset value");
+-    reg_expect(8'h0B, 32'h0, '1, "unmapped");
++    reg_expect(REG_REJECT_ZONE, 32'h0, '1, "reset value");
++    reg_expect(8'h0C, 32'h0, '1, "unmapped");
+     reg_expect(8'hFF, 32'h0, '1, "unmapped");
+ 
+     // Read and write
+@@ -1733,8 +1997,10 @@
+     reg_write(REG_CONTROL, 32'h0);
+     reg_write(REG_ID, 32'h0);
+     reg_expect(REG_ID, CHIP_ID, '1, "after a write");
+-    reg_write(8'h0B, 32'hFFFF_FFFF);
+-    reg_expect(8'h0B, 32'h0, '1, "unmapped after a write");
++    reg_write(REG_REJECT_ZONE, 32'hFFFF_FFFF);
++    reg_expect(REG_REJECT_ZONE, 32'h0, '1, "after a write");
++    reg_write(8'h0C, 32'hFFFF_FFFF);
++    reg_expect(8'h0C, 32'h0, '1, "unmapped after a write");
+     reg_write(REG_ZONES, 32'd1);
+ 
+     // Frames longer than 128 bits: from bit 128 on they carry a second write, which must be ignored
+@@ -1763,6 +2029,7 @@
+     #1000.0;
+     reg_expect(REG_STATUS, 32'h3, '1, "after an abort and a rejected entry");
+     reg_expect(REG_ABORT_COUNT, 32'h1, '1, "after an abort");
++    reg_expect(REG_REJECT_ZONE, 32'h0000_0100, '1, "after a rejected entry 0");
+     reg_write(REG_STATUS, 32'h0);
+     reg_expect(REG_STATUS, 32'h3, '1, "after writing 0");
+     reg_write(REG_STATUS, 32'h1);
+@@ -1773,6 +2040,10 @@
+     reg_expect(REG_EVENT_COUNT, 32'h1, '1, "after a write");
+     reg_write(REG_ABORT_COUNT, 32'h1234);
+     reg_expect(REG_ABORT_COUNT, 32'h0, '1, "after a write");
++    reg_write(8'h0C, 32'hFFFF_FFFF);
++    reg_expect(REG_REJECT_ZONE, 32'h0000_0100, '1, "after writes to STATUS, the counters and 0x0C");
++    reg_write(REG_REJECT_ZONE, 32'h0);
++    reg_expect(REG_REJECT_ZONE, 32'h0, '1, "after a write of 0");
+ 
+     // Memory words of every region, the same addresses in each
+     addresses = '{0, 255};
+@@ -1943,6 +2214,7 @@
+       "resets": run_resets();
+       "spi": run_spi();
+       "shift": run_shift();
++      "schedule": run_schedule();
+       default: fail($sformatf("unknown test %s", test));
+     endcase
+     if (out_state != 0 && out_state != 4)
