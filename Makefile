@@ -176,7 +176,8 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) $(BENCH_FILES) tb/kit_cell_models.v desig
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	sed -i -e 's#"\(rtl\|model\|tb\)/#"$(ECO_SRC)/\1/#' $@
 
-$(ECO)/synth/$(TOP).v: $(ECO_SRC)/design.json $(FUNC_SDC) tools/synth.tcl
+# The reference netlist follows the RTL patch alone, not the bench's.
+$(ECO)/synth/$(TOP).v: eco/rtl.patch $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl | $(ECO_SRC)/design.json
 	mkdir -p $(@D)
 	$(call run_synthesis,$@,$(FUNC_SDC),$(TOP),$$(ls $(ECO_SRC)/rtl/*.sv | sort))
 
