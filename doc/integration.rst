@@ -254,9 +254,12 @@ between the core and the I/O supplies.
 Hand-off views
 --------------
 
-The views are built from the final layout under ``build/views/`` and are never committed. ``make views`` (or ``make``
-alone) builds all of them, after the whole layout flow if it has not run. Each file can also be made on its own by
-naming it, for example ``make build/views/kleve_chip.lef``.
+The views of release 1.1 are built from the final layout of the revision 2 ECO under ``build/views/`` and are never
+committed. ``make views`` (or ``make`` alone) builds all of them, after release 1.0's layout flow and the ECO if they
+have not run. Each file can also be made on its own by naming it, for example ``make build/views/kleve_chip.lef``.
+``make views-1.0`` builds the same views of release 1.0 under ``build/views-1.0/``. The ECO keeps the ports, pins, pin
+order, outline, placement and clock tree of release 1.0, so the pin order table and the abstract's pins hold for both
+releases.
 
 .. list-table::
    :header-rows: 1

@@ -112,8 +112,9 @@ is rejected there if not.
 
 A rejected candidate sets ``STATUS.zone_reject``, and zone z runs to the end of the event; no later entry is used in
 that event. If entry 0 has an invalid code, no window opens in the event and ``STATUS.zone_reject`` is
-set. A candidate whose read is under way when its event ends by an abort or by the input soft reset is still checked
-when it arrives, and a rejection then sets ``STATUS.zone_reject`` as well. In revision 2, ``REJECT_ZONE`` also records
+set. A candidate whose read is under way when its event ends by the input soft reset is still checked when it
+arrives, and a rejection then sets ``STATUS.zone_reject`` as well. (An abort mark is taken only after the read is
+back.) In revision 2, ``REJECT_ZONE`` also records
 which entry was rejected and why (see Registers). The zone change takes effect exactly on the boundary sample, for all four lines.
 
 NCO and mixer
