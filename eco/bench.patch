@@ -364,7 +364,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
      reg_write(REG_STATUS, 32'h2);
    endtask
  
-@@ -1205,6 +1272,170 @@
+@@ -1205,6 +1272,256 @@
      drain_outputs();
    endtask
  
@@ -398,105 +398,191 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
 +    reg_write(REG_STATUS, 32'h2);
 +  endtask
 +
++  // ALIGNED TRIALS
++  // clk and in_clk come back to the same relative phase after the least common multiple of their
++  // periods (18.18 us at 7.272 ns). Each trial of a sweep starts on that grid, so every trial sees the
++  // same input crossing and only the swept offset of the held frame bit changes. The grid starts at an
++  // in_clk edge that comes TRIAL_CLK_PHASE after a clk edge, so a sweep gives the same steps in every run.
++  localparam realtime TRIAL_CLK_PHASE = 2.0;
++  localparam int TRIAL_SEARCH = 1000;       // in_clk edges
++
++  realtime trial_origin = 0.0;
++  realtime trial_spacing = 0.0;
++  realtime trial_clk_phase = 0.0;
++  realtime trial_in_clk_phase = 0.0;
++
++  function automatic realtime clocks_common_period();
++    longint clk_ps;
++    longint in_clk_ps;
++    longint a;
++    longint b;
++    longint rest;
++    clk_ps = 2 * longint'(clk_period * 500.0);
++    in_clk_ps = 2 * longint'(in_clk_period * 500.0);
++    a = clk_ps;
++    b = in_clk_ps;
++    while (b != 0) begin
++      rest = a % b;
++      a = b;
++      b = rest;
++    end
++    return real'(clk_ps / a * in_clk_ps) / 1000.0;
++  endfunction
++
++  // Phase of the last edge before now, in [0, period)
++  function automatic realtime edge_phase(realtime last_edge, realtime period);
++    realtime phase;
++    phase = $realtime - last_edge;
++    while (phase >= period - 0.0005)
++      phase -= period;
++    return phase;
++  endfunction
++
++  task automatic start_trials(input realtime length);
++    realtime common;
++    common = clocks_common_period();
++    trial_spacing = common * $ceil(length / common);
++    if (trial_spacing > 4.0 * length)
++      fail($sformatf("bench: clk and in_clk repeat their phase only every %0.1f ns", common));
++    for (int edge_count = 0; edge_count <= TRIAL_SEARCH; edge_count++) begin
++      @(posedge in_clk);
++      if (edge_phase(last_clk_rise, clk_period) >= TRIAL_CLK_PHASE &&
++          edge_phase(last_clk_rise, clk_period) < TRIAL_CLK_PHASE + 0.25)
++        break;
++      if (edge_count == TRIAL_SEARCH)
++        fail($sformatf("bench: no in_clk edge in %0d comes %0.2f ns after a clk edge", TRIAL_SEARCH,
++                       TRIAL_CLK_PHASE));
++    end
++    #1.0;
++    trial_origin = $realtime;
++    trial_clk_phase = edge_phase(last_clk_rise, clk_period);
++    trial_in_clk_phase = edge_phase(last_in_clk_rise, in_clk_period);
++  endtask
++
++  task automatic wait_trial(input int trial);
++    realtime start;
++    realtime clk_drift;
++    realtime in_clk_drift;
++    start = trial_origin + trial * trial_spacing;
++    if ($realtime > start)
++      fail($sformatf("bench: trial %0d starts %0.1f ns late", trial, $realtime - start));
++    else
++      #(start - $realtime);
++    clk_drift = edge_phase(last_clk_rise, clk_period) - trial_clk_phase;
++    in_clk_drift = edge_phase(last_in_clk_rise, in_clk_period) - trial_in_clk_phase;
++    if (clk_drift > 0.0005 || clk_drift < -0.0005 || in_clk_drift > 0.0005 || in_clk_drift < -0.0005)
++      fail($sformatf("bench: trial %0d starts with clk %0.3f ns and in_clk %0.3f ns off the first trial", trial,
++                     clk_drift, in_clk_drift));
++  endtask
++
++  // A register write frame that waits before its last bit until release_held_write
++  task automatic start_held_write(input int address, input logic [31:0] value);
++    logic [255:0] bits;
++    logic [63:0] unused;
++    wait (!spi_busy);
++    bits = {spi_command(1'b0, REGION_REGISTERS), 8'(address), 32'h0, value, 176'h0};
++    fork
++      spi_raw(bits, 80, 1'b0, unused, 50.0, 60.0, 0, 100.0, 80);
++    join_none
++    wait (spi_busy && spi_bits_sent == 79);
++    #(2.0 * SPI_HALF);
++  endtask
++
++  task automatic release_held_write(input realtime release_time);
++    if (release_time < $realtime)
++      fail($sformatf("bench: held frame bit due at %0.3f ns, %0.3f ns ago", release_time,
++                     $realtime - release_time));
++    else
++      #(release_time - $realtime);
++    spi_release = 1'b1;
++    wait (!spi_busy);
++  endtask
++
 +  // CLEARING WRITE AGAINST A REJECTION
-+  // The probe counts core cycles in the register bank and notes the cycles of a rejection and of a
-+  // register write to REJECT_ZONE. It samples on the falling edge, where both are stable.
-+  int probe_cycle = 0;
-+  int probe_rejects = 0;
-+  int probe_reject_cycle = -1;
-+  int probe_clears = 0;
-+  int probe_clear_cycle = -1;
-+
-+  always @(negedge dut.u_core.u_reg_bank.clk) begin
-+    probe_cycle++;
-+    if (dut.u_core.u_reg_bank.zone_reject_pulse === 1'b1) begin
-+      probe_rejects++;
-+      probe_reject_cycle = probe_cycle;
-+    end
-+    if (dut.u_core.u_reg_bank.register_write === 1'b1 &&
-+        dut.u_core.u_reg_bank.op_address === 8'(REG_REJECT_ZONE)) begin
-+      probe_clears++;
-+      probe_clear_cycle = probe_cycle;
-+    end
-+  end
-+
-+  // Entry 1 is off the grid at depth SWEEP_DEPTH. A write frame to REJECT_ZONE waits before its last bit,
-+  // which is then sent at a swept offset from the rising in_clk edge of that depth's group. One step must
-+  // put the write into the cycle of the rejection, and the rejection must then stay.
++  // Entry 1 is off the grid at depth SWEEP_DEPTH, and the last bit of a write frame is swept across that
++  // depth's group, once with a write to REJECT_ZONE and once with a write-one-to-clear of
++  // STATUS.zone_reject, with the same frame timing at each step. The check rests on the STATUS rule that a
++  // status event in the cycle of its bit's clearing write leaves the bit set. Both registers take the
++  // rejection in the same cycle, so both sweeps must change from kept to cleared at the same step. With a
++  // step below one core period, a step between the first (kept) and the last (cleared) puts the write into
++  // the rejection's own cycle.
 +  localparam int SWEEP_DEPTH = 18;
-+  localparam int SWEEP_STEPS = 22;
-+  localparam realtime SWEEP_FIRST = 30.0;
-+  localparam realtime SWEEP_STEP = 2.5;
++  localparam int SWEEP_STEPS = 12;
++  localparam realtime SWEEP_FIRST = 36.5;
++  localparam realtime SWEEP_STEP = 3.5;
 +
 +  task automatic run_reject_clear_sweep(input int phase);
 +    expected_event record;
-+    logic [255:0] bits;
-+    logic [63:0] unused;
++    logic [63:0] data;
 +    logic [31:0] rejection;
-+    logic [31:0] expected;
-+    realtime release_time;
-+    int same;
-+    int earlier;
-+    int later;
++    bit kept [2][SWEEP_STEPS];
++    int flip [2];
++    string names [2];
 +
 +    mem_write(REGION_SCHEDULE, 0, schedule_entry(0, 32'h1234_5678, 0, phase, 0, 8));
 +    mem_write(REGION_SCHEDULE, 1, schedule_entry(SWEEP_DEPTH, 32'h0765_4321, 0, phase, 0, 8));
 +    reg_write(REG_ZONES, 2);
 +    reg_write(REG_REJECT_ZONE, 32'h0);
 +    settle_configuration();
++    if (SWEEP_STEP >= clk_period)
++      fail($sformatf("bench: sweep step %0.3f ns is not below the core period", SWEEP_STEP));
 +    rejection = {22'h0, 2'(CAUSE_WINDOW), 8'd1};
-+    same = 0;
-+    earlier = 0;
-+    later = 0;
++    names = '{"REJECT_ZONE", "STATUS.zone_reject"};
 +
-+    for (int step = 0; step < SWEEP_STEPS; step++) begin
-+      probe_rejects = 0;
-+      probe_clears = 0;
-+      bits = {spi_command(1'b0, REGION_REGISTERS), 8'(REG_REJECT_ZONE), 32'h0, $urandom, 176'h0};
-+      fork
-+        spi_raw(bits, 80, 1'b0, unused, 50.0, 60.0, 0, 100.0, 80);
-+      join_none
-+      wait (spi_bits_sent == 79);
-+      #(2.0 * SPI_HALF);
-+      queue_event(30, 8191, 0, record);
-+      model_reject_check(record, SWEEP_DEPTH, 1, CAUSE_WINDOW, "off-grid entry 1 of the sweep");
-+      while (record.group_edge.size() == 0)
-+        @(posedge in_clk);
-+      release_time = record.group_edge[0] + 2.0 * in_clk_period * SWEEP_DEPTH + SWEEP_FIRST + SWEEP_STEP * step;
-+      #(release_time - $realtime);
-+      spi_release = 1'b1;
-+      wait_input_idle();
-+      wait (!spi_busy);
-+      #500.0;
-+
-+      if (probe_rejects != 1 || probe_clears != 1) begin
-+        fail($sformatf("bench: sweep step %0d saw %0d rejections and %0d clearing writes, expected one each", step,
-+                       probe_rejects, probe_clears));
-+        continue;
-+      end
-+      if (probe_clear_cycle > probe_reject_cycle) begin
-+        expected = 32'h0;
-+        later++;
-+      end
-+      else begin
-+        expected = rejection;
-+        if (probe_clear_cycle == probe_reject_cycle)
-+          same++;
++    // Sweep 0 clears REJECT_ZONE, sweep 1 clears STATUS.zone_reject
++    start_trials(11000.0);
++    for (int sweep = 0; sweep < 2; sweep++) begin
++      for (int step = 0; step < SWEEP_STEPS; step++) begin
++        wait_trial(sweep * SWEEP_STEPS + step);
++        if (sweep == 0)
++          start_held_write(REG_REJECT_ZONE, $urandom);
 +        else
-+          earlier++;
++          start_held_write(REG_STATUS, 32'h2);
++        queue_event(30, 8191, 0, record);
++        model_reject_check(record, SWEEP_DEPTH, 1, CAUSE_WINDOW, "off-grid entry 1 of the sweep");
++        while (record.group_edge.size() == 0)
++          @(posedge in_clk);
++        release_held_write(record.group_edge[0] + 2.0 * in_clk_period * SWEEP_DEPTH + SWEEP_FIRST +
++                           SWEEP_STEP * step);
++        wait_input_idle();
++        #500.0;
++
++        if (sweep == 0) begin
++          spi_read(REGION_REGISTERS, REG_REJECT_ZONE, data);
++          kept[sweep][step] = (data == 64'(rejection));
++          if (data != 64'(rejection) && data != 64'h0)
++            fail($sformatf("REJECT_ZONE at sweep step %0d: expected %h or 0, got %h", step, rejection, data));
++        end
++        else begin
++          spi_read(REGION_REGISTERS, REG_STATUS, data);
++          kept[sweep][step] = data[1];
++          if (data != 64'h2 && data != 64'h0)
++            fail($sformatf("STATUS at sweep step %0d: expected 2 or 0, got %h", step, data));
++        end
 +      end
-+      reg_expect(REG_REJECT_ZONE, expected, '1, $sformatf("with the clearing write %0d cycles after the rejection",
-+                                                          probe_clear_cycle - probe_reject_cycle));
-+      reject_zone_expected = expected;
-+      if (expected != 32'h0)
-+        reg_write(REG_REJECT_ZONE, 32'h0);
 +    end
-+    $display("clearing sweep: write before the rejection in %0d steps, in its cycle in %0d, after it in %0d",
-+             earlier, same, later);
-+    if (same == 0)
-+      fail("no step of the sweep put the clearing write into the cycle of the rejection");
-+    if (earlier == 0 || later == 0)
-+      fail("bench: the sweep does not reach both sides of the rejection");
++
++    // Each sweep keeps the rejection up to one step and clears it from there on
++    foreach (flip[sweep]) begin
++      flip[sweep] = SWEEP_STEPS;
++      for (int step = SWEEP_STEPS - 1; step >= 0 && !kept[sweep][step]; step--)
++        flip[sweep] = step;
++      for (int step = 0; step < flip[sweep]; step++)
++        if (!kept[sweep][step])
++          fail($sformatf("%s cleared at sweep step %0d but kept at a later step", names[sweep], step));
++      if (!kept[sweep][0])
++        fail($sformatf("%s cleared at the first sweep step, which must keep the rejection", names[sweep]));
++      if (kept[sweep][SWEEP_STEPS - 1])
++        fail($sformatf("%s kept at the last sweep step, which must clear it", names[sweep]));
++    end
++    $display("clearing sweep: REJECT_ZONE cleared from step %0d, STATUS.zone_reject from step %0d of %0d",
++             flip[0], flip[1], SWEEP_STEPS);
++    if (flip[0] != flip[1])
++      fail($sformatf("the clearing write to REJECT_ZONE takes effect from sweep step %0d, that to STATUS from %0d",
++                     flip[0], flip[1]));
++
++    reject_zone_expected = rejection;
++    reject_zone_expect("after the clearing sweep");
 +    queue_event(1, 8191, 0, record);
 +    wait_input_idle();
 +    drain_outputs();
@@ -535,7 +621,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
    // RUN: EVENTS
    task automatic run_events();
      expected_event record;
-@@ -1413,6 +1644,22 @@
+@@ -1413,6 +1730,94 @@
      reg_expect(REG_STATUS, 32'h0, '1, "after clearing abort");
      reg_write(REG_ABORT_COUNT, 32'h0);
      reg_expect(REG_ABORT_COUNT, 32'h0, '1, "after a write");
@@ -555,10 +641,82 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
 +    reg_expect(REG_STATUS, 32'h3, '1, "after an abort right behind the event start");
 +    reg_expect(REG_ABORT_COUNT, 32'h1, '1, "after an abort right behind the event start");
 +    reg_expect(REG_REJECT_ZONE, 32'h0000_0101, '1, "after an abort right behind the event start");
++
++    // Input soft reset swept across a lone event-start group, with entry 1 rejected for its code. Entry 1
++    // is read as zone 0 begins, so every event that EVENT_COUNT counts must leave the rejection, even when
++    // the reset ends it before the read comes back. With a step below one core period, the first counted
++    // step has the reset arrive within a cycle of the event start, while the group is still being read.
++    reg_write(REG_STATUS, 32'h3);
++    reg_write(REG_ABORT_COUNT, 32'h0);
++    reg_write(REG_REJECT_ZONE, 32'h0);
++    reject_zone_expected = '0;
++    run_reset_candidate_sweep();
++  endtask
++
++  localparam int CUT_STEPS = 12;
++  localparam realtime CUT_FIRST = 37.0;
++  localparam realtime CUT_STEP = 3.5;
++
++  task automatic run_reset_candidate_sweep();
++    expected_event record;
++    logic [63:0] count;
++    logic [63:0] status;
++    logic [63:0] rejection;
++    bit counted [CUT_STEPS];
++    int first_counted;
++
++    if (CUT_STEP >= clk_period)
++      fail($sformatf("bench: sweep step %0.3f ns is not below the core period", CUT_STEP));
++    reg_expect(REG_EVENT_COUNT, events_started, '1, "before the input soft reset sweep");
++    start_trials(31000.0);
++    for (int step = 0; step < CUT_STEPS; step++) begin
++      wait_trial(step);
++      start_held_write(REG_CONTROL, 32'h1);
++      queue_event(1, 8191, 0, record, 1'b0);
++      model_reject_check(record, 0, 1, CAUSE_CODE, "entry 1 with code 5 in the input soft reset sweep");
++      while (record.group_edge.size() == 0)
++        @(posedge in_clk);
++      release_held_write(record.group_edge[0] + CUT_FIRST + CUT_STEP * step);
++      reg_write(REG_CONTROL, 32'h0);
++
++      spi_read(REGION_REGISTERS, REG_EVENT_COUNT, count);
++      spi_read(REGION_REGISTERS, REG_STATUS, status);
++      spi_read(REGION_REGISTERS, REG_REJECT_ZONE, rejection);
++      counted[step] = (count == 64'(events_started + 1));
++      if (counted[step]) begin
++        events_started++;
++        next_event_number = (next_event_number + 1) % 65536;
++        if (status != 64'h2 || rejection != 64'h101)
++          fail($sformatf("input soft reset at sweep step %0d after the event start: STATUS %h and REJECT_ZONE %h, %s",
++                         step, status, rejection, "expected 2 and 101"));
++        reg_write(REG_STATUS, 32'h2);
++        reg_write(REG_REJECT_ZONE, 32'h0);
++      end
++      else begin
++        if (count != 64'(events_started))
++          fail($sformatf("EVENT_COUNT at sweep step %0d: expected %0d or %0d, got %h", step, events_started,
++                         events_started + 1, count));
++        if (status != 64'h0 || rejection != 64'h0)
++          fail($sformatf("input soft reset at sweep step %0d before the event start: STATUS %h and REJECT_ZONE %h, %s",
++                         step, status, rejection, "expected 0"));
++      end
++    end
++
++    first_counted = CUT_STEPS;
++    for (int step = CUT_STEPS - 1; step >= 0 && counted[step]; step--)
++      first_counted = step;
++    for (int step = 0; step < first_counted; step++)
++      if (counted[step])
++        fail($sformatf("input soft reset sweep: event counted at step %0d but not at a later step", step));
++    $display("input soft reset sweep: event counted from step %0d of %0d", first_counted, CUT_STEPS);
++    if (counted[0] || !counted[CUT_STEPS - 1])
++      fail("bench: the input soft reset sweep does not reach both sides of the event start");
++    reg_expect(REG_ABORT_COUNT, 32'h0, '1, "after the input soft reset sweep");
++    reg_expect(REG_EVENT_COUNT, events_started, '1, "after the input soft reset sweep");
    endtask
  
    // A soft reset at its shortest: set, and cleared by the next frame 50 ns later. An event start launched
-@@ -1576,6 +1823,17 @@
+@@ -1576,6 +1981,17 @@
      short_soft_reset(1);
      reg_expect(REG_EVENT_COUNT, 32'd2, '1, "after the shortest datapath soft reset");
  
@@ -576,7 +734,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
      // Datapath soft reset alone, during a burst: the frame waits before its last bit until a burst is
      // half sent, then out_valid must fall within two word times of the write taking effect
      queue_event(400, 8191, 0, record);
-@@ -1600,6 +1858,8 @@
+@@ -1600,6 +2016,8 @@
      reg_expect(REG_STATUS, 32'h0, '1, "during the datapath soft reset");
      reg_expect(REG_EVENT_COUNT, 32'h0, '1, "during the datapath soft reset");
      reg_expect(REG_ABORT_COUNT, 32'h0, '1, "during the datapath soft reset");
@@ -585,7 +743,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
      mem_expect_value(REGION_SCHEDULE, 200, 64'h0, "read during the datapath soft reset");
      mem_write(REGION_SCHEDULE, 200, 64'hFFFF_0000_FFFF_0000, 1'b0);
      clear_input_queue();
-@@ -1621,6 +1881,7 @@
+@@ -1621,6 +2039,7 @@
      wait (!spi_busy);
      drain_outputs();
      reg_expect(REG_EVENT_COUNT, 32'd2, '1, "after the datapath soft reset");
@@ -593,7 +751,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
  
      // spi_cs_n: a cut frame is ignored, the next frame follows after 50 ns, a short frame is ignored,
      // extra bits are ignored, and a write survives spi_cs_n rising 25 ns after its last bit
-@@ -1638,11 +1899,13 @@
+@@ -1638,11 +2057,13 @@
      mem_expect(REGION_SCHEDULE, 202, "after spi_cs_n rose 25 ns behind the last bit");
  
      // rst_n inside a frame; what follows the reset is a whole write frame, which must be ignored
@@ -607,7 +765,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
  
      // rst_n at offsets across the crossing of a memory write; the read is the first frame after rst_n
      old_word = model.schedule[201];
-@@ -1708,7 +1971,8 @@
+@@ -1708,7 +2129,8 @@
      reg_expect(REG_STATUS, 32'h0, '1, "reset value");
      reg_expect(REG_ABORT_COUNT, 32'h0, '1, "reset value");
      reg_expect(REG_EVENT_COUNT, 32'h0, '1, "reset value");
@@ -617,7 +775,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
      reg_expect(8'hFF, 32'h0, '1, "unmapped");
  
      // Read and write
-@@ -1733,8 +1997,10 @@
+@@ -1733,8 +2155,10 @@
      reg_write(REG_CONTROL, 32'h0);
      reg_write(REG_ID, 32'h0);
      reg_expect(REG_ID, CHIP_ID, '1, "after a write");
@@ -630,7 +788,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
      reg_write(REG_ZONES, 32'd1);
  
      // Frames longer than 128 bits: from bit 128 on they carry a second write, which must be ignored
-@@ -1763,6 +2029,7 @@
+@@ -1763,6 +2187,7 @@
      #1000.0;
      reg_expect(REG_STATUS, 32'h3, '1, "after an abort and a rejected entry");
      reg_expect(REG_ABORT_COUNT, 32'h1, '1, "after an abort");
@@ -638,7 +796,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
      reg_write(REG_STATUS, 32'h0);
      reg_expect(REG_STATUS, 32'h3, '1, "after writing 0");
      reg_write(REG_STATUS, 32'h1);
-@@ -1773,6 +2040,10 @@
+@@ -1773,6 +2198,10 @@
      reg_expect(REG_EVENT_COUNT, 32'h1, '1, "after a write");
      reg_write(REG_ABORT_COUNT, 32'h1234);
      reg_expect(REG_ABORT_COUNT, 32'h0, '1, "after a write");
@@ -649,7 +807,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
  
      // Memory words of every region, the same addresses in each
      addresses = '{0, 255};
-@@ -1943,6 +2214,7 @@
+@@ -1943,6 +2372,7 @@
        "resets": run_resets();
        "spi": run_spi();
        "shift": run_shift();
