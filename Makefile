@@ -64,8 +64,6 @@ $(FLOW)/stitch/$(TOP).odb: $(FLOW)/place/$(TOP).odb flow/scan_stitch.tcl $(FUNC_
 	export FLOW_IN=$(<D) FLOW_OUT=$(@D) FLOW_SDC=$(abspath $(FUNC_SDC)); $(call run_layout,flow/scan_stitch.tcl,$(@D))
 	grep '^STITCH' $(@D)/run.log
 
-$(FLOW)/stitch/chains.txt: $(FLOW)/stitch/$(TOP).odb ;
-
 # CLOCK TREE AND REPAIR
 $(FLOW)/cts/$(TOP).odb: $(FLOW)/stitch/$(TOP).odb flow/cts.tcl $(TIMED_SCRIPTS)
 	mkdir -p $(@D)
@@ -182,7 +180,8 @@ $(ECO)/synth/$(TOP).v: eco/rtl.patch $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl | 
 	$(call run_synthesis,$@,$(FUNC_SDC),$(TOP),$$(ls $(ECO_SRC)/rtl/*.sv | sort))
 
 # Gates, placement, clock, scan and resets of the change, on release 1.0's final database
-$(ECO)/edit/$(TOP).odb: $(FLOW)/final/$(TOP).odb $(FLOW)/stitch/chains.txt $(ECO)/synth/$(TOP).v flow/eco_edit.tcl $(TIMED_SCRIPTS)
+# The stitch stage writes its chain list with its database.
+$(ECO)/edit/$(TOP).odb: $(FLOW)/final/$(TOP).odb $(FLOW)/stitch/$(TOP).odb $(ECO)/synth/$(TOP).v flow/eco_edit.tcl $(TIMED_SCRIPTS)
 	mkdir -p $(@D)
 	export FLOW_IN=$(FLOW)/final FLOW_OUT=$(@D) ECO_CHAINS=$(FLOW)/stitch/chains.txt ECO_REFERENCE=$(ECO)/synth/$(TOP).v \
 	  ECO_ESTIMATE=$(ECO_ESTIMATE) $(TIMED_ENV); $(call run_layout,flow/eco_edit.tcl,$(@D))
