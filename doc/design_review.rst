@@ -150,3 +150,74 @@ Second review
        pair and an I/O pair), so the ring needs 2,320 um, not 2,240 um.
      - The die side is derived from the west edge.
      - the floorplan script's derivation and the floorplan check
+
+Review of the revision 2 ECO
+----------------------------
+
+The plan of the revision 2 ECO (plan, section Revision 2 by ECO) was read before its script was written, against the
+specification, the RTL change, the release 1.0 netlist, chain list and layout scripts, and the reference netlist of
+the patched RTL. The RTL change itself showed no fault: a bounded proof of the scheduler from reset (40 cycles, free
+memory data and FIFO inputs) reached all four causes and failed when the order of ``event_pulse`` and
+``group_stepped`` was swapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The gate list decoded address 0x0B and the read of 0x00 with three cells, which cannot hold both decodes. With a
+       partial decode a read of ``CONTROL``, ``ZONES`` or ``IDLE_FLUSH`` returns bit 0 cleared and bit 1 set, and
+       equivalence fails on response_data bits 0 and 1.
+     - A nor4 of op_address[3:0] for 0x00; 64 cells in all, and op_address[3] drives exactly 8 loads.
+     - sign-off equivalence of the ECO netlist with the reference (run 015); bench run ``spi`` reads every register
+   * - E2
+     - high
+     - Filling the rows right after legalization leaves no free site for the buffers and diodes of the later repairs,
+       and with every start cell locked they either fail to legalize or land far away.
+     - The fill comes out once before legalization and goes back after every repair, ahead of the last detailed route.
+     - ECO route stage (run 015): check_placement and 0 router violations after the fill
+   * - E3
+     - medium
+     - ``group_stepped`` lies about 450 um from the register bank with 1.3 ns of setup slack on its own paths; the new
+       branch would load those paths. Repair was also free to pad hold on any narrow endpoint of the die.
+     - A buffer beside the source for far sources with little slack; every start cell and every start net that the
+       change does not touch is set dont_touch, so repair can only add cells on the touched nets.
+     - ECO stage figures before and after in every mode and corner (run 015)
+   * - E4
+     - medium
+     - The mean of connected cells is undefined for cells joined only to new cells, can fall on an SRAM, and restoring
+       "PLACED" after locking would free the 274 fixed pads, macros and I/O fillers.
+     - Start places by repeated means, a bounded displacement, and each start cell's own status restored.
+     - frozen placement and cells_moved 0 (run 015)
+   * - E5
+     - medium
+     - The shortest chain passes the register bank only by a 540 um link out of a chain head. A cut inside a link
+       could split an inverter pair and invert the chain, and a cut after a synchronizer's first stage fails the
+       crossing check.
+     - The chain is chosen by the nearest group 0 link within the 5% balance; the cut is at the second flop's scan
+       input; no cut after a synchronizer's first stage.
+     - scan shift through every chain of the ECO netlist (run 015)
+   * - E6
+     - medium
+     - Leaves near the register bank have one free place each; a fixed choice would exceed the fanout limit of 8 or
+       pick a leaf of another clock (group 0 also holds the in_clk and spi_sclk flops).
+     - Leaves are recounted after each choice and taken only from nets that trace to the register bank's group mux.
+     - own clock checks (insertion, skew, stagger) and frozen clock tree (run 015)
+   * - E7
+     - medium
+     - The scheduler's area also holds datapath reset nets, tie nets and inverted scan enable nets, so the nearest net
+       by place can carry the wrong reset or polarity.
+     - Reset and scan enable nets are taken only where their trace reaches the register bank's source with its polarity.
+     - sign-off equivalence (resets) and the scan shift run (run 015)
+   * - E8
+     - low
+     - The nets_rerouted goal has no bound, and nothing bounds removed or resized cells.
+     - nets_rerouted is recorded; the ECO's own report counts removed and resized start cells, and the frozen placement
+       item fails on any removed cell.
+     - ECO route stage report and sign-off goals (run 015)

@@ -320,31 +320,58 @@ op_address
 
 The gates, with the cell used for each (Y inverting, X not):
 
-==========================================  ===========  =====
-Function                                    Cell         Count
-==========================================  ===========  =====
-bad code: C2 and (C1 or C0), inverted       o21ai        1
-not E                                       inv          1
-cause 0 = E or G or bad code                nor2b, nand2 2
-cause 1 = not E and (G or not bad code)     nor2, nor2b  2
-execute state and region 0                  inv, nor4    2
-address bits 7:4 zero; 0x0B; 0x00           nor4, nand3, 4
-                                            nor2, nor4
-access to 0x0B; read of 0x0B (two copies    and3, nor2b, 4
-for fanout); write of 0x0B                  and2
-read of 0x00 (ID)                           and3, nor2b  2
-load L = P and not R; entry load L and      nor2b, and2  2
-not E
-hold H = not P, not R, no write of 0x0B     nor3         2
-(two copies for fanout)
-next state of each bit: L and value, or H   and2, a21o   20
-and Q (8 entry, 2 cause bits)
-read data bits 9:0: old D or (read of       a21o         10
-0x0B and Q), at each response_data D pin
-ID bit 0: old D and not (read of 0x00)      nor2b        1
-ID bit 1: old D or read of 0x00             or2          1
-new flops, scan flops with reset            sdfrbpq_1    10
-==========================================  ===========  =====
+.. list-table::
+   :header-rows: 1
+   :widths: 60 28 12
+
+   * - Function
+     - Cells
+     - Count
+   * - bad code: C2 and (C1 or C0), inverted
+     - o21ai
+     - 1
+   * - not E
+     - inv
+     - 1
+   * - cause 0 = E or G or bad code
+     - nor2b, nand2
+     - 2
+   * - cause 1 = not E and (G or not bad code)
+     - nor2, nor2b
+     - 2
+   * - execute state and region 0
+     - inv, nor4
+     - 2
+   * - address bits 7:4 zero; 0x0B; 0x00
+     - nor4, nand3, nor2, nor4
+     - 4
+   * - access to 0x0B; read of 0x0B (two copies for fanout); write of 0x0B
+     - and3, nor2b, and2
+     - 4
+   * - read of 0x00 (ID)
+     - and3, nor2b
+     - 2
+   * - load L = P and not R; entry load L and not E
+     - nor2b, and2
+     - 2
+   * - hold H = not P, not R, no write of 0x0B (two copies for fanout)
+     - nor3
+     - 2
+   * - next state of each bit: L and value, or H and Q (8 entry, 2 cause bits)
+     - and2, a21o
+     - 20
+   * - read data bits 9:0: old D or (read of 0x0B and Q), at each response_data D pin
+     - a21o
+     - 10
+   * - ID bit 0: old D and not (read of 0x00)
+     - nor2b
+     - 1
+   * - ID bit 1: old D or read of 0x00
+     - or2
+     - 1
+   * - new flops, scan flops with reset
+     - sdfrbpq_1
+     - 10
 
 That is 64 cells. ``group_stepped`` lies about 450 um south of the register bank and its own paths have 1.3 ns of
 setup slack, so it gets a buffer beside it for the new loads; any other source net whose driver is that far does the

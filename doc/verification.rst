@@ -284,14 +284,122 @@ arms that are never taken are listed here, with the reason why no input at the r
    * - ``zone_scheduler.sv``: ``ZONES`` 0
      - The register bank already maps 0 to 1.
 
+Revision 2
+----------
+
+Release 1.1 is checked by the model and testbench of revision 2, which ``eco/bench.patch`` makes from the ones above
+in the patched copy under ``build/eco/src`` (``make eco-src``). They were written from the specification by someone
+who did not write the RTL change. The runs of revision 1 stay as they are; the patch adds the ``REJECT_ZONE`` checks
+below, a new ``ID`` and one run, so the bench has eight. The bench still reaches nothing inside the design.
+
+The model gives, for each event, the entry and cause of its last rejection as the specification states them. A
+candidate is judged when it is read, as the running zone begins: an invalid code gives cause 1 even when the start
+depth is not greater either, and a start depth that is not greater gives cause 2. A candidate that passes is judged
+again at its start depth, where an off-grid depth gives cause 3. An invalid entry 0 gives entry 0 and cause 1. The
+model of revision 1 judged an invalid code only at the candidate's start depth; the pins show the difference only
+for an event that ends between the two depths, and the RTL of both revisions rejects when the candidate is read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - ``REJECT_ZONE`` checks
+   * - ``zones``
+     - 0 after reset. Each cause against the model and the specification: an off-grid entry 8 (cause 3), entry 8
+       with code 5 (cause 1) also in an event that ends before its start depth, entry 2 whose start depth of 24 is
+       not greater than the running zone's (cause 2), entry 2 with code 7 and a start that is not greater
+       (cause 1), an invalid entry 0 (0x100), and entry 5 of the rounding event (cause 2). Three events with different rejections leave the
+       last; a write to ``STATUS`` does not clear it, writes of 0xFFFFFFFF, 0x3FF and 0 do; an event without a
+       rejection leaves the old value, or 0 after a clear. Then the same-cycle sweep below.
+   * - ``errors``
+     - An abort right behind the event-start group with entry 1 rejected for its code (``STATUS`` 0x3,
+       ``REJECT_ZONE`` 0x101), and the in-flight sweep below.
+   * - ``resets``
+     - 0x101 before the datapath soft reset, 0 while it is held, 0x101 again from the events after its release, and
+       0 after ``rst_n``.
+   * - ``spi``
+     - The new ``ID``, reset value 0, a write reads back 0, 0x0C is the first unmapped address, entry 0 reads 0x100
+       and survives writes to ``STATUS``, the counters and 0x0C, and a write of 0 clears it.
+   * - ``schedule`` (new)
+     - All 256 entries in use with entry 255 off the grid, so the register reads 0x3FF. This is the only run that
+       sets entry bits 4 to 7.
+
+The clock phases of the bench repeat every 18.18 us (the least common multiple of 7.272 ns and 20 ns), and each
+sweep step starts on that grid, so a step lands on the same core cycle in every simulator. The bench fails if a
+step starts late or out of phase.
+
+* Same-cycle clear (``zones``): entry 1 is off the grid at depth 18, and twelve steps of 3.5 ns move the last bit
+  of a write across that depth's group. One sweep clears ``REJECT_ZONE`` and one writes 1 to
+  ``STATUS.zone_reject``, with the same frame timing at each step, so both writes land in the same core cycle at
+  each step. Each sweep must keep the rejection at step 0, show it cleared by step 11, change once, and change at
+  the same step as the other. The check rests on the rule of ``STATUS``, where an event in the cycle of its bit's
+  clearing write leaves the bit set. Both sweeps change at step 8 in Verilator and in the four-state simulator.
+* Candidate in flight (``errors``): entry 1 has code 5 and is read when zone 0 begins. Twelve steps of 3.5 ns move
+  the input soft reset across a lone event-start group. Every event that ``EVENT_COUNT`` counts must leave
+  ``STATUS`` 2 and ``REJECT_ZONE`` 0x101, and one that it does not count must leave both at 0; step 0 must not be
+  counted and step 11 must be, and the count must not fall back. Steps 3 to 11 are counted in both simulators.
+
+Neither sweep can see a cycle from the pins, so each was placed once with a probe in a copy of the RTL that is not
+part of the project. The same-cycle sweep puts the clearing write 3 cycles before to 2 cycles after the rejection,
+steps 5 to 7 in its own cycle. In the in-flight sweep, steps 3 to 9 end the event while the read is under way.
+
+Bad inputs for the new checks were made by hand, each on a copy of the revision 2 RTL or model, and every one fails
+some run in the four-state simulator (the two sweeps also in Verilator):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - Failing runs
+   * - the clearing write wins over a rejection in its cycle
+     - ``zones``
+   * - a rejection that comes after its event ended is dropped
+     - ``errors``
+   * - the clear of ``STATUS.zone_reject`` wins in its cycle
+     - ``zones``
+   * - causes 2 and 3 swapped; an off-grid rejection lost
+     - ``zones``, ``schedule``
+   * - code 5 taken as valid; an invalid code judged only at the start depth
+     - ``zones``, ``errors`` (and ``resets`` for the second)
+   * - the depth rule ahead of the code rule; the model's precedence reversed; no overwrite once set
+     - ``zones``
+   * - entry 0 not forced for an invalid entry 0
+     - ``zones``, ``spi``
+   * - datapath soft reset does not clear
+     - ``resets``
+   * - ``rst_n`` does not clear
+     - ``zones``, ``resets``, ``spi``
+   * - any register write clears; a write of 0 does not clear
+     - ``zones``, ``errors``, ``spi`` (and ``resets`` for the first)
+   * - entry bit 7 lost
+     - ``schedule``
+   * - the old ``ID``
+     - ``workload``, ``spi``, ``shift``
+   * - a sweep moved off its target
+     - ``zones`` or ``errors``, by the bench's own guards
+
+Known weaknesses of the revision 2 bench:
+
+* A design in which both ``STATUS`` and ``REJECT_ZONE`` let the clearing write win passes every run, since the
+  same-cycle check compares the two. No cycle-level reference is visible at the pins.
+* The sweeps' ranges were set on this RTL, with about 3 cycles of margin for the clear and 1.5 cycles before the
+  event start for the input soft reset. A design whose latency moved the change outside a sweep fails that run
+  rather than passing it.
+* Only cause 3 is swept for the same-cycle clear, and only zone 0's candidate for the in-flight case. An abort
+  cannot end an event while its candidate is read, so that route is not tested.
+* Entry bits 4 to 7 are set only by entry 255, which is all ones.
+
 Own checks
 ----------
 
 Some targets of the specification are not measured by sign-off, so checks of our own cover them on the final layout.
-``make own-checks`` runs all of them on ``build/flow/final`` as it stands, with the chain list of the stitching
-stage, and fails if any of them fails or cannot run. ``make own-checks-bad`` runs each on its bad input from
+``make own-checks`` runs all of them on the final layout of release 1.1 (``build/eco/final``, with the chain list
+that the ECO wrote) as it stands, or of release 1.0 with ``RELEASE=1.0`` (``build/flow/final``, with the chain list
+of the stitching stage), and fails if any of them fails or cannot run. ``make own-checks-bad`` runs each on its bad input from
 ``tests/cases`` and passes only when each fails in the way listed below. Both write their logs under
-``build/flow/own``. A whole run takes about a minute and a half on four cores, most of it to build the Verilator
+``build/eco/own`` (or ``build/flow/own``). A whole run takes about a minute and a half on four cores, most of it to build the Verilator
 model.
 
 No constraint file sets ``set_max_transition -clock_path``, so there is no clock-pin slew check. Slew on every pin is
