@@ -99,11 +99,11 @@ check-floorplan: $(FLOW)/stitch/$(TOP).odb scripts/check_floorplan.tcl
 
 # The chain ends that the stitch chose must be the ones that sign-off lists as clocked apart.
 # The damaged chain list from tests/cases must fail the same check.
-check-chain-ends: $(FLOW)/stitch/$(TOP).odb scripts/check_chain_ends.py signoff/kleve.toml
-	python3 scripts/check_chain_ends.py $(FLOW)/stitch/chains.txt signoff/kleve.toml
+check-chain-ends: $(FLOW)/stitch/$(TOP).odb scripts/check_chain_ends.py signoff/kleve_common.toml
+	python3 scripts/check_chain_ends.py $(FLOW)/stitch/chains.txt signoff/kleve_common.toml
 	sed -f tests/cases/chain_ends_moved.sed $(FLOW)/stitch/chains.txt > $(FLOW)/stitch/chains_moved.txt
 	! cmp -s $(FLOW)/stitch/chains.txt $(FLOW)/stitch/chains_moved.txt
-	! python3 scripts/check_chain_ends.py $(FLOW)/stitch/chains_moved.txt signoff/kleve.toml > $(FLOW)/stitch/chains_moved.log 2>&1
+	! python3 scripts/check_chain_ends.py $(FLOW)/stitch/chains_moved.txt signoff/kleve_common.toml > $(FLOW)/stitch/chains_moved.log 2>&1
 	grep '^CHAIN ENDS FAIL' $(FLOW)/stitch/chains_moved.log
 
 $(FLOW)/$(TOP)_placed.png: $(FLOW)/place/$(TOP).odb flow/picture.tcl
@@ -120,7 +120,7 @@ clean-flow:
 
 # CONSTRAINT AND EQUIVALENCE CHECKS
 include tools/checks.mk
-CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) signoff/kleve.toml
+CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) signoff/kleve.toml signoff/kleve_common.toml
 
 .PHONY: equiv early
 ci: equiv early
@@ -144,7 +144,7 @@ bench: $(BENCH_FILES) tb/kit_cell_models.v
 bench-fourstate: $(BENCH_FILES)
 	$(call run_bench_fourstate,$(FLOW)/bench_fourstate)
 
-function: $(BENCH_FILES) design.json signoff/kleve.toml
+function: $(BENCH_FILES) design.json signoff/kleve.toml signoff/kleve_common.toml
 	mkdir -p $(FLOW)/signoff
 	signoff run signoff/kleve.toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff/function \
 	  > $(FLOW)/signoff/function.log 2>&1 || { tail -30 $(FLOW)/signoff/function.log; exit 1; }
