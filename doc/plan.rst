@@ -413,3 +413,11 @@ Repair, routing and views
   netlist for equivalence, and ``[frozen]`` against the release 1.0 database: ports, pins, pin order, outline,
   placement and clock tree. The new flops are listed as exceptions. Its goals are no moved start cell, at most twice
   the estimate in added cells, and the count of rerouted nets.
+
+Result
+~~~~~~
+
+The ECO of run 015 added 66 cells, the 64 of the gate table, the buffer beside ``group_stepped`` and one repair
+buffer on ``control[1]``, which gained three loads, and moved, removed or resized no start cell. The ten flops hang on
+nine leaf nets of group 0 and sit in chain 5, which grew to 622 flops. Timing, clock insertion, skew, stagger and
+hold buffers stayed within a few picoseconds of release 1.0 (run record 015).

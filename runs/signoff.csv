@@ -17,3 +17,21 @@ kleve,setup_slack_ns,0.515604
 kleve,synth_cells,34624
 kleve,timed_endpoints,32825
 kleve,wire_length_um,2.13955e+06
+kleve-eco,bench_line_msps,25
+kleve-eco,bench_shift_end_ns,81019
+kleve-eco,bench_shift_start_ns,36979
+kleve-eco,bench_workload_end_ns,87413.1
+kleve-eco,bench_workload_start_ns,39413.1
+kleve-eco,cell_area_um2,652665
+kleve-eco,core_area_um2,2.59397e+06
+kleve-eco,die_area_um2,5.48028e+06
+kleve-eco,excepted_endpoints,2274
+kleve-eco,exceptions,16
+kleve-eco,hold_slack_ns,0.131453
+kleve-eco,max_delays_ns,57.272
+kleve-eco,period_ns,7.272
+kleve-eco,power_mw,84.9499
+kleve-eco,setup_slack_ns,0.515104
+kleve-eco,synth_cells,34825
+kleve-eco,timed_endpoints,32905
+kleve-eco,wire_length_um,2.1477e+06
