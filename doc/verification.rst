@@ -380,6 +380,11 @@ some run in the four-state simulator (the two sweeps also in Verilator):
    * - a sweep moved off its target
      - ``zones`` or ``errors``, by the bench's own guards
 
+Sign-off draws its mutants from the revision 2 copy as well (run 015). It caught 26 of 30, with the same four
+survivors as revision 1 (see Mutants), and 20 of 20 of the control draw. Every mutant drawn from the new logic was
+caught: an entry bit of the next value stuck at 0 (``zones``), the address compare of the clearing write inverted
+and the datapath reset held on (``resets``), and the clearing write's condition stuck at 0 (``errors``).
+
 Known weaknesses of the revision 2 bench:
 
 * A design in which both ``STATUS`` and ``REJECT_ZONE`` let the clearing write win passes every run, since the
