@@ -21,10 +21,11 @@ set block [ord::get_db_block]
 set new_names {}
 foreach name [split [string trim [read [open $::env(FLOW_IN)/new_cells.txt]]] \n] { dict set new_names $name 1 }
 set start_cells {}
+set held {}
 foreach inst [$block getInsts] {
   if {![dict exists $new_names [$inst getName]]} {
     dict set start_cells [$inst getName] [[$inst getMaster] getName]
-    $inst setDoNotTouch 1
+    if {![$inst isDoNotTouch]} { $inst setDoNotTouch 1; lappend held $inst }
   }
 }
 set open_nets {}
@@ -32,7 +33,7 @@ foreach name [split [string trim [read [open $::env(FLOW_IN)/touched_nets.txt]]]
 set kept_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] == "SIGNAL" && ![dict exists $open_nets [$net getName]]} {
-    $net setDoNotTouch 1
+    if {![$net isDoNotTouch]} { $net setDoNotTouch 1; lappend held $net }
     incr kept_nets
   }
 }
@@ -73,6 +74,9 @@ check_placement
 detailed_route -output_drc $::env(FLOW_OUT)/drc.rpt
 puts "ECO router violations [detailed_route_num_drvs]"
 puts "ECO antenna violations [check_antennas -report_file $::env(FLOW_OUT)/antenna.rpt]"
+
+# The hold on start cells and nets served this stage alone, and is not handed on.
+foreach object $held { $object setDoNotTouch 0 }
 write_db $::env(FLOW_OUT)/kleve_chip.odb
 write_def $::env(FLOW_OUT)/kleve_chip.def
 write_verilog -remove_cells {sg13g2_fill*} $::env(FLOW_OUT)/kleve_chip.v
