@@ -83,6 +83,14 @@ release 1.0, hold at fast 0.129 ns before and after, and the same clock insertio
 survive are the four of release 1.0 (see the verification plan); every mutant drawn from the revision 2 logic
 (``reject_entry``, ``reject_cause``, the clearing write) was caught.
 
+After the run, ``make own-checks-bad`` on the ECO layout stopped in the layout figures check: its bad input could
+not connect a pin to a net that the ECO route stage had left marked dont_touch, so the check failed for the wrong
+reason. The stage now gives back the marks it set before it writes the database (commit 2451d13). Run again on the
+run 015 edit database, it gave a DEF equal to run 015's, and ``make own-checks-bad`` on that layout then passed, with
+every own check failing on its bad input: 713 mismatches on chain 2 for the scan shift, 1386 unknown bits on chain 4
+in four-state, ``out_clk`` unknown after reset, and every layout figure (insertion, skew, shift groups, stagger,
+hold buffers, pad ring) out of its limit.
+
 Not checked in this run: the lock (no lock folder beside the clone); crosstalk; the typical corner with the fill;
 anything that needs silicon or a package model. The CI run on 7002b00 took 31 minutes because it shared the
 machine with both sign-off runs.
