@@ -83,7 +83,8 @@ Budgets
 ~~~~~~~
 
 The budgets below hold at the chip's pins, so the source's own clock-to-data spread and the board's trace skew must
-both fit inside them. The slack is the worst that run 013 found on those ports at the slow and the fast corner.
+both fit inside them. The slack is the worst that run 013 found on those ports at the slow and the fast corner (release 1.0); the ECO
+touched no port path, and release 1.1 in run 015 differs from it by under 1 ps on every port.
 
 .. list-table::
    :header-rows: 1
@@ -186,14 +187,17 @@ their BIST pins are tied to 0. The order of the control pins follows the interfa
    release ``rst_n`` as at power-up.
 
 In shift the four flop groups take the clock through successive steps of a delay line, so group 0 (at the scan-in
-end) clocks first and group 3 (at the scan-out end) last. In run 013 group 0 was clocked 2.22 to 2.82 ns and group 3
-21.39 to 24.10 ns after the edge at the pad, at slow. Scan-out therefore changes late in the cycle, and run 013 left
-2.47 ns of setup slack at slow against the strobe 8 ns before the next rising edge. A faster shift clock or an earlier
+end) clocks first and group 3 (at the scan-out end) last. In runs 013 and 015 (releases 1.0 and 1.1) group 0 was
+clocked 2.22 to 2.82 ns and group 3 21.39 to 24.10 ns after the edge at the pad, at slow. Scan-out therefore changes
+late in the cycle, and both runs left 2.47 ns of setup slack at slow against the strobe 8 ns before the next rising
+edge. A faster shift clock or an earlier
 strobe is not covered. ``out_clk``, ``out_valid`` and ``out_data[15:8]`` come from scan flops of group 3, so they
 change during shift as the chain data passes, but they have no valid window in shift.
 
-The chains of run 013, as the stitching stage built them, are below. Chain k starts on the register bank flop
-``start_phase_value[k / 2][k mod 2]`` and ends on the framer flop ``queue_number[k][0]``, which the layout settings name.
+The chains of release 1.1 are below: those that the stitching stage built for release 1.0, with the ten flops of
+``REJECT_ZONE`` in chain 5 between ``status[2]`` and ``status[1]``. The ECO writes the chain list with its layout.
+Chain k starts on the register bank flop ``start_phase_value[k / 2][k mod 2]`` and ends on the framer flop
+``queue_number[k][0]``, which the layout settings name, in both releases.
 
 =====  ================  =================  ======  ==============
 Chain  Scan-in           Scan-out           Flops   Lockup latches
@@ -203,14 +207,15 @@ Chain  Scan-in           Scan-out           Flops   Lockup latches
 2      ``in_data[2]``    ``out_data[2]``    614     3
 3      ``in_data[3]``    ``out_data[3]``    613     3
 4      ``in_data[4]``    ``out_data[4]``    613     3
-5      ``in_data[5]``    ``out_data[5]``    612     3
+5      ``in_data[5]``    ``out_data[5]``    622     3
 6      ``in_data[6]``    ``out_data[6]``    613     3
 7      ``in_data[7]``    ``out_data[7]``    612     3
-total                                       4,902   24
+total                                       4,912   24
 =====  ================  =================  ======  ==============
 
-Run 013 shifted patterns through all eight chains of the final netlist and saw every bit leave after the chain's own
-length, in two-state simulation from two random starts and in four-state simulation.
+Chain 5 held 612 flops in release 1.0. Runs 013 and 015 shifted patterns through all eight chains of each release's
+final netlist and saw every bit leave after the chain's own length, in two-state simulation from two random starts
+and in four-state simulation.
 
 Power and IR drop
 -----------------
@@ -222,32 +227,34 @@ static drop limit of 2% per rail at 1.25 times the workload power is 1.6% at the
 =========================  ==========  ===============  ===============  ====
 Workload                   Power       Drop on VDD      Drop on VSS      Run
 =========================  ==========  ===============  ===============  ====
-functional                 84.9 mW     0.545% (6.5 mV)  0.499%           013
-shift                      46.8 mW     0.209% (2.5 mV)  0.198%           013
+functional, release 1.1    84.9 mW     0.545% (6.5 mV)  0.499%           015
+shift, release 1.1         46.9 mW     0.210% (2.5 mV)  0.198%           015
+functional, release 1.0    84.9 mW     0.545% (6.5 mV)  0.499%           013
+shift, release 1.0         46.8 mW     0.209% (2.5 mV)  0.198%           013
 =========================  ==========  ===============  ===============  ====
 
-Of these figures, run 013 counts 25.6 mW (functional) and 22.6 mW (shift) in the pad cells. It gives no split
+Of these figures, runs 013 and 015 count 25.6 mW (functional) and 22.6 mW (shift) in the pad cells. It gives no split
 between the core and the I/O supplies.
 
 .. figure:: images/ir_VDD_func.png
    :width: 48%
 
-   Static drop on VDD, functional workload, run 013.
+   Static drop on VDD, functional workload, release 1.1, run 015.
 
 .. figure:: images/ir_VSS_func.png
    :width: 48%
 
-   Static drop on VSS, functional workload, run 013.
+   Static drop on VSS, functional workload, release 1.1, run 015.
 
 .. figure:: images/ir_VDD_shift.png
    :width: 48%
 
-   Static drop on VDD, shift workload, run 013.
+   Static drop on VDD, shift workload, release 1.1, run 015.
 
 .. figure:: images/ir_VSS_shift.png
    :width: 48%
 
-   Static drop on VSS, shift workload, run 013.
+   Static drop on VSS, shift workload, release 1.1, run 015.
 
 ``make ir-maps`` draws these maps again from the results of ``make signoff``.
 
@@ -272,7 +279,7 @@ releases.
    * - netlist
      - ``kleve_chip.v``
      - the final stage's netlist, copied
-     - scan shift through every chain and outputs known after reset, run 013
+     - scan shift through every chain and outputs known after reset, runs 013 (1.0) and 015 (1.1)
    * - netlist with supplies
      - ``kleve_chip_pg.v``
      - the final stage's netlist with supply pins, copied
@@ -281,7 +288,7 @@ releases.
      - ``kleve_chip.gds``
      - the routed layout with the kit's cell layouts, the seal ring, the project's Metal1 to Metal5 fill and the
        kit's fill for Activ, GatPoly and the top metals
-     - DRC and LVS by sign-off, run 013
+     - DRC and LVS by sign-off, runs 013 (1.0) and 015 (1.1)
    * - abstract
      - ``kleve_chip.lef``
      - the final database, with every layer that holds shapes blocked
@@ -289,7 +296,7 @@ releases.
    * - constraints
      - ``kleve_chip_func.sdc``, ``kleve_chip_shift.sdc``, ``kleve_chip_capture.sdc`` (made with the LEF)
      - the three modes' constraints, with propagated clocks
-     - not checked as written, sign-off checked the source constraints in run 013
+     - not checked as written, sign-off checked the source constraints in runs 013 and 015
    * - timing models
      - ``kleve_chip_slow_1p08V_125C.lib``, ``kleve_chip_typ_1p20V_25C.lib``, ``kleve_chip_fast_1p32V_m40C.lib``
      - the functional constraints and that corner's parasitics, with only that corner's libraries loaded
@@ -299,7 +306,7 @@ releases.
      - extraction of the final database
      - not checked
 
-The netlist checks of run 013 ran on the final stage's netlist, which the view copies unchanged. Sign-off's
+The netlist checks of runs 013 and 015 ran on the final stage's netlist, which the view copies unchanged. Sign-off's
 gate-level bench, equivalence and LVS run on a netlist that it writes itself from the final layout, and its timing
 uses its own extraction, so neither reads these views.
 
@@ -312,8 +319,12 @@ Note these limits of the views:
 Sign-off status
 ---------------
 
-Release 1.0 is signed off. The whole sign-off of its layout, run 013, ended SIGNOFF PASS with 28 checks passed and
-nothing pending, and the project's own checks and the timing with the metal fill passed in the same run. The
-release run (run 014) applied the release bars to the same layout.
+Release 1.1 is signed off. The whole sign-off of its ECO layout, run 015, ended SIGNOFF PASS with 29 checks passed
+(``frozen`` against release 1.0 included) and nothing pending, and the project's own checks and the timing with the
+metal fill passed on the ECO layout in the same run. The release run (run 016) applied the release bars to the
+same layout and ended SIGNOFF PASS with 31 checks, the lock and the recorded figures included.
+
+Release 1.0 stays signed off: run 013 and its release run (run 014), and again run 015, which rebuilt its layout
+from a clean clone and ended SIGNOFF PASS with 28 checks and every figure equal to the recorded ones.
 
 Nothing in the project analyses simultaneous switching of the output pads, the package or the board.

@@ -174,6 +174,28 @@ extraction; the others are the sign-off's.
      - 651,449
      - 34,624 synthesized, 42,132 placed
      - 014-release-run
+   * - 015
+     - 7002b00
+     - release 1.1: revision 2 ECO, make signoff and make signoff-1.0 from a clean clone, SIGNOFF PASS (both)
+     - 0.515
+     - 0
+     - 0.131
+     - 0
+     - 0
+     - 652,665
+     - 66 added by the ECO, 42,198 placed
+     - 015-eco-signoff
+   * - 016
+     - b102264
+     - signoff --release of the ECO configuration on the run 015 build, SIGNOFF PASS
+     - 0.515
+     - 0
+     - 0.131
+     - 0
+     - 0
+     - 652,665
+     - 66 added by the ECO, 42,198 placed
+     - 016-release-run
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and compared by the
 sign-off's record check.
