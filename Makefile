@@ -199,9 +199,6 @@ $(ECO)/final/$(TOP).v $(ECO)/final/$(TOP)_pg.v $(ECO)/final/$(TOP).def: $(ECO)/f
 $(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).odb flow/gds.py flow/metal_fill.py
 	$(call run_gds,$(ECO)/final)
 
-$(ECO)/$(TOP)_routed.png: $(ECO)/final/$(TOP).odb flow/picture.tcl
-	export FLOW_DEF=$(ECO)/final/$(TOP).def FLOW_PICTURE=$@ FLOW_VIEW=routing; $(call run_viewer,flow/picture.tcl,$(ECO)/picture_routed.log)
-
 # Cells that the ECO added, in red, in the 200 um around them
 ECO_PICTURE_LEF := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef

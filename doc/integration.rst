@@ -84,7 +84,7 @@ Budgets
 
 The budgets below hold at the chip's pins, so the source's own clock-to-data spread and the board's trace skew must
 both fit inside them. The slack is the worst that run 013 found on those ports at the slow and the fast corner (release 1.0); the ECO
-touched no port path, and release 1.1 in run 015 differs from it by under 1 ps on every port.
+touched no port path, and the worst port slacks of release 1.1 in run 015 differ from these by under 1 ps.
 
 .. list-table::
    :header-rows: 1

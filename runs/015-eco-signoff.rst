@@ -37,8 +37,9 @@ check passes on the new chain list as on the old.
 The route stage kept every start cell and every untouched net dont_touch, which left 125 nets open to repair. The
 only repair was one buffer on ``control[1]``, the datapath soft reset, which gained three loads and drives the
 datapath reset synchronizer. No hold or setup repair was needed, and the router and antenna checker found nothing.
-The first attempt used the layout tool's routed repair command, which padded 26 hold buffers on endpoints far from
-the change and, in a later attempt with the untouched nets held, stopped on an internal error; the stage now calls
+The first attempt used the layout tool's routed repair command, which padded 26 hold buffers on endpoints that
+already met hold (the worst hold slack was 0.129 ns, as in release 1.0) and, in a later attempt with the
+untouched nets held, stopped on an internal error; the stage now calls
 the repair commands one by one. The fill cells were taken out and put back once; the first version also took out
 the 215 decap cells of release 1.0, which now keep their places.
 
