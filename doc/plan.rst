@@ -421,3 +421,106 @@ The ECO of run 015 added 66 cells, the 64 of the gate table, the buffer beside `
 buffer on ``control[1]``, which gained three loads, and moved, removed or resized no start cell. The ten flops hang on
 nine leaf nets of group 0 and sit in chain 5, which grew to 622 flops. Timing, clock insertion, skew, stagger and
 hold buffers stayed within a few picoseconds of release 1.0 (run record 015).
+
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.1 has no spare cells, so even a one-gate fix would need new base layers. Release 1.2 adds spare cells to
+release 1.1's final layout, so that a later fix can be made in the metal and via layers alone. The function stays
+revision 2 (``ID`` 0x4B4C4D32); the spare cells drive nothing.
+
+Mix and count
+~~~~~~~~~~~~~
+
+We size the spares from revision 2, the one change made so far: 66 cells around the register bank, of which ten
+were scan flops with reset and 56 were small gates (and2, and3, nor2, nor2b, nor3, nor4, nand2, nand3, inv, o21ai,
+a21o, or2 and one buffer), about six gates a flop. Later changes are most likely in the register bank, the zone
+scheduler, the SPI port and the framer's control, and least likely in the MAC columns and the NCO, whose function
+is fixed by the arithmetic. We therefore use two kinds of cluster, built from cells that the flow already uses.
+
+==============  ===========================================================================  =====  =====  =========
+Cluster         Cells                                                                        Cells  Ties   Area
+==============  ===========================================================================  =====  =====  =========
+control         2 sdfrbpq_1, 3 inv_1, 1 buf_2, 2 nand2_1, 2 nor2_1, 1 nand3_1, 1 nor3_1,     16     5      286.7 um2
+                1 a21oi_1, 1 o21ai_1, 1 mux2_1, 1 xor2_1
+datapath        1 sdfrbpq_1, 2 inv_1, 1 buf_2, 1 nand2_1, 1 nor2_1, 1 a21oi_1, 1 o21ai_1,    10     3      160.6 um2
+                1 mux2_1, 1 xor2_1
+==============  ===========================================================================  =====  =====  =========
+
+A control cluster has seven gates for each flop, a little more than revision 2 needed, because a fix that changes
+only logic needs no flop. The ties are tielo cells, one for every eight inputs (39 inputs in a control cluster, 23 in
+a datapath cluster).
+
+The clusters come from two grids over the core. Every 150 um control tile that holds a register of the register
+bank, the SPI port, the zone scheduler or the framer (its data words aside) gets a control cluster: 36 tiles in
+release 1.1. Every 300 um datapath tile that holds at least 20 registers and none of whose four control tiles has
+a control cluster gets a datapath cluster: 9 tiles, over the MAC columns, the NCO and the input FIFO. That gives
+36 x 21 + 9 x 13 = 873 cells: 81 scan flops, 585 gates and 207 tie cells, with 11,855 um2 of area, or 1.8% of release
+1.1's 652,632 um2 of cells. The planned count is 873, and it is the bound on added cells in sign-off. Ten control
+clusters lie inside the register bank's own area and seventeen within 100 um of it, so a change of revision 2's size
+(ten flops and 56 gates) can be made there, and another after it.
+
+Where
+~~~~~
+
+* The units' areas are found by query from the placed instances: each scan flop belongs to a unit by its name, and
+  a cluster's site starts at the centroid of its tile's registers.
+* Macro halos (10 um), the two placement blockages (the channel between the first two frame buffers and the thinned
+  area west of the coefficient memories) and the rows beside the pads take no spare cell. We take the rows beside
+  the pads as 60 um along each core edge, the width of the output register strip on the east edge.
+* Fill cells mark the free sites, and abutting fill cells make a free run. A site moves to the nearest point, on a
+  10 um grid inside its tile (or, failing that, inside the tile grown by half its width), that is clear of the
+  keep-outs by 15 um and has 1.5 times the cluster's area in runs at least as wide as a scan flop within 50 um. This
+  keeps a cluster's cells together where the logic is dense.
+* Every start cell is set LOCKED, and the keep-outs and edge strips are hard blockages while the spare cells are
+  legalized; both are undone afterwards.
+* With release 1.1's layout, every spare cell lies within 41 um of its cluster's site. The farthest control
+  register, ``u_core.u_framer.half``, is 187 um (Manhattan) from the centroid of its nearest control cluster. The
+  framer's control registers beside the frame buffers are the farthest, because the buffers' halos and the east strip
+  leave no room beside them.
+
+How they are held
+~~~~~~~~~~~~~~~~~
+
+* Every input of a spare cell, clock and reset included, is tied low by a tie cell of its own cluster, and every
+  output is left open. A spare flop therefore has its clock held low and its reset held active, so its output is 0
+  from power-up. A later change that needs a constant 1 can take a spare inverter.
+* A tie net drives at most 8 inputs, the library's default fanout limit. The inputs of a cluster are shared out among
+  its tie cells in order of position, so each tie net stays inside the cluster.
+* Spare cells, tie cells and tie nets are marked dont_touch in the database, so that repair in a later stage does
+  not remove or resize them. A metal-only change clears the mark on the cells and nets that it uses.
+
+Names and look-up
+~~~~~~~~~~~~~~~~~
+
+* A spare cell is ``spare_<cluster>_<index>_<cell>`` (``spare_07_03_nand2_1``), a tie cell ``spare_<cluster>_tie_<n>``
+  and a tie net ``spare_<cluster>_low_<n>``. Clusters 00 to 35 are control clusters and 36 to 44 datapath clusters.
+  The stage also writes a table of the clusters with their kind and centroid.
+* A spare is free while it is held: its name has the prefix, every input is on a tie net of its own cluster and its
+  output drives nothing. The own checks use the same test to leave held spare flops out of the chain count, so that
+  a functional flop left out of a chain still fails them.
+* ``make spare-find SPARE_TYPE=nand2 SPARE_NEAR=<register or "x y">`` lists the free spares of a type nearest a
+  register (``*`` allowed) or a point in microns, with their distance.
+
+How the stage runs
+~~~~~~~~~~~~~~~~~~
+
+* The stage reads release 1.1's final database. Fill comes out once and goes back once after the spare cells are
+  legalized, and the decap cells keep their places. No start cell is moved, removed or resized.
+* Every start net is held dont_touch while the tie nets get incremental global routes and detailed routes. The router
+  may still move a neighbour's wire, so the count of rerouted nets is recorded.
+* Release 1.1's route stage gave every LOCKED start cell back as PLACED, the macros included, so release 1.1's DEF
+  lists its seven macros as placed. The stage locks them again where they stand, as in release 1.0.
+* The stage writes the database, the DEF and both netlists, and counts the added cells by type. The GDS is made with
+  seal ring and fill as for the earlier releases.
+* Sign-off of release 1.2 has its own configuration with the same limits, revision 2's design and reference netlist,
+  and ``[frozen]`` against release 1.1's final DEF: ports, pins, pin order, outline, placement, clock tree and
+  netlist, with the spare cells, tie cells and tie nets as the only exceptions. Its goals are no moved, removed or
+  resized start cell, at most 873 added cells, and the count of rerouted nets.
+* The tie nets add no load to a functional net, so timing can move only through coupling to rerouted neighbours. We
+  keep the thin margins of release 1.1 passing and report them before and after: shift windows 2.15 ns apart at fast
+  against 2.0, skew from the earliest early arrival 0.493 ns against 0.6, hold +0.131 ns, and func setup with
+  grounded fill +0.198 ns.
+* Releases 1.0 and 1.1 stay buildable with their own scripts. ``make signoff`` builds all three databases from a clean
+  checkout, compares the DEFs of 1.0 and 1.1 with the checksums recorded at their release, and signs off release 1.2.
+  If a script that 1.0 or 1.1 uses changes, they are signed off again.
