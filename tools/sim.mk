@@ -33,3 +33,18 @@ define run_bench_fourstate
 	  echo "four-state $$test passed"; \
 	done
 endef
+
+# register bank unit bench in Verilator and in the four-state simulator: source folder, output folder
+UNIT_FILES := rtl/sync_2ff.sv rtl/reg_bank.sv tb/unit/tb_reg_bank_clear.sv
+define run_unit_bench
+	mkdir -p $2
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 --top tb_reg_bank_clear \
+	  -Mdir $2/obj -o tb $(addprefix $1/,$(UNIT_FILES)) > $2/build.log 2>&1 || { grep -m20 '%Error' $2/build.log; exit 1; }
+	status=0; \
+	$(PIN) $2/obj/tb > $2/verilator.log 2>&1 && grep -qx 'UNIT PASS' $2/verilator.log || status=1; \
+	grep -E '^(UNIT|MISMATCH)' $2/verilator.log | sed 's/^/verilator /'; \
+	$(PIN) poppy sim --threads 4 --timescale 1ns/1ps --top tb_reg_bank_clear $(addprefix $1/,$(UNIT_FILES)) \
+	  > $2/fourstate.log 2>&1 && grep -qx 'UNIT PASS' $2/fourstate.log || status=1; \
+	grep -E '^(UNIT|MISMATCH)' $2/fourstate.log | sed 's/^/four-state /'; \
+	exit $$status
+endef
