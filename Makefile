@@ -212,6 +212,32 @@ eco-function: $(ECO_SRC)/design.json signoff/kleve_eco.toml
 	  > $(ECO)/signoff/function.log 2>&1 || { tail -30 $(ECO)/signoff/function.log; exit 1; }
 	tail -1 $(ECO)/signoff/function.log
 
+# REGISTER BANK ALONE
+# The same-cycle rules of STATUS, ABORT_COUNT and REJECT_ZONE on the revision 2 register bank's own
+# ports, where an event can be put into the cycle of a write. eco-unit-bad passes only when the unit
+# bench fails in both simulators on a copy in which the clearing write wins over a rejection in
+# STATUS and in REJECT_ZONE alike.
+UNIT_SRC ?= $(ECO_SRC)
+UNIT_OUT ?= $(ECO)/unit
+
+.PHONY: eco-unit eco-unit-bad
+ci: eco-unit eco-unit-bad
+
+eco-unit: $(ECO_SRC)/design.json
+	$(call run_unit_bench,$(UNIT_SRC),$(UNIT_OUT))
+
+eco-unit-bad: $(ECO_SRC)/design.json tests/cases/reject_clear_wins.patch
+	rm -rf $(ECO)/unit_bad
+	mkdir -p $(ECO)/unit_bad
+	cp -r $(ECO_SRC) $(ECO)/unit_bad/src
+	patch -s -p1 -d $(ECO)/unit_bad/src < tests/cases/reject_clear_wins.patch
+	! $(MAKE) --no-print-directory eco-unit UNIT_SRC=$(ECO)/unit_bad/src UNIT_OUT=$(ECO)/unit_bad > $(ECO)/unit_bad/run.log 2>&1
+	for simulator in verilator four-state; do \
+	  grep -q "^$$simulator MISMATCH .* REJECT_ZONE after rejection .* in the cycle of a write to REJECT_ZONE" $(ECO)/unit_bad/run.log \
+	    && grep -q "^$$simulator MISMATCH .* STATUS after rejection .* in the cycle of a write to STATUS" $(ECO)/unit_bad/run.log \
+	    && grep "^$$simulator UNIT FAIL" $(ECO)/unit_bad/run.log || exit 1; \
+	done
+
 # RELEASES
 # Views, sign-off and own checks are made for release 1.1 unless RELEASE=1.0 is given; the
 # targets ending in -1.0 do that.
@@ -421,7 +447,8 @@ fill-timing-bad: $(FILL_TIMING_OUT)/fill.spef
 
 # LANDING SUMMARY
 # Reached only when every step of ci has passed, since make stops at the first failure.
-CI_STEPS := stitch check-floorplan check-chain-ends check-pin-table equiv early function bench-fourstate eco-function
+CI_STEPS := stitch check-floorplan check-chain-ends check-pin-table equiv early function bench-fourstate eco-function \
+  eco-unit eco-unit-bad
 ci:
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -388,13 +388,74 @@ and the datapath reset held on (``resets``), and the clearing write's condition 
 Known weaknesses of the revision 2 bench:
 
 * A design in which both ``STATUS`` and ``REJECT_ZONE`` let the clearing write win passes every run, since the
-  same-cycle check compares the two. No cycle-level reference is visible at the pins.
+  same-cycle check compares the two. No cycle-level reference is visible at the pins. The unit bench of the
+  register bank (below) fails on such a design, and the bench patch keeps the sweep as it is.
 * The sweeps' ranges were set on this RTL, with about 3 cycles of margin for the clear and 1.5 cycles before the
   event start for the input soft reset. A design whose latency moved the change outside a sweep fails that run
   rather than passing it.
 * Only cause 3 is swept for the same-cycle clear, and only zone 0's candidate for the in-flight case. An abort
   cannot end an event while its candidate is read, so that route is not tested.
 * Entry bits 4 to 7 are set only by entry 255, which is all ones.
+
+Register bank alone
+~~~~~~~~~~~~~~~~~~~
+
+The specification bounds a write only by 400 ns from its last bit, so a bench at the pins cannot put a write into
+a chosen core cycle. We therefore check the same-cycle rules of ``STATUS``, ``ABORT_COUNT`` and ``REJECT_ZONE`` on
+the revision 2 register bank alone, with ``tb/unit/tb_reg_bank_clear.sv``, which the bench patch adds. It drives
+``reg_bank`` at its own ports: the request and acknowledge toggles of the SPI port, the status event inputs and
+the rejection inputs from the scheduler. ``make eco-unit`` runs it in Verilator and in the four-state simulator,
+and fails unless both end with ``UNIT PASS``. It simulates 14 us.
+
+The bench first finds the edge on which a write takes effect. A write to ``CONTROL`` shows on ``input_reset``, and
+the acknowledge toggle must flip on that same edge (the fourth rising edge after the request toggle). Every later
+access must be acknowledged on that edge. In each trial the events are driven for one cycle, which is the cycle
+that ends on that edge, the cycle before it or the cycle after it. A register is read back after every trial:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Trial
+     - Event a cycle before the write
+     - Event in the write's cycle or a cycle after
+   * - rejection, write to ``REJECT_ZONE``
+     - ``REJECT_ZONE`` 0, ``STATUS`` 0x2
+     - ``REJECT_ZONE`` the rejection, ``STATUS`` 0x2
+   * - rejection, 0x2 written to ``STATUS``
+     - ``REJECT_ZONE`` the rejection, ``STATUS`` 0
+     - ``REJECT_ZONE`` the rejection, ``STATUS`` 0x2
+   * - event of ``STATUS`` bit b, 1 written to bit b (b = 0 to 3)
+     - ``STATUS`` 0
+     - ``STATUS`` bit b alone
+   * - abort after three aborts, write to ``ABORT_COUNT``
+     - ``ABORT_COUNT`` 0
+     - ``ABORT_COUNT`` 1
+
+Eight rejections are used, each against both writes at all three offsets: entry 0 at an event start (twice, once
+with a candidate of entry 165 and code 7 standing by), entries 1 and 255 with codes 5 and 7 (cause 1), entries 2
+and 255 with codes 4 and 0 (cause 2), and entries 1 and 255 at a group step (cause 3). Before each trial
+``REJECT_ZONE`` holds an older rejection of cause 2 with the entry's bits inverted, so a kept value is told from a
+stale one.
+
+The bad input ``tests/cases/reject_clear_wins.patch``, applied to the patched copy, lets the clearing write win over
+a rejection in its cycle in ``STATUS.zone_reject`` and in ``REJECT_ZONE`` alike. ``make eco-unit-bad`` runs the unit
+bench on a copy with it and passes only when both simulators report a mismatch in the write's cycle for each
+register. Both give 17 mismatches in 63 trials, all with the event in the write's cycle: 8 on ``REJECT_ZONE`` and 9
+on ``STATUS``. The same copy passes every run of the revision 2 bench in sign-off's bench check, where its
+same-cycle sweep clears both registers from step 5 instead of step 8.
+
+Weaknesses of the unit bench:
+
+* The events are placed against the edge of the acknowledge and of the ``CONTROL`` update, which no port shows for
+  ``STATUS`` or ``REJECT_ZONE``. A bank that took a write to one of them a cycle before the acknowledge and let the
+  clearing write win there would pass, because its own cycle would then be the one that the bench takes for the
+  cycle before.
+* Entry and cause follow the bank's inputs as the plan defines them (Revision 2 by ECO, Logic): ``event_pulse`` for
+  entry 0, ``group_step_pulse`` for cause 3, and otherwise the candidate's code. The unit bench does not check that
+  the scheduler drives these inputs in the cycle of ``zone_reject_pulse``. The runs at the pins cover that.
+* Only the bank's RTL is simulated, and sign-off's coverage and mutants do not count the unit bench.
+* Neither the datapath soft reset nor ``rst_n`` is applied during a trial.
 
 Own checks
 ----------

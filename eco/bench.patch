@@ -815,3 +815,319 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
        default: fail($sformatf("unknown test %s", test));
      endcase
      if (out_state != 0 && out_state != 4)
+diff -ruN a/tb/unit/tb_reg_bank_clear.sv b/tb/unit/tb_reg_bank_clear.sv
+--- a/tb/unit/tb_reg_bank_clear.sv
++++ b/tb/unit/tb_reg_bank_clear.sv
+@@ -0,0 +1,312 @@
++`timescale 1ns / 1ps
++
++module tb_reg_bank_clear;
++  localparam realtime CLK_PERIOD = 7.272;
++  localparam int ACCESS_EDGES = 20;          // an access that takes longer fails
++
++  localparam logic [7:0] REG_CONTROL = 8'h01;
++  localparam logic [7:0] REG_STATUS = 8'h08;
++  localparam logic [7:0] REG_ABORT_COUNT = 8'h09;
++  localparam logic [7:0] REG_REJECT_ZONE = 8'h0B;
++
++  // EVENT INPUTS
++  // The low four bits follow the STATUS bits.
++  localparam logic [5:0] ABORT = 6'b000001;
++  localparam logic [5:0] ZONE_REJECT = 6'b000010;
++  localparam logic [5:0] FRAME_OVERFLOW = 6'b000100;
++  localparam logic [5:0] CLOSE_OVERFLOW = 6'b001000;
++  localparam logic [5:0] EVENT_START = 6'b010000;
++  localparam logic [5:0] GROUP_STEP = 6'b100000;
++
++  // Kinds of rejection as the scheduler reports them to the bank
++  localparam int KIND_EVENT = 0;             // entry 0 at an event start
++  localparam int KIND_READ = 1;              // candidate turned away when it is read
++  localparam int KIND_STEP = 2;              // candidate turned away at its start depth
++
++  // PORTS
++  logic clk = 1'b0;
++  logic rst_n = 1'b0;
++  logic request_toggle = 1'b0;
++  logic request_write = 1'b0;
++  logic [1:0] request_region = 2'd0;
++  logic [7:0] request_address = 8'd0;
++  logic [63:0] request_data = 64'd0;
++  logic acknowledge_toggle;
++  logic [63:0] response_data;
++  logic input_reset;
++  logic datapath_reset;
++  logic [8:0] zones;
++  logic [31:0] start_phase [4];
++  logic [15:0] idle_flush;
++  logic abort_pulse = 1'b0;
++  logic zone_reject_pulse = 1'b0;
++  logic event_pulse = 1'b0;
++  logic group_step_pulse = 1'b0;
++  logic [7:0] candidate_index = 8'd0;
++  logic [2:0] candidate_code = 3'd0;
++  logic frame_overflow_pulse = 1'b0;
++  logic close_overflow_pulse = 1'b0;
++  logic mem_req;
++  logic mem_write;
++  logic [1:0] mem_region;
++  logic [7:0] mem_addr;
++  logic [63:0] mem_wdata;
++  logic mem_done = 1'b0;
++  logic [63:0] mem_rdata = 64'd0;
++
++  reg_bank dut (
++    .clk                  (clk),
++    .rst_n                (rst_n),
++    .request_toggle       (request_toggle),
++    .request_write        (request_write),
++    .request_region       (request_region),
++    .request_address      (request_address),
++    .request_data         (request_data),
++    .acknowledge_toggle   (acknowledge_toggle),
++    .response_data        (response_data),
++    .input_reset          (input_reset),
++    .datapath_reset       (datapath_reset),
++    .zones                (zones),
++    .start_phase          (start_phase),
++    .idle_flush           (idle_flush),
++    .abort_pulse          (abort_pulse),
++    .zone_reject_pulse    (zone_reject_pulse),
++    .event_pulse          (event_pulse),
++    .group_step_pulse     (group_step_pulse),
++    .candidate_index      (candidate_index),
++    .candidate_code       (candidate_code),
++    .frame_overflow_pulse (frame_overflow_pulse),
++    .close_overflow_pulse (close_overflow_pulse),
++    .mem_req              (mem_req),
++    .mem_write            (mem_write),
++    .mem_region           (mem_region),
++    .mem_addr             (mem_addr),
++    .mem_wdata            (mem_wdata),
++    .mem_done             (mem_done),
++    .mem_rdata            (mem_rdata)
++  );
++
++  always #(CLK_PERIOD / 2.0) clk = ~clk;
++
++  // RESULTS
++  int error_count = 0;
++  int trial_count = 0;
++
++  function automatic void fail(string message);
++    error_count++;
++    if (error_count <= 40)
++      $display("MISMATCH at %0.3f ns: %s", $realtime, message);
++  endfunction
++
++  task automatic finish_run();
++    if (error_count == 0) begin
++      $display("UNIT PASS");
++    end
++    else begin
++      $display("UNIT FAIL: %0d mismatches in %0d trials", error_count, trial_count);
++      $error("unit bench failed");
++    end
++    $finish;
++  endtask
++
++  // REGISTER ACCESS
++  // Inputs change on falling edges only. Edges are counted from the falling edge that flips
++  // request_toggle, and events given with an access are driven for the one cycle that ends on
++  // rising edge event_edge.
++  int write_edge = 0;                        // rising edge that updates a written register
++  int acknowledge_edge;
++  int control_edge;
++
++  task automatic drive_events(input logic [5:0] events);
++    {group_step_pulse, event_pulse, close_overflow_pulse, frame_overflow_pulse, zone_reject_pulse, abort_pulse} = events;
++  endtask
++
++  task automatic access(input bit write, input logic [7:0] address, input logic [31:0] value,
++                        input logic [5:0] events, input int event_edge, output logic [63:0] data);
++    logic acknowledge_before;
++    logic [1:0] control_before;
++
++    @(negedge clk);
++    request_write = write;
++    request_region = 2'd0;
++    request_address = address;
++    request_data = {32'd0, value};
++    @(negedge clk);
++    acknowledge_before = acknowledge_toggle;
++    control_before = {datapath_reset, input_reset};
++    request_toggle = ~request_toggle;
++    acknowledge_edge = 0;
++    control_edge = 0;
++    for (int edge_count = 1; edge_count <= ACCESS_EDGES; edge_count++) begin
++      drive_events((edge_count == event_edge) ? events : 6'd0);
++      @(negedge clk);
++      if (acknowledge_edge == 0 && acknowledge_toggle != acknowledge_before)
++        acknowledge_edge = edge_count;
++      if (control_edge == 0 && {datapath_reset, input_reset} != control_before)
++        control_edge = edge_count;
++      if (acknowledge_edge != 0 && edge_count >= event_edge)
++        break;
++    end
++    drive_events(6'd0);
++    data = response_data;
++    if (acknowledge_edge == 0)
++      fail($sformatf("access to 0x%02h not acknowledged within %0d edges", address, ACCESS_EDGES));
++    else if (write_edge != 0 && acknowledge_edge != write_edge)
++      fail($sformatf("access to 0x%02h acknowledged at edge %0d, not %0d", address, acknowledge_edge, write_edge));
++  endtask
++
++  task automatic register_write(input logic [7:0] address, input logic [31:0] value,
++                                input logic [5:0] events = 6'd0, input int offset = 0);
++    logic [63:0] unused;
++    access(1'b1, address, value, events, (events == 6'd0) ? 0 : write_edge + offset, unused);
++  endtask
++
++  function automatic string register_name(logic [7:0] address);
++    case (address)
++      REG_STATUS: return "STATUS";
++      REG_ABORT_COUNT: return "ABORT_COUNT";
++      REG_REJECT_ZONE: return "REJECT_ZONE";
++      default: return $sformatf("0x%02h", address);
++    endcase
++  endfunction
++
++  function automatic string placement(int offset);
++    if (offset < 0)
++      return "a cycle before";
++    else if (offset == 0)
++      return "in the cycle of";
++    else
++      return "a cycle after";
++  endfunction
++
++  task automatic register_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
++    logic [63:0] data;
++    access(1'b0, address, 32'd0, 6'd0, 0, data);
++    if (data !== {32'd0, expected})
++      fail($sformatf("%s %s: expected %h, got %h", register_name(address), what, expected, data[31:0]));
++  endtask
++
++  task automatic event_cycle(input logic [5:0] events);
++    @(negedge clk);
++    drive_events(events);
++    @(negedge clk);
++    drive_events(6'd0);
++  endtask
++
++  // The rising edge of a write's update, seen on input_reset, which the acknowledge must match.
++  // Events are placed against this edge, so the trials hold only while every register of the bank
++  // takes its write on the edge of the acknowledge.
++  task automatic find_write_edge();
++    register_write(REG_CONTROL, 32'h1);
++    if (control_edge == 0 || control_edge != acknowledge_edge)
++      fail($sformatf("CONTROL write updated at edge %0d and acknowledged at edge %0d", control_edge,
++                     acknowledge_edge));
++    write_edge = acknowledge_edge;
++    register_write(REG_CONTROL, 32'h0);
++    if (control_edge != write_edge)
++      fail($sformatf("CONTROL write of 0 updated at edge %0d, not %0d", control_edge, write_edge));
++    $display("UNIT a register write updates on rising edge %0d after its request", write_edge);
++  endtask
++
++  // REJECTION AGAINST A CLEARING WRITE
++  // The offset places the rejection's cycle against the write's: -1 before, 0 in it, 1 after.
++  // REJECT_ZONE first holds an older rejection, so a kept value is told from a stale one.
++  function automatic logic [31:0] rejection_value(int kind, logic [7:0] entry, logic [2:0] code);
++    if (kind == KIND_EVENT)
++      return 32'h100;
++    else if (kind == KIND_STEP)
++      return {22'd0, 2'd3, entry};
++    else
++      return {22'd0, (code > 3'd4) ? 2'd1 : 2'd2, entry};
++  endfunction
++
++  task automatic rejection_trial(input int kind, input logic [7:0] entry, input logic [2:0] code,
++                                 input logic [7:0] clear_address, input int offset);
++    logic [5:0] events;
++    logic [31:0] rejection;
++    logic [31:0] clear_value;
++    string what;
++
++    trial_count++;
++    register_write(REG_STATUS, 32'hF);
++    register_write(REG_REJECT_ZONE, 32'h0);
++    candidate_index = ~entry;
++    candidate_code = 3'd0;
++    event_cycle(ZONE_REJECT);
++
++    candidate_index = entry;
++    candidate_code = code;
++    events = ZONE_REJECT | ((kind == KIND_EVENT) ? EVENT_START : 6'd0) | ((kind == KIND_STEP) ? GROUP_STEP : 6'd0);
++    clear_value = (clear_address == REG_STATUS) ? 32'h2 : 32'hFFFF_FFFF;
++    register_write(clear_address, clear_value, events, offset);
++
++    rejection = rejection_value(kind, entry, code);
++    what = $sformatf("after rejection %h %s a write to %s", rejection, placement(offset), register_name(clear_address));
++    register_expect(REG_REJECT_ZONE, (offset < 0 && clear_address == REG_REJECT_ZONE) ? 32'h0 : rejection, what);
++    register_expect(REG_STATUS, (offset < 0 && clear_address == REG_STATUS) ? 32'h0 : 32'h2, what);
++  endtask
++
++  // OTHER STATUS EVENTS AND ABORT_COUNT
++  task automatic status_trial(input int status_bit, input int offset);
++    logic [3:0] mask;
++
++    trial_count++;
++    mask = 4'(1 << status_bit);
++    register_write(REG_STATUS, 32'hF);
++    register_write(REG_STATUS, {28'd0, mask}, {2'd0, mask}, offset);
++    register_expect(REG_STATUS, (offset < 0) ? 32'h0 : {28'd0, mask},
++                    $sformatf("after status event %0d %s its clear", status_bit, placement(offset)));
++  endtask
++
++  // Three aborts first, so a write that is lost shows as 4
++  task automatic abort_count_trial(input int offset);
++    trial_count++;
++    register_write(REG_ABORT_COUNT, 32'h0);
++    repeat (3)
++      event_cycle(ABORT);
++    register_write(REG_ABORT_COUNT, 32'h1234, ABORT, offset);
++    register_expect(REG_ABORT_COUNT, (offset < 0) ? 32'h0 : 32'h1,
++                    $sformatf("after an abort %s a write", placement(offset)));
++    register_write(REG_STATUS, 32'hF);
++  endtask
++
++  // MAIN
++  // Rejections by kind, entry and code
++  int kinds [8] = '{KIND_EVENT, KIND_EVENT, KIND_READ, KIND_READ, KIND_READ, KIND_READ, KIND_STEP, KIND_STEP};
++  logic [7:0] entries [8] = '{8'd0, 8'd165, 8'd1, 8'd255, 8'd2, 8'd255, 8'd1, 8'd255};
++  logic [2:0] codes [8] = '{3'd0, 3'd7, 3'd5, 3'd7, 3'd4, 3'd0, 3'd2, 3'd0};
++
++  initial begin
++    fork
++      begin
++        #200000.0;
++        fail("watchdog: the run did not finish");
++        finish_run();
++      end
++    join_none
++
++    repeat (4)
++      @(negedge clk);
++    rst_n = 1'b1;
++    repeat (4)
++      @(negedge clk);
++    register_expect(REG_REJECT_ZONE, 32'h0, "after reset");
++    find_write_edge();
++
++    for (int stimulus = 0; stimulus < 8; stimulus++)
++      for (int offset = -1; offset <= 1; offset++) begin
++        rejection_trial(kinds[stimulus], entries[stimulus], codes[stimulus], REG_REJECT_ZONE, offset);
++        rejection_trial(kinds[stimulus], entries[stimulus], codes[stimulus], REG_STATUS, offset);
++      end
++    $display("UNIT rejections against writes to REJECT_ZONE and STATUS: %0d trials", trial_count);
++
++    for (int status_bit = 0; status_bit < 4; status_bit++)
++      for (int offset = -1; offset <= 1; offset++)
++        status_trial(status_bit, offset);
++    for (int offset = -1; offset <= 1; offset++)
++      abort_count_trial(offset);
++    $display("UNIT all trials: %0d", trial_count);
++    finish_run();
++  end
++
++endmodule
