@@ -238,10 +238,49 @@ eco-unit-bad: $(ECO_SRC)/design.json tests/cases/reject_clear_wins.patch
 	    && grep "^$$simulator UNIT FAIL" $(ECO)/unit_bad/run.log || exit 1; \
 	done
 
+# SPARE CELLS
+# Release 1.2 is release 1.1's final database with spare cells in the base layers. Its function
+# is revision 2, so it shares release 1.1's RTL, bench and reference netlist.
+SPARE := build/spare
+
+.PHONY: spare spare-gds spare-picture spare-find
+spare: $(SPARE)/final/$(TOP).odb
+spare-gds: $(SPARE)/final/$(TOP).gds
+spare-picture: $(SPARE)/$(TOP)_spare_cells.png
+
+$(SPARE)/final/$(TOP).odb $(SPARE)/final/chains.txt &: $(ECO)/final/$(TOP).odb flow/spare.tcl $(TIMED_SCRIPTS)
+	mkdir -p $(SPARE)/final
+	cp $(ECO)/final/chains.txt $(SPARE)/final/chains.txt
+	export FLOW_IN=$(ECO)/final FLOW_OUT=$(SPARE)/final $(TIMED_ENV); $(call run_layout,flow/spare.tcl,$(SPARE)/final)
+	grep -E '^SPARE (cells|legalized|farthest|reach|router|antenna|start nets|access for|[0-9]+ (clusters|tie|macros|spare))' \
+	  $(SPARE)/final/run.log
+
+$(SPARE)/final/$(TOP).v $(SPARE)/final/$(TOP)_pg.v $(SPARE)/final/$(TOP).def $(SPARE)/final/spare_clusters.txt: $(SPARE)/final/$(TOP).odb ;
+
+$(SPARE)/final/$(TOP).gds: $(SPARE)/final/$(TOP).odb flow/gds.py flow/metal_fill.py
+	$(call run_gds,$(SPARE)/final)
+
+# Spare clusters over the layout
+$(SPARE)/$(TOP)_spare_cells.png: $(SPARE)/final/$(TOP).def $(SPARE)/final/spare_clusters.txt scripts/spare_picture.py
+	python3 scripts/spare_picture.py $(SPARE)/final/$(TOP).def $(SPARE)/final/spare_clusters.txt $@ \
+	  --lef $(ECO_PICTURE_LEF) $(KIT_LIBS)/sg13g2_io/lef/sg13g2_io.lef
+
+# Free spare cells of one type nearest a register or a point, for a metal-only change:
+# make spare-find SPARE_TYPE=nand2 SPARE_NEAR=u_core.u_reg_bank.* (or SPARE_NEAR="1000 1500")
+SPARE_TYPE ?= sdfrbpq
+SPARE_NEAR ?= 1000 1500
+SPARE_COUNT ?= 5
+SPARE_DEF ?= $(SPARE)/final/$(TOP).def
+spare-find: $(SPARE_DEF) scripts/spare_find.tcl scripts/spare_cells.tcl
+	export FLOW_DEF=$(SPARE_DEF) SPARE_TYPE='$(SPARE_TYPE)' SPARE_NEAR='$(SPARE_NEAR)' SPARE_COUNT=$(SPARE_COUNT); \
+	  $(call run_viewer,scripts/spare_find.tcl,$(SPARE)/spare_find.log)
+	grep '^SPARE' $(SPARE)/spare_find.log
+
 # RELEASES
-# Views, sign-off and own checks are made for release 1.1 unless RELEASE=1.0 is given; the
-# targets ending in -1.0 do that.
-RELEASE ?= 1.1
+# Views, sign-off and own checks are made for release 1.2 unless RELEASE=1.0 or 1.1 is given;
+# the targets ending in -1.0 and -1.1 do that. A rebuild of releases 1.0 and 1.1 is held to the
+# checksums of their signed-off DEFs in runs/ instead of being signed off again.
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 FINAL := $(FLOW)/final
 SYNTH_NETLIST := $(FLOW)/synth/$(TOP).v
@@ -250,22 +289,50 @@ VIEWS := build/views-1.0
 SIGNOFF_CONFIG := signoff/kleve.toml
 SIGNOFF_DESIGN := design.json
 SIGNOFF_NAME := kleve
-else
+OWN_EXTRA :=
+else ifeq ($(RELEASE),1.1)
 FINAL := $(ECO)/final
 SYNTH_NETLIST := $(ECO)/synth/$(TOP).v
 CHAINS := $(ECO)/final/chains.txt
-VIEWS := build/views
+VIEWS := build/views-1.1
 SIGNOFF_CONFIG := signoff/kleve_eco.toml
 SIGNOFF_DESIGN := $(ECO_SRC)/design.json
 SIGNOFF_NAME := kleve-eco
+OWN_EXTRA :=
+else
+FINAL := $(SPARE)/final
+SYNTH_NETLIST := $(ECO)/synth/$(TOP).v
+CHAINS := $(SPARE)/final/chains.txt
+VIEWS := build/views
+SIGNOFF_CONFIG := signoff/kleve_spare.toml
+SIGNOFF_DESIGN := $(ECO_SRC)/design.json
+SIGNOFF_NAME := kleve-spare
+OWN_EXTRA := floorplan-final
 endif
 
-.PHONY: views-1.0 signoff-1.0
+.PHONY: views-1.0 signoff-1.0 views-1.1 signoff-1.1 check-release-defs
 views-1.0:
 	$(MAKE) --no-print-directory views RELEASE=1.0
 
 signoff-1.0:
 	$(MAKE) --no-print-directory signoff RELEASE=1.0
+
+views-1.1:
+	$(MAKE) --no-print-directory views RELEASE=1.1
+
+signoff-1.1:
+	$(MAKE) --no-print-directory signoff RELEASE=1.1
+
+RELEASE_DEFS := runs/release_defs.sha256
+check-release-defs: $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def
+	test $$(grep -cE ' build/(flow|eco)/final/$(TOP).def$$' $(RELEASE_DEFS)) -eq 2
+	grep -E ' build/(flow|eco)/final/$(TOP).def$$' $(RELEASE_DEFS) | sha256sum --check --strict -
+
+# The checksum file is written from the DEFs as built, at a release's sign-off.
+.PHONY: release-defs
+release-defs: $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def $(SPARE)/final/$(TOP).def
+	{ echo "# sha256sum of each release's final DEF (1.0, 1.1, 1.2) as signed off; written by make release-defs"; \
+	  sha256sum $^; } > $(RELEASE_DEFS)
 
 # HAND-OFF VIEWS AND SIGN-OFF
 include tools/views.mk
@@ -303,7 +370,7 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP
 # and the timing with the metal fill. Only one run goes at a time.
 # The whole run writes its figures to runs/signoff.csv, which is committed with its record.
 .NOTPARALLEL: signoff
-signoff: signoff-func signoff-shift ir-maps own-checks fill-timing
+signoff: $(if $(filter 1.2,$(RELEASE)),check-release-defs) signoff-func signoff-shift ir-maps own-checks fill-timing
 
 signoff-func: views $(SYNTH_NETLIST) $(SIGNOFF_DESIGN)
 	mkdir -p $(SIGNOFF_OUT)
@@ -344,9 +411,9 @@ OWN_CHAINS ?= $(CHAINS)
 OWN_OUT ?= $(OWN)
 OWN_DAMAGE ?=
 
-.PHONY: own-checks own-checks-bad scan-shift scan-shift-fourstate known-outputs layout-figures
+.PHONY: own-checks own-checks-bad scan-shift scan-shift-fourstate known-outputs layout-figures floorplan-final
 own-checks:
-	status=0; for check in scan-shift scan-shift-fourstate known-outputs layout-figures; do \
+	status=0; for check in scan-shift scan-shift-fourstate known-outputs layout-figures $(OWN_EXTRA); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; done; exit $$status
 
 scan-shift:
@@ -364,6 +431,15 @@ known-outputs:
 layout-figures:
 	$(call run_layout_figures,$(FINAL),$(OWN_OUT)/layout_figures,$(OWN_DAMAGE))
 
+# The floorplan check on the final layout. Flops that joined the chains after the stitch are
+# counted against the stitch's chain list.
+OWN_DEF ?= $(FINAL)/$(TOP).def
+floorplan-final:
+	mkdir -p $(OWN_OUT)
+	export FLOW_DEF=$(OWN_DEF) FLOW_STITCH_CHAINS=$(FLOW)/stitch/chains.txt; \
+	  $(call run_viewer,scripts/check_floorplan.tcl,$(OWN_OUT)/floorplan_final.log)
+	grep '^CHECK' $(OWN_OUT)/floorplan_final.log
+
 own-checks-bad:
 	mkdir -p $(OWN)/bad
 	sed -f tests/cases/scan_flop_without_scan_enable.sed $(OWN_NETLIST) > $(OWN)/bad/scan_enable.v
@@ -379,6 +455,27 @@ own-checks-bad:
 	! $(MAKE) --no-print-directory layout-figures OWN_DAMAGE=tests/cases/damaged_final_layout.tcl OWN_OUT=$(OWN)/bad > $(OWN)/bad/layout_figures.log 2>&1
 	for figure in 'insertion func_fast' 'skew func_fast' 'shift groups' 'stagger shift_slow' 'stagger shift_fast' 'hold buffers' 'pad ring'; do \
 	  grep "^CHECK FAIL $$figure:" $(OWN)/bad/layout_figures.log || exit 1; done
+	$(if $(OWN_EXTRA),$(MAKE) --no-print-directory spare-checks-bad)
+
+# Held spares: a functional flop taken out of its chain fails the floorplan check and the scan
+# shift, and a spare flop whose clock is wired in fails the floorplan check.
+.PHONY: spare-checks-bad
+spare-checks-bad:
+	mkdir -p $(OWN)/bad
+	for damage in flop_out_of_chain spare_flop_clocked; do \
+	  export FLOW_DEF=$(FINAL)/$(TOP).def DAMAGE=tests/cases/$$damage.tcl DAMAGE_OUT=$(OWN)/bad/$$damage; \
+	  $(call run_viewer,scripts/damage_def.tcl,$(OWN)/bad/$$damage.log); \
+	  grep '^DAMAGE' $(OWN)/bad/$$damage.log || exit 1; \
+	done
+	! $(MAKE) --no-print-directory floorplan-final OWN_DEF=$(OWN)/bad/flop_out_of_chain.def OWN_OUT=$(OWN)/bad/out_of_chain \
+	  > $(OWN)/bad/floorplan_out_of_chain.log 2>&1
+	grep -E '^CHECK FAIL scan_chains: .*the chains hold [0-9]+ of [0-9]+ scan flops' $(OWN)/bad/out_of_chain/floorplan_final.log
+	! $(MAKE) --no-print-directory floorplan-final OWN_DEF=$(OWN)/bad/spare_flop_clocked.def OWN_OUT=$(OWN)/bad/spare_clocked \
+	  > $(OWN)/bad/floorplan_spare_clocked.log 2>&1
+	grep -E '^CHECK FAIL scan_chains: .*the chains hold [0-9]+ of [0-9]+ scan flops' $(OWN)/bad/spare_clocked/floorplan_final.log
+	! $(MAKE) --no-print-directory scan-shift OWN_NETLIST=$(OWN)/bad/flop_out_of_chain.v OWN_OUT=$(OWN)/bad/out_of_chain \
+	  > $(OWN)/bad/scan_out_of_chain.log 2>&1
+	grep -E '^seed 1 SCAN chain [0-9]+: .* [1-9][0-9]* mismatches' $(OWN)/bad/scan_out_of_chain.log
 
 # PIN TABLE
 # The pin order table of the integration notes, made from the layout's pad order. check-pin-table

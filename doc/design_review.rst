@@ -221,3 +221,93 @@ memory data and FIFO inputs) reached all four causes and failed when the order o
      - nets_rerouted is recorded; the ECO's own report counts removed and resized start cells, and the frozen placement
        item fails on any removed cell.
      - ECO route stage report and sign-off goals (run 015)
+
+Review of the spare cells
+-------------------------
+
+The plan of the spare cells (plan, section Spare cells) was read before its stage was accepted, against the
+release 1.1 layout, a trial release 1.2 layout and the sign-off command's help. The holding scheme itself broke no
+check that was run: frozen, goals, constrained, electrical, structure and crossings passed on the trial layout with
+spare flops clocked low and held in reset. The findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - dont_touch does not hold a net's wires in the detailed router. The trial's first pass left 253 violations and
+       the router cleared them by rerouting 173 start nets, 14 of them clock leaf nets.
+     - Every start net is special while the tie nets are routed. Spare cells with a start wire on a pin are placed
+       again, and only the nets on the pins of the few that find no other place are left to the router. The stage
+       reports the rerouted start nets, and sign-off bounds nets_rerouted at the tie nets plus ten.
+     - spare stage report and sign-off goals: 4 start nets rerouted, no clock net (run 017)
+   * - P2
+     - high
+     - No cluster has a constant 1 for a later change, and the flow's own rule ties an unused reset high.
+     - One tie-high cell in every cluster, as a spare with its output open.
+     - ``make spare-find SPARE_TYPE=tiehi`` lists 42 (run 017)
+   * - P3
+     - high
+     - Revision 2's gates were mostly non-inverting. Mapped onto the spare types, one such change needs about 47
+       inverters and 20 a21oi, which the ten clusters in the register bank did not hold, and no cluster had a delay
+       cell for hold.
+     - Five inverters, two a21oi, two mux2 and a delay cell in each control cluster; the capacity claim is cut to one
+       change of that size and a smaller one.
+     - plan figures from the stage's cluster table (run 017)
+   * - P4
+     - medium
+     - Every tile with any control register got a cluster, one of them for a single scheduler data flop; the
+       scheduler's data words counted as control, so the datapath clusters missed the NCO and the FIFO.
+     - The scheduler's data words are left out like the framer's, a control tile needs 8 registers, a tile with more
+       than 60 gets two clusters, and the stage prints each cluster's registers by unit and each unit's farthest
+       register.
+     - spare stage report (run 017)
+   * - P5
+     - medium
+     - Nothing says how a used spare flop gets its clock, reset, scan enable and chain link; many leaf nets already
+       drive 8 loads.
+     - The stage writes each cluster's nearest clock leaf of each group, reset net and scan enable net with room, and
+       the plan states the rule and the worst distances.
+     - ``spare_access.txt`` of the spare stage (run 017)
+   * - P6
+     - medium
+     - The spares were written as PLACED, the dont_touch marks live only in the database, and no frozen table is
+       stated for the next metal-only change.
+     - Spare and tie cells are fixed; the plan states that the next change runs no placement or fill and keeps
+       ``base_layers`` frozen against release 1.2.
+     - frozen placement of the DEF (run 017)
+   * - P7
+     - medium
+     - ``make signoff`` read a checksum file that did not exist, and changes to the Makefile and the own check scripts,
+       which releases 1.0 and 1.1 use, started no new sign-off of them.
+     - The checksums of both DEFs are committed, and the own checks of 1.0 and 1.1 were run again on their layouts.
+     - ``make check-release-defs`` (run 017), own checks of 1.0 and 1.1 (run 017)
+   * - P8
+     - low
+     - ``make spare-find`` took neither a register's RTL name nor a name with brackets.
+     - The cell type after the dollar sign is dropped and brackets are taken literally.
+     - ``make spare-find`` with ``u_core.u_framer.half`` and ``start_phase_value[0][0]*``; an unknown name still fails
+   * - P9
+     - low
+     - The floorplan check widened the share balance of every group by the number of flops added after the stitch.
+     - Flops added after the stitch are taken out of their own group's and chain's share only.
+     - floorplan check on the 1.1 and 1.2 layouts (run 017)
+   * - P10
+     - low
+     - Wrong area of the datapath cluster, a wrong example name, an undefined register bank area, and comments that
+       did not match the code.
+     - Corrected in the plan and the stage.
+     - plan and stage text
+   * - P11
+     - medium
+     - Found by the floorplan check on release 1.1's final DEF: its seven macros are placed, not fixed, because the
+       revision 2 route stage gave every LOCKED start cell back as PLACED (finding E4 had covered only the edit
+       stage).
+     - The spare stage locks the macros again where they stand; release 1.1 is left as it was signed off.
+     - floorplan check on the 1.2 layout (run 017)

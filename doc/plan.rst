@@ -427,88 +427,117 @@ Spare cells (release 1.2)
 
 Release 1.1 has no spare cells, so even a one-gate fix would need new base layers. Release 1.2 adds spare cells to
 release 1.1's final layout, so that a later fix can be made in the metal and via layers alone. The function stays
-revision 2 (``ID`` 0x4B4C4D32); the spare cells drive nothing.
+revision 2 (``ID`` 0x4B4C4D32); the spare cells drive nothing. The figures below come from trial runs of the spare
+stage on release 1.1's database.
 
 Mix and count
 ~~~~~~~~~~~~~
 
 We size the spares from revision 2, the one change made so far: 66 cells around the register bank, of which ten
-were scan flops with reset and 56 were small gates (and2, and3, nor2, nor2b, nor3, nor4, nand2, nand3, inv, o21ai,
-a21o, or2 and one buffer), about six gates a flop. Later changes are most likely in the register bank, the zone
-scheduler, the SPI port and the framer's control, and least likely in the MAC columns and the NCO, whose function
-is fixed by the arithmetic. We therefore use two kinds of cluster, built from cells that the flow already uses.
+were scan flops with reset. Most of its gates were non-inverting (a21o, and2, and3, nor2b, nor4, or2). Mapped onto
+the inverting cells kept here, that change needs about 47 inverters, 20 a21oi, 16 nand2, 16 nor2, a few nand3 and
+nor3, and ten flops. Hold repair in this layout used 381 delay cells, so a fix that lengthens a short path needs one
+too, and a fix that needs a constant 1 needs a tie-high cell. Later changes are most likely in the register bank,
+the zone scheduler, the SPI port and the framer's control, and least likely in the MAC columns, the NCO and the
+input FIFO, whose function is fixed by the arithmetic. We therefore use two kinds of cluster, built from cells that
+the flow already uses.
 
-==============  ===========================================================================  =====  =====  =========
-Cluster         Cells                                                                        Cells  Ties   Area
-==============  ===========================================================================  =====  =====  =========
-control         2 sdfrbpq_1, 3 inv_1, 1 buf_2, 2 nand2_1, 2 nor2_1, 1 nand3_1, 1 nor3_1,     16     5      286.7 um2
-                1 a21oi_1, 1 o21ai_1, 1 mux2_1, 1 xor2_1
-datapath        1 sdfrbpq_1, 2 inv_1, 1 buf_2, 1 nand2_1, 1 nor2_1, 1 a21oi_1, 1 o21ai_1,    10     3      160.6 um2
-                1 mux2_1, 1 xor2_1
-==============  ===========================================================================  =====  =====  =========
+==========  ==========================================================================  =====  =====  =========
+Cluster     Spare cells                                                                 Cells  Ties   Area
+==========  ==========================================================================  =====  =====  =========
+control     2 sdfrbpq_1, 5 inv_1, 1 buf_2, 2 nand2_1, 2 nor2_1, 1 nand3_1, 1 nor3_1,    22     6      355.6 um2
+            2 a21oi_1, 1 o21ai_1, 2 mux2_1, 1 xor2_1, 1 dlygate4sd3_1, 1 tiehi
+datapath    1 sdfrbpq_1, 3 inv_1, 1 buf_2, 1 nand2_1, 1 nor2_1, 1 a21oi_1, 1 o21ai_1,   12     3      183.3 um2
+            1 mux2_1, 1 xor2_1, 1 tiehi
+==========  ==========================================================================  =====  =====  =========
 
-A control cluster has seven gates for each flop, a little more than revision 2 needed, because a fix that changes
-only logic needs no flop. The ties are tielo cells, one for every eight inputs (39 inputs in a control cluster, 23 in
-a datapath cluster).
+The ties are tielo cells, one for every eight inputs (48 inputs in a control cluster, 24 in a datapath cluster).
+The tie-high cell is a spare of its own, with its output open.
 
-The clusters come from two grids over the core. Every 150 um control tile that holds a register of the register
-bank, the SPI port, the zone scheduler or the framer (its data words aside) gets a control cluster: 36 tiles in
-release 1.1. Every 300 um datapath tile that holds at least 20 registers and none of whose four control tiles has
-a control cluster gets a datapath cluster: 9 tiles, over the MAC columns, the NCO and the input FIFO. That gives
-36 x 21 + 9 x 13 = 873 cells: 81 scan flops, 585 gates and 207 tie cells, with 11,855 um2 of area, or 1.8% of release
-1.1's 652,632 um2 of cells. The planned count is 873, and it is the bound on added cells in sign-off. Ten control
-clusters lie inside the register bank's own area and seventeen within 100 um of it, so a change of revision 2's size
-(ten flops and 56 gates) can be made there, and another after it.
+The clusters come from two grids over the core, on the placed registers:
+
+* Every 150 um control tile that holds at least 8 registers of the register bank, the SPI port, the zone scheduler
+  or the framer gets a control cluster at their centroid. The data words of the scheduler (``read_data``,
+  ``sample_value``) and of the framer (``read_data``, ``ram_write_data``, ``out_data``, ``word_next``) do not count
+  as control. A tile with more than 60 such registers is split at their median along its wider spread and gets two
+  clusters. In release 1.1 that gives 24 tiles, six of them split, so 30 control clusters.
+* Every 300 um datapath tile that holds at least 20 registers, none of whose four control tiles has a cluster, gets a
+  datapath cluster at their centroid: 12 clusters, over the MAC columns, the NCO, the input capture and FIFO, the
+  output stage and the framer's data path.
+
+That gives 30 x 28 + 12 x 15 = 1,020 cells: 72 scan flops, 42 tie-high cells, 690 other gates and 216 tielo cells,
+with 12,868 um2 of area, or 1.97% of release 1.1's 652,632 um2 of cells. The planned count is 1,020, and it is the
+bound on added cells in sign-off. Of the control clusters, 9 lie inside the box of the register bank's registers and
+18 within 100 um of it. A change of revision 2's size needs the inverters and a21oi of about ten control clusters,
+so one such change can be made there, and a second, smaller one.
 
 Where
 ~~~~~
 
-* The units' areas are found by query from the placed instances: each scan flop belongs to a unit by its name, and
-  a cluster's site starts at the centroid of its tile's registers.
+* The units' areas are found by query from the placed instances: each scan flop belongs to a unit by its name.
 * Macro halos (10 um), the two placement blockages (the channel between the first two frame buffers and the thinned
   area west of the coefficient memories) and the rows beside the pads take no spare cell. We take the rows beside
-  the pads as 60 um along each core edge, the width of the output register strip on the east edge.
+  the pads as 60 um along each core edge. That is the width of the output register strip on the east edge, and on
+  the other edges it keeps spares off the rows next to the power ring and the pad pins, where the input and control
+  registers of the ports sit.
 * Fill cells mark the free sites, and abutting fill cells make a free run. A site moves to the nearest point, on a
-  10 um grid inside its tile (or, failing that, inside the tile grown by half its width), that is clear of the
-  keep-outs by 15 um and has 1.5 times the cluster's area in runs at least as wide as a scan flop within 50 um. This
-  keeps a cluster's cells together where the logic is dense.
+  10 um grid inside its tile (or, failing that, inside the tile grown by half its width), that is 15 um clear of the
+  keep-outs and has 1.5 times the cluster's area in runs at least as wide as a scan flop within 50 um. This keeps a
+  cluster's cells together where the logic is dense.
 * Every start cell is set LOCKED, and the keep-outs and edge strips are hard blockages while the spare cells are
   legalized; both are undone afterwards.
-* With release 1.1's layout, every spare cell lies within 41 um of its cluster's site. The farthest control
-  register, ``u_core.u_framer.half``, is 187 um (Manhattan) from the centroid of its nearest control cluster. The
-  framer's control registers beside the frame buffers are the farthest, because the buffers' halos and the east strip
-  leave no room beside them.
+* A spare cell whose input (or a tie cell whose output) lies under a start net's wire on Metal1, Via1 or Metal2,
+  within 0.1 um, would force the router to move that wire. Such a cell is fenced off where it stands and placed again
+  from its cluster's site, with every other cell locked, for up to 12 rounds; a cell that finds no such place within
+  60 um of its site goes back and stays.
+* With release 1.1's layout, every spare cell lies within 73 um of its cluster's site, and 9 spare flops keep a start
+  wire on a pin. The farthest control register, ``u_core.u_datapath.u_zone_scheduler.issue_select[0]``, is 275 um
+  (Manhattan) from the centroid of its nearest control cluster. By unit, the farthest register from any cluster is
+  211 um in the register bank, 195 um in the SPI port, 234 um in the zone scheduler and 556 um in the framer, where
+  the output registers sit in the east strip. Registers in tiles with fewer than 8 control registers are the ones
+  left far.
 
 How they are held
 ~~~~~~~~~~~~~~~~~
 
 * Every input of a spare cell, clock and reset included, is tied low by a tie cell of its own cluster, and every
   output is left open. A spare flop therefore has its clock held low and its reset held active, so its output is 0
-  from power-up. A later change that needs a constant 1 can take a spare inverter.
-* A tie net drives at most 8 inputs, the library's default fanout limit. The inputs of a cluster are shared out among
-  its tie cells in order of position, so each tie net stays inside the cluster.
-* Spare cells, tie cells and tie nets are marked dont_touch in the database, so that repair in a later stage does
-  not remove or resize them. A metal-only change clears the mark on the cells and nets that it uses.
+  from power-up. A tie net drives at most 8 inputs, the library's default fanout limit. The inputs of a cluster are
+  shared out among its tie cells in order of position, so each tie net stays inside the cluster.
+* Spare cells, tie cells and tie nets are marked dont_touch in the database, and the spare and tie cells are fixed
+  (LOCKED, written as FIXED in the DEF). The DEF carries neither mark, so a later change that starts from the DEF
+  marks them again by the ``spare_`` prefix.
+* A later metal-only change starts from release 1.2's final database, runs no placement and no fill insertion, and
+  is signed off with ``[frozen]`` against release 1.2's DEF keeping ``base_layers`` with the rest, the cells that it
+  uses listed as exceptions. Its scan and clock work follows the revision 2 ECO: a spare flop takes a clock leaf net
+  of its own shift group with fewer than 8 loads, a reset net that traces to its domain's source, and a chain link
+  of its group. The stage writes, for each cluster, the nearest clock leaf of each group, reset net and scan enable
+  net that has room. In release 1.2 the nearest leaf with room is at most 80 um from a cluster, a reset net 113 um and
+  a scan enable net 105 um; the leaf of a given group can be much farther (up to 1,020 um for group 3), so a spare
+  flop serves the group of the logic around it.
 
 Names and look-up
 ~~~~~~~~~~~~~~~~~
 
-* A spare cell is ``spare_<cluster>_<index>_<cell>`` (``spare_07_03_nand2_1``), a tie cell ``spare_<cluster>_tie_<n>``
-  and a tie net ``spare_<cluster>_low_<n>``. Clusters 00 to 35 are control clusters and 36 to 44 datapath clusters.
-  The stage also writes a table of the clusters with their kind and centroid.
+* A spare cell is ``spare_<cluster>_<index>_<cell>`` (``spare_07_06_nand2_1``), a tie cell ``spare_<cluster>_tie_<n>``
+  and a tie net ``spare_<cluster>_low_<n>``. The control clusters come first, then the datapath clusters. The stage
+  writes a table of the clusters with their kind and centroid, and the access table above.
 * A spare is free while it is held: its name has the prefix, every input is on a tie net of its own cluster and its
   output drives nothing. The own checks use the same test to leave held spare flops out of the chain count, so that
-  a functional flop left out of a chain still fails them.
+  a functional flop left out of a chain still fails them, and so does a spare flop that is wired in but not stitched.
 * ``make spare-find SPARE_TYPE=nand2 SPARE_NEAR=<register or "x y">`` lists the free spares of a type nearest a
-  register (``*`` allowed) or a point in microns, with their distance.
+  register (by its RTL name, ``*`` allowed, brackets taken literally) or a point in microns, with their distance.
 
 How the stage runs
 ~~~~~~~~~~~~~~~~~~
 
 * The stage reads release 1.1's final database. Fill comes out once and goes back once after the spare cells are
   legalized, and the decap cells keep their places. No start cell is moved, removed or resized.
-* Every start net is held dont_touch while the tie nets get incremental global routes and detailed routes. The router
-  may still move a neighbour's wire, so the count of rerouted nets is recorded.
+* The tie nets get incremental global routes. The detailed router rips up neighbours to clear its first pass, whatever
+  their dont_touch mark or wire type, but leaves special nets alone and routes around their wires. So every start
+  net is made special while the tie nets are routed, except those with a wire within 1 um of a pin of the spare cells
+  that kept a start wire on a pin, which the router may move. The stage compares those nets' wires before and after
+  and reports the rerouted ones; in the trial runs 4 start nets, none of them a clock net, were rerouted.
 * Release 1.1's route stage gave every LOCKED start cell back as PLACED, the macros included, so release 1.1's DEF
   lists its seven macros as placed. The stage locks them again where they stand, as in release 1.0.
 * The stage writes the database, the DEF and both netlists, and counts the added cells by type. The GDS is made with
@@ -516,11 +545,10 @@ How the stage runs
 * Sign-off of release 1.2 has its own configuration with the same limits, revision 2's design and reference netlist,
   and ``[frozen]`` against release 1.1's final DEF: ports, pins, pin order, outline, placement, clock tree and
   netlist, with the spare cells, tie cells and tie nets as the only exceptions. Its goals are no moved, removed or
-  resized start cell, at most 873 added cells, and the count of rerouted nets.
-* The tie nets add no load to a functional net, so timing can move only through coupling to rerouted neighbours. We
-  keep the thin margins of release 1.1 passing and report them before and after: shift windows 2.15 ns apart at fast
-  against 2.0, skew from the earliest early arrival 0.493 ns against 0.6, hold +0.131 ns, and func setup with
-  grounded fill +0.198 ns.
+  resized start cell, at most 1,020 added cells, and at most 226 rerouted nets: the 216 tie nets and ten start nets.
+* The tie nets add no load to a functional net, so timing can move only through coupling. We keep the thin margins of
+  release 1.1 passing and report them before and after: shift windows 2.15 ns apart at fast against 2.0, skew from
+  the earliest early arrival 0.493 ns against 0.6, hold +0.131 ns, and func setup with grounded fill +0.198 ns.
 * Releases 1.0 and 1.1 stay buildable with their own scripts. ``make signoff`` builds all three databases from a clean
   checkout, compares the DEFs of 1.0 and 1.1 with the checksums recorded at their release, and signs off release 1.2.
   If a script that 1.0 or 1.1 uses changes, they are signed off again.

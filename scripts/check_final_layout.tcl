@@ -1,6 +1,7 @@
 set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/kit.tcl
 source $flow_dir/settings.tcl
+source [file join [file dirname [info script]] spare_cells.tcl]
 read_db $::env(CHECK_LAYOUT)/kleve_chip.odb
 if {[info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) != ""} {
   source $::env(CHECK_DAMAGE)
@@ -123,8 +124,10 @@ proc group_flops {mux} {
 }
 
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] != "NULL"} { incr scan_flops }
+  if {[$inst findITerm SCE] == "NULL"} { continue }
+  if {[held_spare $inst]} { incr spare_flops } else { incr scan_flops }
 }
 set group_pins {}
 set grouped 0
@@ -148,7 +151,7 @@ for {set group 0} {$group < 4} {incr group} {
 }
 verdict "shift groups" [expr {$grouped == $scan_flops && $inverted == 0 && $shared == 0}] \
   "[join [lmap group {0 1 2 3} { llength [dict get $group_pins $group] }] { + }] = $grouped of $scan_flops scan flops,\
-   $inverted behind an odd number of inverters, $shared in two groups"
+   $inverted behind an odd number of inverters, $shared in two groups, $spare_flops held spare scan flops left out"
 
 # SHIFT WINDOWS
 # A group's window runs from its earliest early to its latest late arrival. The gap to the

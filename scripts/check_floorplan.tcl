@@ -2,6 +2,7 @@ set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/kit.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/pin_order.tcl
+source [file join [file dirname [info script]] spare_cells.tcl]
 read_def $::env(FLOW_DEF)
 
 set block [ord::get_db_block]
@@ -243,12 +244,17 @@ verdict routing_layers [expr {$top_signal == "Metal5" && $high_wires == 0}] \
 # SCAN
 set plain_flops 0
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
   set master [$inst getMaster]
-  if {[$inst findITerm SCE] != "NULL"} { incr scan_flops; continue }
+  if {[$inst findITerm SCE] != "NULL"} {
+    if {[held_spare $inst]} { incr spare_flops } else { incr scan_flops }
+    continue
+  }
   if {[dict exists $scan_twin [$master getName]]} { incr plain_flops }
 }
-verdict scan_flops [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops flops without scan"
+verdict scan_flops [expr {$plain_flops == 0 && $scan_flops > 0}] \
+  "$scan_flops scan flops, $plain_flops flops without scan, $spare_flops held spare scan flops"
 
 # TOPMETAL2 SPACING
 # A TopMetal2 line wider than 5 um keeps 5 um to any line beside it over more than 50 um.
@@ -372,10 +378,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 }
 
+# Held spare flops stay out of the chains. Flops that joined a chain after the stitch, found
+# against its chain list when one is given, are left out of that group's share balance.
 set scan_total 0
 foreach inst $cells {
-  if {[$inst findITerm SCE] != "NULL"} { incr scan_total }
+  if {[$inst findITerm SCE] != "NULL" && ![held_spare $inst]} { incr scan_total }
 }
+set stitched {}
+if {[info exists ::env(FLOW_STITCH_CHAINS)]} {
+  foreach line [split [read [open $::env(FLOW_STITCH_CHAINS)]] \n] {
+    if {[llength $line] == 5 && [string is integer [lindex $line 0]]} { dict set stitched [lindex $line 4] 1 }
+  }
+}
+set added_after 0
+array set added_share {}
 set chain_faults {}
 set lengths {}
 set visited 0
@@ -435,6 +451,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set pending_lockup -1
     incr flops
     incr visited
+    if {[dict size $stitched] && ![dict exists $stitched [string map {\\ {}} [$inst getName]]]} {
+      incr added_after
+      if {![info exists added_share($group,$chain)]} { set added_share($group,$chain) 0 }
+      incr added_share($group,$chain)
+    }
     if {![info exists group_share($group,$chain)]} { set group_share($group,$chain) 0 }
     incr group_share($group,$chain)
     set last [$inst getName]
@@ -454,15 +475,17 @@ if {$spread > $chain_balance} {
 for {set group 0} {$group < 4} {incr group} {
   set shares {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    lappend shares [expr {[info exists group_share($group,$chain)] ? $group_share($group,$chain) : 0}]
+    set share [expr {[info exists group_share($group,$chain)] ? $group_share($group,$chain) : 0}]
+    if {[info exists added_share($group,$chain)]} { incr share -$added_share($group,$chain) }
+    lappend shares $share
   }
   if {[tcl::mathfunc::max {*}$shares] - [tcl::mathfunc::min {*}$shares] > 2} {
     lappend chain_faults "group $group is shared among the chains as $shares"
   }
 }
 verdict scan_chains [expr {[llength $lengths] == $scan_chains && [llength $chain_faults] == 0}] \
-  [format "%d chains of %d to %d flops (%.1f%% apart), %d of %d scan flops; %s" [llength $lengths] $shortest $longest \
-    [expr {100 * $spread}] $visited $scan_total \
+  [format "%d chains of %d to %d flops (%.1f%% apart), %d of %d scan flops, %d added after the stitch; %s" \
+    [llength $lengths] $shortest $longest [expr {100 * $spread}] $visited $scan_total $added_after \
     [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 7] {; }] : {groups 0 to 3 in order with a lockup latch at each change}}]]
 
 puts "CHECK [expr {$failures ? {FAIL} : {pass}}]: $failures failed"
