@@ -258,15 +258,43 @@ between the core and the I/O supplies.
 
 ``make ir-maps`` draws these maps again from the results of ``make signoff``.
 
+Spare cells
+-----------
+
+Release 1.2 carries 1,020 spare cells in 42 clusters for a later change in the metal and via layers alone: 30
+control clusters over the register bank, the SPI port, the zone scheduler and the framer's control, and 12 datapath
+clusters over the rest. The plan (section Spare cells) gives the mix of each kind and how the sites were chosen.
+
+.. figure:: images/spare_cells.png
+   :width: 70%
+
+   Spare clusters of release 1.2 (control in red, datapath in orange) over the placed cells, with the control
+   registers in green and the SRAMs in blue (``make spare-picture``).
+
+Every input of a spare cell is tied low by a tielo cell of its own cluster (at most 8 inputs to a tie net) and every
+output is open, so a spare flop is clocked low and held in reset. A change that uses spares works as follows:
+
+* It starts from release 1.2's final database, runs no placement and no fill insertion, and clears the dont_touch
+  mark on the spare cells and tie nets that it uses (from a DEF, the marks are set again by the ``spare_`` prefix).
+* ``make spare-find SPARE_TYPE=<cell> SPARE_NEAR=<register or "x y">`` lists the free spares of a type nearest a
+  register or a point, with their distance. A spare is free while all its inputs are on its cluster's tie nets and
+  its output drives nothing.
+* A spare input is moved from its tie net to the new driver; an unused input of a used spare stays tied. The tie-high
+  cell of each cluster gives a constant 1.
+* A spare flop takes a clock leaf of its own shift group with fewer than 8 loads, a reset net traced to its domain's
+  source and a scan enable net, and joins a chain of its group, as the revision 2 ECO did. The spare stage writes the
+  nearest such nets for each cluster (``spare_access.txt`` beside the database).
+* Its sign-off keeps ``base_layers`` frozen against release 1.2's DEF, with the used spares listed as exceptions.
+
 Hand-off views
 --------------
 
-The views of release 1.1 are built from the final layout of the revision 2 ECO under ``build/views/`` and are never
-committed. ``make views`` (or ``make`` alone) builds all of them, after release 1.0's layout flow and the ECO if they
-have not run. Each file can also be made on its own by naming it, for example ``make build/views/kleve_chip.lef``.
-``make views-1.0`` builds the same views of release 1.0 under ``build/views-1.0/``. The ECO keeps the ports, pins, pin
-order, outline, placement and clock tree of release 1.0, so the pin order table and the abstract's pins hold for both
-releases.
+The views of release 1.2 are built from the final layout of the spare cell stage under ``build/views/`` and are
+never committed. ``make views`` (or ``make`` alone) builds all of them, after release 1.0's layout flow, the ECO of
+release 1.1 and the spare cell stage if they have not run. Each file can also be made on its own by naming it, for
+example ``make build/views/kleve_chip.lef``. ``make views-1.1`` and ``make views-1.0`` build the same views of the
+earlier releases under ``build/views-1.1/`` and ``build/views-1.0/``. Each later release keeps the ports, pins, pin
+order and outline of release 1.0, so the pin order table and the abstract's pins hold for all three releases.
 
 .. list-table::
    :header-rows: 1

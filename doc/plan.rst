@@ -427,8 +427,7 @@ Spare cells (release 1.2)
 
 Release 1.1 has no spare cells, so even a one-gate fix would need new base layers. Release 1.2 adds spare cells to
 release 1.1's final layout, so that a later fix can be made in the metal and via layers alone. The function stays
-revision 2 (``ID`` 0x4B4C4D32); the spare cells drive nothing. The figures below come from trial runs of the spare
-stage on release 1.1's database.
+revision 2 (``ID`` 0x4B4C4D32); the spare cells drive nothing. The figures below come from the spare stage of run 017.
 
 Mix and count
 ~~~~~~~~~~~~~
@@ -467,8 +466,8 @@ The clusters come from two grids over the core, on the placed registers:
 
 That gives 30 x 28 + 12 x 15 = 1,020 cells: 72 scan flops, 42 tie-high cells, 690 other gates and 216 tielo cells,
 with 12,868 um2 of area, or 1.97% of release 1.1's 652,632 um2 of cells. The planned count is 1,020, and it is the
-bound on added cells in sign-off. Of the control clusters, 9 lie inside the box of the register bank's registers and
-18 within 100 um of it. A change of revision 2's size needs the inverters and a21oi of about ten control clusters,
+bound on added cells in sign-off. Of the control clusters, 9 lie inside the box that holds the middle 96% of the
+register bank's registers (879 to 1,572 um by 1,476 to 1,809 um) and 18 within 100 um of it. A change of revision 2's size needs the inverters and a21oi of about ten control clusters,
 so one such change can be made there, and a second, smaller one.
 
 Where
@@ -490,10 +489,10 @@ Where
   within 0.1 um, would force the router to move that wire. Such a cell is fenced off where it stands and placed again
   from its cluster's site, with every other cell locked, for up to 12 rounds; a cell that finds no such place within
   60 um of its site goes back and stays.
-* With release 1.1's layout, every spare cell lies within 73 um of its cluster's site, and 9 spare flops keep a start
-  wire on a pin. The farthest control register, ``u_core.u_datapath.u_zone_scheduler.issue_select[0]``, is 275 um
+* In release 1.2 (run 017) every spare cell lies within 57 um of its cluster's site, and 9 spare cells (7 flops and 2
+  mux2) keep a start wire on a pin. The farthest control register, ``u_core.u_datapath.u_zone_scheduler.issue_select[0]``, is 275 um
   (Manhattan) from the centroid of its nearest control cluster. By unit, the farthest register from any cluster is
-  211 um in the register bank, 195 um in the SPI port, 234 um in the zone scheduler and 556 um in the framer, where
+  232 um in the register bank, 193 um in the SPI port, 234 um in the zone scheduler and 556 um in the framer, where
   the output registers sit in the east strip. Registers in tiles with fewer than 8 control registers are the ones
   left far.
 
@@ -512,7 +511,7 @@ How they are held
   uses listed as exceptions. Its scan and clock work follows the revision 2 ECO: a spare flop takes a clock leaf net
   of its own shift group with fewer than 8 loads, a reset net that traces to its domain's source, and a chain link
   of its group. The stage writes, for each cluster, the nearest clock leaf of each group, reset net and scan enable
-  net that has room. In release 1.2 the nearest leaf with room is at most 80 um from a cluster, a reset net 113 um and
+  net that has room. In release 1.2 the nearest leaf with room is at most 81 um from a cluster, a reset net 113 um and
   a scan enable net 105 um; the leaf of a given group can be much farther (up to 1,020 um for group 3), so a spare
   flop serves the group of the logic around it.
 
@@ -537,7 +536,8 @@ How the stage runs
   their dont_touch mark or wire type, but leaves special nets alone and routes around their wires. So every start
   net is made special while the tie nets are routed, except those with a wire within 1 um of a pin of the spare cells
   that kept a start wire on a pin, which the router may move. The stage compares those nets' wires before and after
-  and reports the rerouted ones; in the trial runs 4 start nets, none of them a clock net, were rerouted.
+  and reports the rerouted ones. In release 1.2 (run 017) 4 of the 42,707 start nets were rerouted, none of them a
+  clock net.
 * Release 1.1's route stage gave every LOCKED start cell back as PLACED, the macros included, so release 1.1's DEF
   lists its seven macros as placed. The stage locks them again where they stand, as in release 1.0.
 * The stage writes the database, the DEF and both netlists, and counts the added cells by type. The GDS is made with

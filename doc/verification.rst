@@ -393,8 +393,9 @@ Known weaknesses of the revision 2 bench:
 * The sweeps' ranges were set on this RTL, with about 3 cycles of margin for the clear and 1.5 cycles before the
   event start for the input soft reset. A design whose latency moved the change outside a sweep fails that run
   rather than passing it.
-* Only cause 3 is swept for the same-cycle clear, and only zone 0's candidate for the in-flight case. An abort
-  cannot end an event while its candidate is read, so that route is not tested.
+* At the pins only cause 3 is swept for the same-cycle clear (the unit bench takes all three causes at the register
+  bank), and only zone 0's candidate for the in-flight case. An abort cannot end an event while its candidate is
+  read, so that route is not tested.
 * Entry bits 4 to 7 are set only by entry 255, which is all ones.
 
 Register bank alone
@@ -461,12 +462,13 @@ Own checks
 ----------
 
 Some targets of the specification are not measured by sign-off, so checks of our own cover them on the final layout.
-``make own-checks`` runs all of them on the final layout of release 1.1 (``build/eco/final``, with the chain list
-that the ECO wrote) as it stands, or of release 1.0 with ``RELEASE=1.0`` (``build/flow/final``, with the chain list
-of the stitching stage), and fails if any of them fails or cannot run. ``make own-checks-bad`` runs each on its bad input from
-``tests/cases`` and passes only when each fails in the way listed below. Both write their logs under
-``build/eco/own`` (or ``build/flow/own``). A whole run takes about a minute and a half on four cores, most of it to build the Verilator
-model.
+``make own-checks`` runs all of them on the final layout of release 1.2 (``build/spare/final``, with release 1.1's
+chain list) as it stands, or of release 1.1 or 1.0 with ``RELEASE=1.1`` (``build/eco/final``, with the chain list
+that the ECO wrote) or ``RELEASE=1.0`` (``build/flow/final``, with the chain list of the stitching stage), and fails
+if any of them fails or cannot run. For release 1.2 it also runs the floorplan check on the final DEF. ``make
+own-checks-bad`` runs each on its bad input from ``tests/cases`` and passes only when each fails in the way listed
+below. Both write their logs under ``build/spare/own`` (or ``build/eco/own``, ``build/flow/own``). A whole run
+takes about a minute and a half on four cores, most of it to build the Verilator model.
 
 No constraint file sets ``set_max_transition -clock_path``, so there is no clock-pin slew check. Slew on every pin is
 left to sign-off's electrical check against the library limits.
@@ -629,6 +631,26 @@ on group 1's tap, a tenth of the cell area renamed with the hold prefix, and no 
 figure failed: insertion 12.0 ns at slow and 5.2 ns at fast, skew 4.7 and 2.0 ns, 4,901 of 4,902 flops in the
 groups, a gap of -1.83 ns at slow and -0.80 ns at fast between groups 1 and 2, hold buffers at 11.6%, and four
 VSS pads with none on the east edge.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2's spare flops have no clock and belong to no chain, so the floorplan check and the shift group figure
+leave out held spares. A spare is held when its name has the ``spare_`` prefix, every input is on a net driven only
+by a tielo cell of its own cluster, and its output drives nothing (``scripts/spare_cells.tcl``, which the look-up
+uses too). Every other scan flop counts, so a functional flop left out of a chain, or a spare flop that a change wired
+in but did not stitch, still fails. On a final layout the floorplan check also reads the stitch's chain list, and
+flops that joined a chain later (release 1.1's ten) are taken out of their own group's share balance.
+``make floorplan-final`` runs the check on the final DEF; for release 1.1 it fails, since that DEF lists the macros
+as placed (finding P11).
+
+``make own-checks-bad`` on release 1.2 also makes two damaged DEFs (``scripts/damage_def.tcl``):
+
+* ``tests/cases/flop_out_of_chain.tcl`` takes the first MAC array flop by name out of its chain: the next flop's
+  scan input takes the previous flop's output, and its own scan input is tied low like a spare's. The floorplan check
+  must fail with the chains holding one flop fewer than the scan flops, and the scan shift with mismatches.
+* ``tests/cases/spare_flop_clocked.tcl`` wires spare flop ``spare_00_00_sdfrbpq_1``'s clock to a register bank leaf.
+  The floorplan check must fail with the chains holding one flop fewer than the scan flops.
 
 It does not check:
 
