@@ -35,3 +35,21 @@ kleve-eco,setup_slack_ns,0.515104
 kleve-eco,synth_cells,34825
 kleve-eco,timed_endpoints,32905
 kleve-eco,wire_length_um,2.1477e+06
+kleve-spare,bench_line_msps,25
+kleve-spare,bench_shift_end_ns,81019
+kleve-spare,bench_shift_start_ns,36979
+kleve-spare,bench_workload_end_ns,87413.1
+kleve-spare,bench_workload_start_ns,39413.1
+kleve-spare,cell_area_um2,665533
+kleve-spare,core_area_um2,2.59397e+06
+kleve-spare,die_area_um2,5.48028e+06
+kleve-spare,excepted_endpoints,2274
+kleve-spare,exceptions,16
+kleve-spare,hold_slack_ns,0.131447
+kleve-spare,max_delays_ns,57.272
+kleve-spare,period_ns,7.272
+kleve-spare,power_mw,84.9579
+kleve-spare,setup_slack_ns,0.513864
+kleve-spare,synth_cells,34825
+kleve-spare,timed_endpoints,32905
+kleve-spare,wire_length_um,2.15728e+06
