@@ -286,8 +286,9 @@ spare flops clocked low and held in reset. The findings and their fixes:
      - medium
      - ``make signoff`` read a checksum file that did not exist, and changes to the Makefile and the own check scripts,
        which releases 1.0 and 1.1 use, started no new sign-off of them.
-     - The checksums of both DEFs are committed, and the own checks of 1.0 and 1.1 were run again on their layouts.
-     - ``make check-release-defs`` (run 017), own checks of 1.0 and 1.1 (run 017)
+     - The checksums of both DEFs are committed, and the changed own check (the layout figures) was run again on the
+       layouts of 1.0 and 1.1; the floorplan check's change runs in CI on release 1.0's stitched layout.
+     - ``make check-release-defs`` and ``make layout-figures`` for 1.0 and 1.1 (run 017); CI
    * - P8
      - low
      - ``make spare-find`` took neither a register's RTL name nor a name with brackets.

@@ -467,8 +467,9 @@ The clusters come from two grids over the core, on the placed registers:
 That gives 30 x 28 + 12 x 15 = 1,020 cells: 72 scan flops, 42 tie-high cells, 690 other gates and 216 tielo cells,
 with 12,868 um2 of area, or 1.97% of release 1.1's 652,632 um2 of cells. The planned count is 1,020, and it is the
 bound on added cells in sign-off. Of the control clusters, 9 lie inside the box that holds the middle 96% of the
-register bank's registers (879 to 1,572 um by 1,476 to 1,809 um) and 18 within 100 um of it. A change of revision 2's size needs the inverters and a21oi of about ten control clusters,
-so one such change can be made there, and a second, smaller one.
+register bank's registers (879 to 1,572 um by 1,476 to 1,809 um) and 18 within 100 um of it. A change of revision
+2's size needs the inverters and a21oi of about ten control clusters, so one such change can be made there, and a
+second, smaller one.
 
 Where
 ~~~~~
@@ -490,8 +491,9 @@ Where
   from its cluster's site, with every other cell locked, for up to 12 rounds; a cell that finds no such place within
   60 um of its site goes back and stays.
 * In release 1.2 (run 017) every spare cell lies within 57 um of its cluster's site, and 9 spare cells (7 flops and 2
-  mux2) keep a start wire on a pin. The farthest control register, ``u_core.u_datapath.u_zone_scheduler.issue_select[0]``, is 275 um
-  (Manhattan) from the centroid of its nearest control cluster. By unit, the farthest register from any cluster is
+  mux2) keep a start wire on a pin. The farthest control register,
+  ``u_core.u_datapath.u_zone_scheduler.issue_select[0]``, is 275 um (Manhattan) from the centroid of its nearest
+  control cluster. By unit, the farthest register from any cluster is
   232 um in the register bank, 193 um in the SPI port, 234 um in the zone scheduler and 556 um in the framer, where
   the output registers sit in the east strip. Registers in tiles with fewer than 8 control registers are the ones
   left far.
@@ -518,7 +520,7 @@ How they are held
 Names and look-up
 ~~~~~~~~~~~~~~~~~
 
-* A spare cell is ``spare_<cluster>_<index>_<cell>`` (``spare_07_06_nand2_1``), a tie cell ``spare_<cluster>_tie_<n>``
+* A spare cell is ``spare_<cluster>_<index>_<cell>`` (``spare_07_08_nand2_1``), a tie cell ``spare_<cluster>_tie_<n>``
   and a tie net ``spare_<cluster>_low_<n>``. The control clusters come first, then the datapath clusters. The stage
   writes a table of the clusters with their kind and centroid, and the access table above.
 * A spare is free while it is held: its name has the prefix, every input is on a tie net of its own cluster and its
@@ -551,4 +553,5 @@ How the stage runs
   the earliest early arrival 0.493 ns against 0.6, hold +0.131 ns, and func setup with grounded fill +0.198 ns.
 * Releases 1.0 and 1.1 stay buildable with their own scripts. ``make signoff`` builds all three databases from a clean
   checkout, compares the DEFs of 1.0 and 1.1 with the checksums recorded at their release, and signs off release 1.2.
-  If a script that 1.0 or 1.1 uses changes, they are signed off again.
+  If a script that builds or signs off 1.0 or 1.1 changes, they are signed off again; if one of their own checks
+  changes, that check is run again on their layouts.
