@@ -196,6 +196,31 @@ extraction; the others are the sign-off's.
      - 652,665
      - 66 added by the ECO, 42,198 placed
      - 016-release-run
+   * - 017
+     - ff47787
+     - spare cell stage and whole sign-off of release 1.2 from a clean clone, SIGNOFF PASS
+     - 0.514
+     - 0
+     - 0.131
+     - 0
+     - 0
+     - 665,533
+     - 1,020 spare cells added, 43,218 placed
+     - 017-spare-signoff
+   * - 018
+     - 5431df4
+     - signoff --release of the spare configuration on the run 017 build, SIGNOFF PASS
+     - 0.514
+     - 0
+     - 0.131
+     - 0
+     - 0
+     - 665,533
+     - 1,020 spare cells added, 43,218 placed
+     - 018-release-run
+
+``release_defs.sha256`` holds the checksums of the releases' final DEFs, written by ``make release-defs`` and
+compared by ``make check-release-defs``.
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and compared by the
 sign-off's record check.

@@ -11,102 +11,130 @@ the registers and the schedule and coefficient memories. The chip is one flat le
 
 ![Routed layout](doc/images/kleve_routed.png)
 
+![Spare cell clusters of release 1.2](doc/images/spare_cells.png)
+
 ## Status
 
-**Release 1.1 at commit 2451d13, signed off.** Release 1.1 is revision 2 of the chip: release 1.0
-with the register `REJECT_ZONE` (0x0B), which names the schedule entry rejected last and why,
-and `ID` 0x4B4C4D32. Nothing else changes at the ports. It was made as a functional ECO on the
-routed database of release 1.0, without a new synthesis or layout: 66 cells added (estimate
-70), no start cell moved, removed or resized, ports, pins, outline and the clock tree's cells
-unchanged (its leaf nets took the ten new flops). `doc/images/eco_cells.png` shows the added
-cells around the register bank.
-`make signoff` from a clean clone (run 015, at 7002b00; 2451d13 only stops the ECO stage from
-leaving its dont_touch marks in the database, and gives the same DEF) rebuilt release 1.0's database and the ECO and ended
-SIGNOFF PASS at the `kleve-eco` configuration with 29 checks passed, `frozen` included; the shift
-power variant, the IR maps, the project's own checks on the ECO layout and the timing with the
-metal fill all passed. The release run (run 016, `signoff run --release` on the run 015 build) ended SIGNOFF PASS with
-31 checks passed, the lock and the recorded figures included. Nothing is listed in
-`signoff/pending`. Every figure below is from run 015 unless the table says otherwise.
+**Release 1.2 at commit ff47787, signed off.** Release 1.2 is release 1.1 with 1,020 spare
+cells in its base layers, so that a later fix can be made in the metal and via layers alone. Its
+function is still revision 2 (`ID` 0x4B4C4D32). The spare cells sit in 42 clusters: 30 over the
+register bank, the SPI port, the zone scheduler and the framer's control, and 12 over the
+datapath. Each holds scan flops with reset, inverters, a buffer, NAND, NOR, AOI, OAI, mux, XOR and
+tie-high cells, and the control clusters also a delay cell. Every input is tied low by the
+cluster's own tie cells and every output is open, so a spare flop is clocked low and held in
+reset. The stage (`flow/spare.tcl`) runs on release 1.1's final database with every start cell
+locked: no start cell moved, removed or resized, and while the tie nets were routed every start
+net was held, except 81 on the pins of nine spare cells that found no free place. The router moved
+4 of those, none of them a clock net. `doc/images/spare_cells.png` shows the clusters, and
+`make spare-find` lists the free spares near a register.
 
-What changed since release 1.0:
+`make signoff` from a clean clone (run 017, at ff47787; the later commits change documents and
+records only) rebuilt releases 1.0 and 1.1 bit for bit against the DEF checksums in `runs/` and
+ended SIGNOFF PASS at the `kleve-spare` configuration with 29 checks passed, `frozen` against
+release 1.1 included. The shift power variant, the IR maps, the project's own checks on the
+release 1.2 layout and the timing with the metal fill all passed. The release run (run 018,
+`signoff run --release` on the run 017 build) ended SIGNOFF PASS with 31 checks passed, the lock and the recorded figures included. Nothing is listed in
+`signoff/pending`. Every figure below is from run 017 unless the table says otherwise.
 
-- the interface specification's revision 2 (`REJECT_ZONE`, `ID`, which revision does what),
-- `eco/rtl.patch` and `eco/bench.patch`, the revision 2 RTL, model and bench, applied to a copy
-  under `build/eco/src` (the RTL, tests, constraints and layout scripts of release 1.0 are
-  unchanged),
-- `flow/eco_edit.tcl` and `flow/eco_route.tcl`, the ECO stages on release 1.0's final database,
-  and `signoff/kleve_eco.toml`, its sign-off with `[frozen]` against release 1.0,
-- the plan's section on the ECO, the review table's ECO findings, and the verification plan's
-  revision 2 section.
+What changed since release 1.1:
 
-Release 1.0 is rebuilt by the same `make`: its database is the ECO's start, and
-`make views-1.0` and `make signoff-1.0` build its views and run its own sign-off
-(`signoff/kleve.toml`). Run 015 ran that too: SIGNOFF PASS with 28 checks, every figure equal
-to `runs/signoff.csv`.
+- `flow/spare.tcl`, the spare cell stage, and `signoff/kleve_spare.toml`, its sign-off with
+  `[frozen]` against release 1.1 and the goals of the plan (1,020 cells at most, no start cell
+  moved, removed or resized, at most 226 nets rerouted),
+- the own checks leave held spare flops out of the chain count (`scripts/spare_cells.tcl`), and
+  the floorplan and chain check also runs on the final DEF; both are seen to fail on a
+  functional flop taken out of its chain and on a spare flop whose clock is wired in,
+- `eco/bench.patch` adds a unit bench of the revision 2 register bank, which checks `STATUS` and
+  `REJECT_ZONE` each against the specification's same-cycle rule and fails on a design in which
+  both let the clearing write win (`make eco-unit`, `make eco-unit-bad`, both in CI),
+- CI runs its steps four at a time,
+- the plan's section on the spare cells, the review table's findings P1 to P11, and the
+  verification plan and integration notes for release 1.2.
 
-| Target (specification) | Limit | Measured, release 1.1 (release 1.0) | Run |
+Releases 1.0 and 1.1 are rebuilt by the same `make`: their databases are the stages before
+the spare cells. `make signoff` compares their DEFs with `runs/release_defs.sha256` instead of
+signing them off again; `make views-1.1`, `make signoff-1.1`, `make views-1.0` and `make
+signoff-1.0` build their views and run their own sign-off.
+
+| Target (specification) | Limit | Measured, release 1.2 (release 1.1) | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 137.5 MHz (7.272 ns) | +0.515 ns worst slack, func (+0.516, recovery into the `out_clk` register) | 015 |
-| Hold at fast, every mode | 0 ns | +0.131 ns func, shift and capture (+0.131) | 015 |
-| Setup and hold with the metal fill (grounded, flow Liberty) | 0 ns | every mode and corner positive; func setup at slow +0.198 ns (0.204 ns less than without fill) (same) | 015, own check |
-| Clock uncertainty | 0.22 ns setup, 50 ps hold | in the SDC of every mode (sdc check) | 015 |
-| Input delay, DDR | 4.0 ns max, 1.0 ns min per edge | both edges timed, slack met | 015 |
-| Output delay | 6.0 ns max, held 1.0 ns, 8 pF | timed against `out_clk`, slack met | 015 |
-| SPI input and output delay | 40% of the period | inputs from the falling edge, output from the rising edge, slack met | 015 |
-| Functional insertion from the pad | 3.5 ns | 2.702 ns slow, 1.363 ns fast (same) | 015, own check |
-| Functional skew | 0.6 ns | 0.185 ns slow, 0.261 ns fast (0.493 and 0.403 ns from the earliest early arrival) (same) | 015, own check |
-| Scan shift at 25 MHz through the clock pad | timed | +2.471 ns setup slow, +0.131 ns hold fast (same) | 015 |
-| Port skew at port registers, every mode | 3% of the period or 0.5 ns, the larger | met, chain ends listed as clocked apart by the stagger | 015 |
-| Scan chains | 8, balanced within 5% | 611 to 622 flops (1.8%); all eight shift in simulation of the ECO netlist | 015, own check |
-| Shift-window separation | 2 ns at both corners | 2.15 ns fast, 5.06 ns slow (same) | 015, own check |
-| Hold buffers | under 8% of cell area | 1.74% (same; the ECO added none) | 015, own check |
-| Static IR drop, functional workload | 2% per rail at 1.25 times the workload power (1.6% at 1.0) | 0.545% VDD, 0.499% VSS at 84.9 mW (0.68% and 0.62% at 1.25 times) (same) | 015 |
-| Static IR drop, shift workload | 2% per rail at 1.25 times the shift power (1.6% at 1.0) | 0.210% VDD, 0.198% VSS at 46.9 mW (0.26% and 0.25% at 1.25 times) (0.209% and 0.198% at 46.8 mW) | 015 |
-| Core supply pads | 5 VDD, 5 VSS, one of each per edge | 5 and 5: north, east, west one pair, south two | 015, own check |
-| Die | square, core at 53% | 2,341 um square (5.48 mm2); 50.8% placed | 015 |
-| DRC and LVS | clean | DRC clean with density, LVS clean, on the GDS with seal ring and fill | 015 |
-| Throughput | 25 MS/s per line | 25.0 (`bench_line_msps`) | 015 |
-| Mutants | 85% caught | 26 of 30 (86.7%), control draw 20 of 20, on the revision 2 copy; every mutant of the new logic caught (26 of 30 for release 1.0) | 015 |
-| Cells | about 31,000 (62,000 ceiling) | 34,624 synthesized for release 1.0, and 66 added by the ECO; the revision 2 reference synthesizes to 34,825 | 015 |
-| ECO (goals of `kleve_eco.toml`) | no start cell moved; at most 140 cells added (twice the estimate of 70) | 0 moved, 66 added, 0 removed, 0 resized, 148 nets rerouted | 015 |
+| Core clock, setup at slow with OCV | 137.5 MHz (7.272 ns) | +0.514 ns worst slack, func (+0.515) | 017 |
+| Hold at fast, every mode | 0 ns | +0.131 ns func, shift and capture (+0.131) | 017 |
+| Setup and hold with the metal fill (grounded, flow Liberty) | 0 ns | every mode and corner positive; func setup at slow +0.200 ns (+0.198) | 017, own check |
+| Clock uncertainty | 0.22 ns setup, 50 ps hold | in the SDC of every mode (sdc check) | 017 |
+| Input delay, DDR | 4.0 ns max, 1.0 ns min per edge | both edges timed, slack met | 017 |
+| Output delay | 6.0 ns max, held 1.0 ns, 8 pF | timed against `out_clk`, slack met | 017 |
+| SPI input and output delay | 40% of the period | inputs from the falling edge, output from the rising edge, slack met | 017 |
+| Functional insertion from the pad | 3.5 ns | 2.703 ns slow, 1.363 ns fast (2.702, 1.363) | 017, own check |
+| Functional skew | 0.6 ns | 0.186 ns slow, 0.261 ns fast (0.494 and 0.403 ns from the earliest early arrival; 0.493 and 0.403 before) | 017, own check |
+| Scan shift at 25 MHz through the clock pad | timed | +2.471 ns setup slow, +0.131 ns hold fast (same) | 017 |
+| Port skew at port registers, every mode | 3% of the period or 0.5 ns, the larger | met, chain ends listed as clocked apart by the stagger | 017 |
+| Scan chains | 8, balanced within 5% | 611 to 622 flops (1.8%); all eight shift in simulation of the final netlist; 72 spare flops held outside | 017, own check |
+| Shift-window separation | 2 ns at both corners | 2.15 ns fast, 5.06 ns slow (same) | 017, own check |
+| Hold buffers | under 8% of cell area | 1.71% (1.74%; the spare cells add area, no hold buffer) | 017, own check |
+| Static IR drop, functional workload | 2% per rail at 1.25 times the workload power (1.6% at 1.0) | 0.545% VDD, 0.524% VSS at 84.96 mW (0.68% and 0.66% at 1.25 times) (0.545% and 0.499%) | 017 |
+| Static IR drop, shift workload | 2% per rail at 1.25 times the shift power (1.6% at 1.0) | 0.210% VDD, 0.198% VSS at 46.9 mW (same) | 017 |
+| Leakage at the typical corner | no limit | 9.75 uW at the functional workload (9.60 uW) | 017 |
+| Core supply pads | 5 VDD, 5 VSS, one of each per edge | 5 and 5: north, east, west one pair, south two | 017, own check |
+| Die | square, core at 53% | 2,341 um square (5.48 mm2); 51.3% placed | 017 |
+| DRC and LVS | clean | DRC clean with density, LVS clean, on the GDS with seal ring and fill | 017 |
+| Throughput | 25 MS/s per line | 25.0 (`bench_line_msps`) | 017 |
+| Mutants | 85% caught | 26 of 30 (86.7%), control draw 20 of 20, on the revision 2 copy (same) | 017 |
+| Cells | about 31,000 (62,000 ceiling) | 34,624 synthesized for release 1.0, 66 added by the ECO of 1.1 and 1,020 spare cells in 1.2; the revision 2 reference synthesizes to 34,825 | 017 |
+| Spare cells (goals of `kleve_spare.toml`) | 1,020 at most; no start cell moved, removed or resized; 226 nets rerouted at most | 1,020 added (978 as sign-off counts, without the unconnected tie-high cells), 0 moved, removed or resized, 220 nets rerouted (216 tie nets and 4 start nets) | 017 |
 
 Static drop is linear in current, so the drop at 1.25 times the workload power is 1.25 times
 the figure at 1.0, which the limits file bounds at 1.6%.
 
-Margins that stay thin, before and after the ECO (run 013 for release 1.0, run 015 for 1.1):
+Margins that stay thin, before and after the spare cells (run 015 for release 1.1, run 017 for 1.2):
 
-- the shift windows at the fast corner are 2.15 ns apart, against 2.0 ns (2.15 ns after the ECO),
-- functional skew taken from the earliest early arrival is 0.493 ns at slow, against 0.6 ns (0.493 ns after),
+- the shift windows at the fast corner are 2.15 ns apart, against 2.0 ns (2.15 ns after),
+- functional skew taken from the earliest early arrival is 0.493 ns at slow, against 0.6 ns (0.494 ns after),
 - hold at fast is +0.131 ns in every mode, on the scan path between two synchronizer stages (+0.131 ns),
-- func setup at slow keeps +0.198 ns with the metal fill taken as grounded shapes (+0.198 ns after).
+- func setup at slow keeps +0.198 ns with the metal fill taken as grounded shapes (+0.200 ns after).
 
-Not covered: crosstalk, the fill's effect at the typical corner, simultaneous switching of the
-output pads, the package and the board, and anything that needs silicon.
+Open and not covered:
+
+- The functional drop on VSS rose from 0.499% to 0.524% at the same MAC array flop; the cause of the
+  0.3 mV was not found (run 017 record).
+- Nine spare cells (seven flops and two mux2) keep a start wire over a pin, and the four start nets
+  that the router moved to reach them were rerouted, not held.
+- The chip-level revision 2 bench still passes a design in which both clears win; only the unit
+  bench fails on it, and the unit bench places its events by the register bank's acknowledge edge.
+- Crosstalk, the fill's effect at the typical corner, simultaneous switching of the output pads,
+  the package and the board, and anything that needs silicon.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: synthesis, floorplan and pad ring,
-macros, power grid, scan swap, global placement and scan stitching; the floorplan and chain
-check, the check that the chain ends match the sign-off's list, and the pin table check;
-equivalence of the stitched netlist with the RTL; the early sign-off of the constraints in
-every mode; the bench in the four-state simulator; the sign-off's lock, design, bench,
-coverage and mutant checks; and the lock, design and bench checks of the revision 2 copy
-(`make eco-function`).
+The test command is `make ci`, which `.ci/run` calls with four jobs side by side: synthesis,
+floorplan and pad ring, macros, power grid, scan swap, global placement and scan stitching; the
+floorplan and chain check, the check that the chain ends match the sign-off's list, and the pin
+table check; equivalence of the stitched netlist with the RTL; the early sign-off of the
+constraints in every mode; the bench in the four-state simulator; the sign-off's lock, design,
+bench, coverage and mutant checks; the lock, design and bench checks of the revision 2 copy
+(`make eco-function`); and the unit bench of the revision 2 register bank, also on its bad
+input (`make eco-unit`, `make eco-unit-bad`). From a clean clone with an empty home folder it
+took 13.8 minutes at ff47787 and 14.3 minutes at 0612ebe (11 steps passed, each time beside a
+sign-off run on other cores), against 26.7 minutes for the nine serial steps of release 1.1.
 
-`make` builds the hand-off views of release 1.1 under `build/views/`: the netlists, the GDS
+`make` builds the hand-off views of release 1.2 under `build/views/`: the netlists, the GDS
 with seal ring and fill, the LEF, the SDC of each mode, and Liberty and SPEF for each corner.
-On the way it builds release 1.0's layout, the revision 2 copy and its reference synthesis, and
-the two ECO stages (`make eco-edit`, `make eco`). `make signoff` rebuilds everything that is out
-of date and runs the whole sign-off of the ECO layout (writing its figures to
+On the way it builds release 1.0's layout, the revision 2 copy and its reference synthesis, the
+two ECO stages of release 1.1 (`make eco-edit`, `make eco`) and the spare cell stage
+(`make spare`). `make signoff` rebuilds everything that is out of date, compares the DEFs of
+releases 1.0 and 1.1 with the checksums in `runs/release_defs.sha256` (`make
+check-release-defs`), and runs the whole sign-off of release 1.2 (writing its figures to
 `runs/signoff.csv`), then power and IR of the shift workload, the IR maps, the project's own
 checks (scan shift through every chain, outputs known after reset, clock insertion, skew and
-stagger, hold buffers, pad ring) and the timing with the metal fill, all on the ECO layout.
-`make views-1.0` and `make signoff-1.0` do the same for release 1.0. `make own-checks-bad` and
-`make fill-timing-bad` show those checks failing on bad inputs, and `make eco-picture` draws the
-cells that the ECO added. The run time depends on the machine: from a clean clone `make signoff`
-took 64 minutes with 12 threads for release 1.0 in run 013, and 108 minutes on a slower machine
-(50 of them in DRC). Run 015 took about three hours of wall time for both releases side by side on 15 cores shared
-with other work (`FLOW_THREADS=8`, and 7 for release 1.0; the default is 4 threads on cores 0 to 3).
+stagger, hold buffers, pad ring, and the floorplan and chain check on the final DEF) and the
+timing with the metal fill, all on the release 1.2 layout. `make views-1.1`, `make signoff-1.1`,
+`make views-1.0` and `make signoff-1.0` do the same for the earlier releases; they are signed off
+again only when a script that they use changes. `make own-checks-bad` and `make fill-timing-bad`
+show those checks failing on bad inputs, `make spare-picture` draws the spare clusters, and
+`make spare-find` lists the free spares of a type near a register or a point. The run time
+depends on the machine: from a clean clone `make signoff` took about 1 hour 55 minutes in run
+017, whose sign-off step was started twice (`FLOW_THREADS=7` on cores 0 to 6; the default is 4
+threads on cores 0 to 3).
 
 The project needs the machine's `signoff` command (version 1.6d), which is the sign-off, and
 the synthesis, layout, simulation and equivalence programs that `tools/README.rst` lists with
@@ -118,10 +146,10 @@ their versions and steps. Outputs go to `build/`, which may be a link to a cache
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | reference model and self-checking testbench, scan and reset benches |
 | `constraints/` | SDC for the func, shift and capture modes |
-| `flow/` | layout stages in Tcl, settings by stage, the two ECO stages, GDS and metal fill scripts |
+| `flow/` | layout stages in Tcl, settings by stage, the two ECO stages, the spare cell stage, GDS and metal fill scripts |
 | `eco/` | the revision 2 change of RTL, model and bench, as patches |
-| `scripts/` | floorplan, chain end, pin table and final layout checks, scan shift run, fill timing, IR maps, ECO picture |
-| `signoff/` | sign-off configurations of both releases and their common part, locked limits, pending items |
+| `scripts/` | floorplan, chain end, pin table and final layout checks, scan shift run, fill timing, IR maps, ECO and spare pictures, spare look-up |
+| `signoff/` | sign-off configurations of the three releases and their common part, locked limits, pending items |
 | `tools/` | tool-specific make includes and scripts |
-| `tests/cases/` | bad inputs on which the project's own checks are seen to fail |
-| `runs/` | table of runs, a record of each run that decided something, report excerpts |
+| `tests/cases/` | bad inputs on which the project's own checks and the unit bench are seen to fail |
+| `runs/` | table of runs, a record of each run that decided something, report excerpts, DEF checksums of the releases |
