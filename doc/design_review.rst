@@ -281,7 +281,7 @@ spare flops clocked low and held in reset. The findings and their fixes:
        stated for the next metal-only change.
      - Spare and tie cells are fixed; the plan states that the next change runs no placement or fill and keeps
        ``base_layers`` frozen against release 1.2.
-     - frozen placement of the DEF (run 017)
+     - spare and tie cells written FIXED in the DEF of run 017
    * - P7
      - medium
      - ``make signoff`` read a checksum file that did not exist, and changes to the Makefile and the own check scripts,
@@ -298,7 +298,7 @@ spare flops clocked low and held in reset. The findings and their fixes:
      - low
      - The floorplan check widened the share balance of every group by the number of flops added after the stitch.
      - Flops added after the stitch are taken out of their own group's and chain's share only.
-     - floorplan check on the 1.1 and 1.2 layouts (run 017)
+     - floorplan check on the 1.2 layout (run 017) and on the 1.1 DEF in the working checkout
    * - P10
      - low
      - Wrong area of the datapath cluster, a wrong example name, an undefined register bank area, and comments that

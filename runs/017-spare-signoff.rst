@@ -45,10 +45,11 @@ nand3_1             30     dlygate4sd3_1       30
 tiehi               42     tielo (ties)        216
 ==================  =====  ==================  =====
 
-That is 1,020 cells and 12,868 um2, as planned. Sign-off counts 978 added cells, since it leaves out the 42 tie-high
-cells, which have no connection; its ``frozen`` table allowed 978 netlist changes and 72 clock tree changes (the
-spare flops), and ``nets_rerouted`` was 220, the 216 tie nets and the 4 start nets. No start cell was moved,
-removed or resized.
+That is 1,020 cells and 12,868 um2, as planned. Sign-off counts 978 added cells. All 1,020 stand in the netlist
+that it writes from the final layout, and we did not find which 42 its count leaves out (42 is the count both of
+the spare tie-high cells and of the spare buffers). Its ``frozen`` table allowed 978 netlist changes and 72 clock
+tree changes (the spare flops), and ``nets_rerouted`` was 220, which matches the 216 tie nets and the 4 start nets
+that the stage reports. No start cell was moved, removed or resized.
 
 Before and after
 ----------------
@@ -84,9 +85,9 @@ mutants caught (control draw)            26 of 30 (20 of 20)      26 of 30 (20 o
 The thin margins of release 1.1 all pass: the shift windows stay 2.15 ns apart at fast against 2.0, skew from the
 earliest early arrival rose by 1 ps to 0.494 ns against 0.6, hold stays +0.131 ns, and func setup with grounded
 fill is +0.200 ns. The spare cells add 0.15 uW of leakage and 8 uW in all at the functional workload. The drop on
-VSS at the functional workload rose from 0.499% to 0.524% (6.29 mV) at the same MAC array flop, 34 um from datapath
-cluster 32; the rail currents within 30 um of that flop differ by 1% between the two runs, and we have not found
-why the peak moved by 0.3 mV. VDD and both shift figures are unchanged, and the limit is 1.6%.
+VSS at the functional workload rose from 0.499% to 0.524% (6.29 mV) at the same MAC array flop, 44 um from the
+centre of datapath cluster 38; the rail currents within 30 um of that flop differ by 1% between the two runs, and
+we have not found why the peak moved by 0.3 mV. VDD and both shift figures are unchanged, and the limit is 1.6%.
 
 Own checks and bad inputs
 -------------------------

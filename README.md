@@ -81,7 +81,7 @@ signoff-1.0` build their views and run their own sign-off.
 | Throughput | 25 MS/s per line | 25.0 (`bench_line_msps`) | 017 |
 | Mutants | 85% caught | 26 of 30 (86.7%), control draw 20 of 20, on the revision 2 copy (same) | 017 |
 | Cells | about 31,000 (62,000 ceiling) | 34,624 synthesized for release 1.0, 66 added by the ECO of 1.1 and 1,020 spare cells in 1.2; the revision 2 reference synthesizes to 34,825 | 017 |
-| Spare cells (goals of `kleve_spare.toml`) | 1,020 at most; no start cell moved, removed or resized; 226 nets rerouted at most | 1,020 added (978 as sign-off counts, without the unconnected tie-high cells), 0 moved, removed or resized, 220 nets rerouted (216 tie nets and 4 start nets) | 017 |
+| Spare cells (goals of `kleve_spare.toml`) | 1,020 at most; no start cell moved, removed or resized; 226 nets rerouted at most | 1,020 added (sign-off counts 978; all 1,020 are in its netlist, and which 42 its count leaves out was not found), 0 moved, removed or resized, 220 nets rerouted (216 tie nets and 4 start nets) | 017 |
 
 Static drop is linear in current, so the drop at 1.25 times the workload power is 1.25 times
 the figure at 1.0, which the limits file bounds at 1.6%.
