@@ -238,6 +238,29 @@ eco-unit-bad: $(ECO_SRC)/design.json tests/cases/reject_clear_wins.patch
 	    && grep "^$$simulator UNIT FAIL" $(ECO)/unit_bad/run.log || exit 1; \
 	done
 
+# REVISION 3 BY METAL ECO
+# Release 1.3 is release 1.2's final database with the revision 3 change wired from its spare cells
+# in the metal and via layers alone. Its RTL, model and bench are revision 2's with the revision 3
+# patches applied on top, and that RTL synthesized on its own is the reference for equivalence.
+METAL := build/metal
+METAL_SRC := $(METAL)/src
+METAL_PATCHES := $(ECO_PATCHES) eco/rtl_rev3.patch eco/bench_rev3.patch
+
+.PHONY: metal-src metal-synth metal-function metal-unit metal-unit-bad
+metal-src: $(METAL_SRC)/design.json
+metal-synth: $(METAL)/synth/$(TOP).v
+
+$(METAL_SRC)/design.json: $(METAL_PATCHES) $(BENCH_FILES) tb/kit_cell_models.v design.json
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r rtl model tb design.json $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch || exit 1; done
+	sed -i -e 's#"\(rtl\|model\|tb\)/#"$(METAL_SRC)/\1/#' $@
+
+$(METAL)/synth/$(TOP).v: eco/rtl.patch eco/rtl_rev3.patch $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl | $(METAL_SRC)/design.json
+	mkdir -p $(@D)
+	$(call run_synthesis,$@,$(FUNC_SDC),$(TOP),$$(ls $(METAL_SRC)/rtl/*.sv | sort))
+
 # SPARE CELLS
 # Release 1.2 is release 1.1's final database with spare cells in the base layers. Its function
 # is revision 2, so it shares release 1.1's RTL, bench and reference netlist.

@@ -114,7 +114,7 @@ A rejected candidate sets ``STATUS.zone_reject``, and zone z runs to the end of 
 that event. If entry 0 has an invalid code, no window opens in the event and ``STATUS.zone_reject`` is
 set. A candidate whose read is under way when its event ends by the input soft reset is still checked when it
 arrives, and a rejection then sets ``STATUS.zone_reject`` as well. (An abort mark is taken only after the read is
-back.) In revision 2, ``REJECT_ZONE`` also records
+back.) From revision 2, ``REJECT_ZONE`` also records
 which entry was rejected and why (see Registers). The zone change takes effect exactly on the boundary sample, for all four lines.
 
 NCO and mixer
@@ -231,7 +231,7 @@ Registers
 =======  ============  ======  ==========  =================================================================================
 Address  Name          Access  Reset       Content
 =======  ============  ======  ==========  =================================================================================
-0x00     ID            RO      see below   identification: 0x4B4C4D31 in revision 1, 0x4B4C4D32 in revision 2
+0x00     ID            RO      see below   identification: 0x4B4C4D31, 0x4B4C4D32 or 0x4B4C4D33 in revision 1, 2 or 3
 0x01     CONTROL       RW      0           bit 0 input_reset, bit 1 datapath_reset (soft resets, level)
 0x02     ZONES         RW      1           bits 8:0 schedule entries in use, 1 to 256; 0 acts as 1
 0x03     IDLE_FLUSH    RW      2048        bits 15:0 idle core cycles before waiting rows are sent; 0 never
@@ -242,7 +242,7 @@ Address  Name          Access  Reset       Content
 0x08     STATUS        RW1C    0           bit 0 abort, bit 1 zone_reject, bit 2 frame_overflow, bit 3 close_overflow
 0x09     ABORT_COUNT   RO/W    0           bits 15:0 aborts, saturating at 65,535; any write clears it
 0x0A     EVENT_COUNT   RO      0           bits 15:0 events started, modulo 65,536
-0x0B     REJECT_ZONE   RO/W    0           revision 2: bits 7:0 entry, bits 9:8 cause of the latest rejection; any write clears it
+0x0B     REJECT_ZONE   RO/W    0           from revision 2: bits 7:0 entry, bits 9:8 cause of a rejection; any write clears it
 =======  ============  ======  ==========  =================================================================================
 
 Register bits that the table does not name read 0. Reads of other addresses return 0 and writes to them are ignored
@@ -251,11 +251,12 @@ cleared by ``rst_n`` and by the datapath soft reset, and stay 0 while it is set;
 A status event in the same core cycle as the write-one-to-clear of its ``STATUS`` bit leaves the bit set, and an
 abort in the same core cycle as a write to ``ABORT_COUNT`` leaves it at 1.
 
-Rejected schedule entries (revision 2)
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Rejected schedule entries (revisions 2 and 3)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``REJECT_ZONE`` names the schedule entry that was rejected last (see Depth and zones) and why. In the core cycle in
-which a rejection sets ``STATUS.zone_reject``, bits 7:0 take the entry's number and bits 9:8 its cause:
+``REJECT_ZONE`` names a schedule entry that was rejected (see Depth and zones) and why. In revision 2 it holds the
+latest rejection, and in revision 3 the first one since it was last cleared. In the core cycle in which a rejection
+sets ``STATUS.zone_reject``, bits 7:0 take the entry's number and bits 9:8 its cause, if the register records it:
 
 =====  ==========================================================================================================
 Cause  Meaning
@@ -267,10 +268,12 @@ Cause  Meaning
 3      the candidate's start depth is not a depth at which a window of the running zone opens (found at that depth)
 =====  ==========================================================================================================
 
-An entry 0 with an invalid code thus reads as entry 0 with cause 1. Each rejection overwrites the register, so after
-several rejections it holds the last one. Any write to ``REJECT_ZONE`` clears it, whatever its data; a rejection in
-the same core cycle as the clearing write wins, and the register then holds that rejection. ``rst_n`` and the
-datapath soft reset clear it.
+An entry 0 with an invalid code thus reads as entry 0 with cause 1. In revision 2 each rejection overwrites the
+register, so after several rejections it holds the last one. In revision 3 a rejection is recorded only while the
+cause bits read 0, so the register keeps the first rejection until it is cleared, and later rejections only set
+``STATUS.zone_reject``. Any write to ``REJECT_ZONE`` clears it, whatever its data. A rejection in the same core cycle
+as the clearing write is recorded in both revisions, whether or not a rejection was held, and the register then holds
+that rejection. ``rst_n`` and the datapath soft reset clear it.
 
 Revisions
 ^^^^^^^^^
@@ -280,7 +283,9 @@ Revision  Release  ``ID``      Changes
 ========  =======  ==========  ===============================================================================
 1         1.0      0x4B4C4D31  first release
 2         1.1      0x4B4C4D32  register ``REJECT_ZONE`` at 0x0B; nothing else changes at the ports or in the
-                               other registers
+          1.2                  other registers (release 1.2 adds spare cells only)
+3         1.3      0x4B4C4D33  ``REJECT_ZONE`` keeps the first rejection since it was last cleared instead of the
+                               latest; nothing else changes
 ========  =======  ==========  ===============================================================================
 
 The host tells the revisions apart by ``ID``.
