@@ -30,6 +30,11 @@ define run_checked_placement
 	  || { tail -30 $2/run.log; exit 1; }
 endef
 
+# queries of a DEF that walk the routed wires, which the open layout tool's database can't do
+define run_query
+	$(PIN) laypnr -threads $(FLOW_THREADS) -no_splash -exit $1 > $2 2>&1 || { tail -30 $2; exit 1; }
+endef
+
 # open tools: picture and floorplan check on DEF
 define run_viewer
 	QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_splash -threads $(FLOW_THREADS) -exit $1 > $2 2>&1 \
