@@ -293,17 +293,41 @@ $(SPARE)/$(TOP)_spare_cells.png: $(SPARE)/final/$(TOP).def $(SPARE)/final/spare_
 SPARE_TYPE ?= sdfrbpq
 SPARE_NEAR ?= 1000 1500
 SPARE_COUNT ?= 5
-SPARE_DEF ?= $(SPARE)/final/$(TOP).def
+SPARE_DEF ?= $(METAL)/final/$(TOP).def
 spare-find: $(SPARE_DEF) scripts/spare_find.tcl scripts/spare_cells.tcl
 	export FLOW_DEF=$(SPARE_DEF) SPARE_TYPE='$(SPARE_TYPE)' SPARE_NEAR='$(SPARE_NEAR)' SPARE_COUNT=$(SPARE_COUNT); \
-	  $(call run_viewer,scripts/spare_find.tcl,$(SPARE)/spare_find.log)
+	  $(call run_query,scripts/spare_find.tcl,$(SPARE)/spare_find.log)
 	grep '^SPARE' $(SPARE)/spare_find.log
 
+# REVISION 3 STAGE
+# The change on release 1.2's final database, in the metal and via layers alone
+.PHONY: metal metal-gds
+metal: $(METAL)/final/$(TOP).odb
+metal-gds: $(METAL)/final/$(TOP).gds
+
+$(METAL)/final/$(TOP).odb $(METAL)/final/chains.txt &: $(SPARE)/final/$(TOP).odb flow/metal.tcl scripts/spare_cells.tcl $(TIMED_SCRIPTS)
+	mkdir -p $(METAL)/final
+	cp $(SPARE)/final/chains.txt $(METAL)/final/chains.txt
+	export FLOW_IN=$(SPARE)/final FLOW_OUT=$(METAL)/final $(TIMED_ENV); $(call run_layout,flow/metal.tcl,$(METAL)/final)
+	grep -E '^METAL' $(METAL)/final/run.log
+
+$(METAL)/final/$(TOP).v $(METAL)/final/$(TOP)_pg.v $(METAL)/final/$(TOP).def $(METAL)/final/nets_rerouted.txt: $(METAL)/final/$(TOP).odb ;
+
+$(METAL)/final/$(TOP).gds: $(METAL)/final/$(TOP).odb flow/gds.py flow/metal_fill.py
+	$(call run_gds,$(METAL)/final)
+
+# Nets that the change routed again, by layer, over the cells around them; the used spares in red
+.PHONY: metal-picture
+metal-picture: $(METAL)/$(TOP)_metal_nets.png
+$(METAL)/$(TOP)_metal_nets.png: $(METAL)/final/$(TOP).def scripts/metal_picture.py
+	python3 scripts/metal_picture.py $(METAL)/final/$(TOP).def $(METAL)/final/nets_rerouted.txt $@ \
+	  --lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
 # RELEASES
-# Views, sign-off and own checks are made for release 1.2 unless RELEASE=1.0 or 1.1 is given;
-# the targets ending in -1.0 and -1.1 do that. A rebuild of releases 1.0 and 1.1 is held to the
-# checksums of their signed-off DEFs in runs/ instead of being signed off again.
-RELEASE ?= 1.2
+# Views, sign-off and own checks are made for release 1.3 unless RELEASE=1.0, 1.1 or 1.2 is given;
+# the targets ending in -1.0, -1.1 and -1.2 do that. A rebuild of an earlier release is held to the
+# checksum of its signed-off DEF in runs/ instead of being signed off again.
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.0)
 FINAL := $(FLOW)/final
 SYNTH_NETLIST := $(FLOW)/synth/$(TOP).v
@@ -313,6 +337,7 @@ SIGNOFF_CONFIG := signoff/kleve.toml
 SIGNOFF_DESIGN := design.json
 SIGNOFF_NAME := kleve
 OWN_EXTRA :=
+EARLIER_DEFS :=
 else ifeq ($(RELEASE),1.1)
 FINAL := $(ECO)/final
 SYNTH_NETLIST := $(ECO)/synth/$(TOP).v
@@ -322,18 +347,30 @@ SIGNOFF_CONFIG := signoff/kleve_eco.toml
 SIGNOFF_DESIGN := $(ECO_SRC)/design.json
 SIGNOFF_NAME := kleve-eco
 OWN_EXTRA :=
-else
+EARLIER_DEFS :=
+else ifeq ($(RELEASE),1.2)
 FINAL := $(SPARE)/final
 SYNTH_NETLIST := $(ECO)/synth/$(TOP).v
 CHAINS := $(SPARE)/final/chains.txt
-VIEWS := build/views
+VIEWS := build/views-1.2
 SIGNOFF_CONFIG := signoff/kleve_spare.toml
 SIGNOFF_DESIGN := $(ECO_SRC)/design.json
 SIGNOFF_NAME := kleve-spare
 OWN_EXTRA := floorplan-final
+EARLIER_DEFS := $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def
+else
+FINAL := $(METAL)/final
+SYNTH_NETLIST := $(METAL)/synth/$(TOP).v
+CHAINS := $(METAL)/final/chains.txt
+VIEWS := build/views
+SIGNOFF_CONFIG := signoff/kleve_metal.toml
+SIGNOFF_DESIGN := $(METAL_SRC)/design.json
+SIGNOFF_NAME := kleve-metal
+OWN_EXTRA := floorplan-final gds-diff
+EARLIER_DEFS := $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def $(SPARE)/final/$(TOP).def
 endif
 
-.PHONY: views-1.0 signoff-1.0 views-1.1 signoff-1.1 check-release-defs
+.PHONY: views-1.0 signoff-1.0 views-1.1 signoff-1.1 views-1.2 signoff-1.2 check-release-defs
 views-1.0:
 	$(MAKE) --no-print-directory views RELEASE=1.0
 
@@ -346,15 +383,24 @@ views-1.1:
 signoff-1.1:
 	$(MAKE) --no-print-directory signoff RELEASE=1.1
 
+views-1.2:
+	$(MAKE) --no-print-directory views RELEASE=1.2
+
+signoff-1.2:
+	$(MAKE) --no-print-directory signoff RELEASE=1.2
+
 RELEASE_DEFS := runs/release_defs.sha256
-check-release-defs: $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def
-	test $$(grep -cE ' build/(flow|eco)/final/$(TOP).def$$' $(RELEASE_DEFS)) -eq 2
-	grep -E ' build/(flow|eco)/final/$(TOP).def$$' $(RELEASE_DEFS) | sha256sum --check --strict -
+check-release-defs: $(EARLIER_DEFS)
+	test -n "$(EARLIER_DEFS)"
+	for def in $(EARLIER_DEFS); do \
+	  test $$(grep -c " $$def$$" $(RELEASE_DEFS)) -eq 1 || { echo "no checksum for $$def"; exit 1; }; \
+	  grep " $$def$$" $(RELEASE_DEFS) | sha256sum --check --strict - || exit 1; \
+	done
 
 # The checksum file is written from the DEFs as built, at a release's sign-off.
 .PHONY: release-defs
-release-defs: $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def $(SPARE)/final/$(TOP).def
-	{ echo "# sha256sum of each release's final DEF (1.0, 1.1, 1.2) as signed off; written by make release-defs"; \
+release-defs: $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def $(SPARE)/final/$(TOP).def $(METAL)/final/$(TOP).def
+	{ echo "# sha256sum of each release's final DEF (1.0, 1.1, 1.2, 1.3) as signed off; written by make release-defs"; \
 	  sha256sum $^; } > $(RELEASE_DEFS)
 
 # HAND-OFF VIEWS AND SIGN-OFF
@@ -393,7 +439,7 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP
 # and the timing with the metal fill. Only one run goes at a time.
 # The whole run writes its figures to runs/signoff.csv, which is committed with its record.
 .NOTPARALLEL: signoff
-signoff: $(if $(filter 1.2,$(RELEASE)),check-release-defs) signoff-func signoff-shift ir-maps own-checks fill-timing
+signoff: $(if $(EARLIER_DEFS),check-release-defs) signoff-func signoff-shift ir-maps own-checks fill-timing
 
 signoff-func: views $(SYNTH_NETLIST) $(SIGNOFF_DESIGN)
 	mkdir -p $(SIGNOFF_OUT)
@@ -478,7 +524,8 @@ own-checks-bad:
 	! $(MAKE) --no-print-directory layout-figures OWN_DAMAGE=tests/cases/damaged_final_layout.tcl OWN_OUT=$(OWN)/bad > $(OWN)/bad/layout_figures.log 2>&1
 	for figure in 'insertion func_fast' 'skew func_fast' 'shift groups' 'stagger shift_slow' 'stagger shift_fast' 'hold buffers' 'pad ring'; do \
 	  grep "^CHECK FAIL $$figure:" $(OWN)/bad/layout_figures.log || exit 1; done
-	$(if $(OWN_EXTRA),$(MAKE) --no-print-directory spare-checks-bad)
+	$(if $(filter floorplan-final,$(OWN_EXTRA)),$(MAKE) --no-print-directory spare-checks-bad)
+	$(if $(filter gds-diff,$(OWN_EXTRA)),$(MAKE) --no-print-directory gds-diff-bad)
 
 # Held spares: a functional flop taken out of its chain fails the floorplan check and the scan
 # shift, and a spare flop whose clock is wired in fails the floorplan check.

@@ -312,3 +312,61 @@ spare flops clocked low and held in reset. The findings and their fixes:
        stage).
      - The spare stage locks the macros again where they stand; release 1.1 is left as it was signed off.
      - floorplan check on the 1.2 layout (run 017)
+
+Review of the revision 3 metal ECO
+----------------------------------
+
+The plan of revision 3 (plan, section Revision 3 by metal ECO) was read before its stage was written, against the
+release 1.2 netlist and DEF, the fill scripts and release 1.2's sign-off figures. The planned gates were checked by a
+truth table of all 128 cases against the revision 3 rule, which fails on a copy without the clear term (6 cases), and
+the ``ID`` bit by a SAT proof on the release 1.2 netlist, which fails on the opposite claim. The findings and their
+fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - ``zone_reject_pulse`` and ``reject_cause[1]`` have Metal5 wires and Via4 cuts in release 1.2. Routed again on
+       Metal2 to Metal4, they lose them, so a plan that keeps Metal5 and Via4 fails its own GDS comparison and
+       sign-off's ``layers`` item, and the metal fill changes there too.
+     - The change may use Metal1 to Metal5 and Via1 to Via4, with new wires on Metal1 to Metal4 only; ``layers`` keeps
+       Cont, TopVia1, TopMetal1, TopVia2 and TopMetal2.
+     - the stage's wire report (Metal5 to 0 on exactly those two nets), sign-off ``frozen`` and the GDS comparison
+   * - M2
+     - medium
+     - The planned nor2 and inverter for ``ID`` bit 0 add two gates and about 300 um to the read path of bit 0, the
+       tightest changed path (1.32 ns at slow in release 1.2), although revision 1's read data bit is already 1
+       during a read of ``ID``.
+     - ``eco_read_data0`` takes that bit (``_04184_``) directly; no spare is used for ``ID``.
+     - sign-off equivalence against the revision 3 reference, and the stage's slack at ``response_data[0]``
+   * - M3
+     - medium
+     - The slack figures were the flow's, not sign-off's, and the worst changed path was taken to be the one through
+       ``first``; the clearing write's path through ``take`` gains more.
+     - The plan quotes sign-off's figures of release 1.2 and names the clear path; the stage reports the slack at the
+       changed flops in every mode at both corners, before and after.
+     - metal stage report
+   * - M4
+     - low
+     - The plan said the 42 tie-high cells are missing from sign-off's netlist; they are listed there, but an
+       instance with no connected pin is not counted.
+     - Reworded; a copy of release 1.2's DEF with one tie-high driving a net reads 979 added cells.
+     - sign-off ``frozen`` on that copy
+   * - M5
+     - low
+     - The bound of 18 rerouted nets had no room for a neighbour that the router moves, and a router or antenna
+       violation would have let the stage go on.
+     - With M2 the bound is 14, equal to the stage's list; the stage stops on any router or antenna violation.
+     - sign-off goals; metal stage report
+   * - M6
+     - low
+     - The new branch of ``reject_cause[0]`` (about 300 um) ends on one nor3 input, with no diode allowed.
+     - The stage runs the antenna check after routing and stops on a violation.
+     - metal stage report (0 antenna violations)

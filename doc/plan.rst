@@ -555,3 +555,156 @@ How the stage runs
   checkout, compares the DEFs of 1.0 and 1.1 with the checksums recorded at their release, and signs off release 1.2.
   If a script that builds or signs off 1.0 or 1.1 changes, they are signed off again; if one of their own checks
   changes, that check is run again on their layouts.
+
+Revision 3 by metal ECO (release 1.3)
+-------------------------------------
+
+Release 1.3 changes ``REJECT_ZONE`` so that it keeps the first rejection since it was last cleared, and reads
+``ID`` 0x4B4C4D33 (revision 3 in the interface specification). The change is wired from the spare cells of release
+1.2 in the metal and via layers alone, on release 1.2's final database, so release 1.2's base layers are reused as
+they are. The RTL, model and testbench of revision 3 are a second pair of patches in ``eco/`` on top of revision 2's.
+The patched RTL is synthesized on its own as the reference for equivalence. The figures below come from the metal
+stage as ``make`` builds it, which is repeatable from the committed files.
+
+Logic
+~~~~~
+
+The revision 2 ECO built the load of the ten ``REJECT_ZONE`` flops from gates of its own. The stage finds them in the
+release 1.2 netlist from the register and net names, and stops if any connection differs from this list:
+
+* each flop's next state is ``eco_next<k>`` (a21o): the flop's own output while ``hold`` is 1, or-ed with
+  ``value<k>``, the new entry or cause gated by ``load``;
+* ``hold`` is ``eco_hold_a`` and ``eco_hold_b`` (nor3 of ``zone_reject_pulse``, the datapath soft reset and
+  ``clear``), where ``clear`` is ``eco_write_0b`` (a register write to 0x0B);
+* ``load`` is ``eco_load`` (nor2b), ``zone_reject_pulse`` with the datapath soft reset low;
+* read data bit 0 is ``eco_read_data0`` (a21o), the entry's bit 0 during a read of 0x0B, or-ed with
+  ``eco_id_bit0``, which is the read data bit of revision 1 (``_04184_``) forced to 0 during a read of 0x00.
+
+Revision 3 loads only when the cause bits read 0 (``empty``) or a clearing write comes in the same cycle, and holds
+otherwise:
+
+* ``first = zone_reject_pulse & empty`` replaces ``zone_reject_pulse`` at the A inputs of both hold gates, so that a
+  rejection that finds one held leaves the flops holding;
+* ``take = zone_reject_pulse & (empty | clear)`` replaces ``zone_reject_pulse`` at the enable input of ``eco_load``.
+
+Mapped onto the spare types, that is four cells:
+
+==========  ============  ====================================================
+Function    Spare type    Inputs
+==========  ============  ====================================================
+pulse_n     inv_1         ``zone_reject_pulse``
+first       nor3_1        pulse_n, ``reject_cause[0]``, ``reject_cause[1]``
+take_n      a21oi_1       A1 ``zone_reject_pulse``, A2 ``clear``, B1 first
+take        inv_1         take_n
+==========  ============  ====================================================
+
+``take_n`` is ``~((pulse & clear) | (pulse & empty))``, which is ``~take``. Against the revision 3 rule, the gates give
+the right next state in all 128 cases of pulse, soft reset, clear, both cause bits, the flop's value and the new
+value. ``first`` tests exactly that the cause reads 0, so equivalence does not rest on which states are reachable.
+
+``ID`` bit 0 needs no spare. During a read of 0x00 the revision 1 read data bit ``_04184_`` is already 1, as
+revision 1 read it, and a SAT proof over the 90 cells of its cone with every flop output free shows that it is 1
+whenever ``eco_read_id`` is 1. So ``eco_id_bit0 | eco_read_id`` equals ``_04184_``, and ``eco_read_data0`` takes
+``_04184_`` in place of ``eco_id_bit0``. The read path loses a gate instead of gaining three. ``eco_id_bit0`` keeps
+its inputs and loses its output net, so it stays in the netlist as an unused gate.
+
+No flop is added, so the scan chains, the clock tree and the reset nets stay as they are. Start nets cut and joined:
+
+* ``zone_reject_pulse`` leaves ``eco_hold_a/A``, ``eco_hold_b/A`` and ``eco_load/B_N``, and joins pulse_n and
+  take_n. Its other loads (the ``STATUS`` logic and a hold buffer) stay.
+* ``eco_hold_a/A`` and ``eco_hold_b/A`` join first, ``eco_load/B_N`` joins take, and ``eco_read_data0/B1`` joins
+  ``_04184_``. The net ``eco_id_bit0_out`` goes.
+* ``reject_cause[0]``, ``reject_cause[1]`` and ``clear`` gain one load each.
+
+Spare cells
+~~~~~~~~~~~
+
+The stage finds its spare cells by query. The group goes to the nearest control cluster, from the centroid of the
+start pins that it joins, that has a free spare of every type it needs. A spare is free while it is held (its name has
+the ``spare_`` prefix, every input is on a tie net of its own cluster and its output drives nothing) and no other
+net's wire lies on its input pins on Metal1, Via1 or Metal2. Within the cluster, the spare of each type nearest that
+centroid is taken. On release 1.2 the pins are centred at 1,335 by 1,744 um, and cluster 10 (site 1,475 by 1,727 um,
+151 um away) gives:
+
+========  ========================  ==============  ================================
+Function  Spare cell                Place (um)      Tie net left, loads kept
+========  ========================  ==============  ================================
+pulse_n   ``spare_10_04_inv_1``     1,464 1,729     ``spare_10_low_2`` (A), 7
+first     ``spare_10_13_nor3_1``    1,486 1,718     ``spare_10_low_0`` (A, B, C), 5
+take_n    ``spare_10_15_a21oi_1``   1,456 1,733     ``spare_10_low_3`` (A1, A2, B1), 5
+take      ``spare_10_03_inv_1``     1,480 1,733     ``spare_10_low_4`` (A), 7
+========  ========================  ==============  ================================
+
+Every tie net keeps loads, so no tie cell is left unconnected, and no tie-high cell is taken. ``make spare-find`` no
+longer offers these four, nor a spare with another net's wire on a pin (6 flops and 2 mux2 in release 1.3).
+
+Layers
+~~~~~~
+
+New wires go on Metal1 to Metal4 with Via1 to Via3. Metal1 and Via1 are needed because every cell pin is on Metal1,
+and the router is given Metal2 to Metal4 for the rest. Every touched net loses its whole old wire and is routed again
+there. Two of them, ``zone_reject_pulse`` and ``reject_cause[1]``, have part of their wire on Metal5 in release 1.2
+(109 um and 35 um, with two Via4 cuts each), so Metal5 and Via4 change by removal only. The change therefore uses
+Metal1 to Metal5 and Via1 to Via4. TopMetal1, TopMetal2, TopVia1 and TopVia2 stay unchanged, with every base layer
+(active, poly, contacts, wells and implants), the fill on them and the seal ring. The metal fill is made again from
+the routed layout, tile by tile and layer by layer, so its shapes on Metal1 to Metal5 may differ near wires that
+came or went. No diode or other cell is added for antennas. The stage stops if the router or the antenna check finds
+a violation.
+
+Timing
+~~~~~~
+
+All new wires lie over the register bank. The longest are ``reject_cause[0]`` and ``reject_cause[1]`` to cluster 10
+(about 280 and 300 um of Metal3), ``clear`` (188 um), first to the hold gates (166 um) and take to ``eco_load``
+(134 um). The worst changed path is the clearing write: from ``op_address`` through the 0x0B decode and
+``eco_write_0b``, about 190 um to take_n and take, 140 um to ``eco_load``, then ``eco_load_entry`` (fanout 8),
+``value<k>`` and ``eco_next<k>``. It gains four gates and about 330 um, some 1.2 to 2 ns at the slow corner. The path
+through pulse_n and first gains two gates and the hold gates' long input wire.
+
+Release 1.2's sign-off (run 017) gives the ten flops at least 3.94 ns of setup slack at slow, and
+``response_data[0]``, the read data flop of bit 0, 1.32 ns. The stage's own timing after routing, with the flow's
+extraction, moves them as follows (worst over the ten flops, func mode):
+
+==========================  ============  ============
+Slack (ns)                  Release 1.2   Release 1.3
+==========================  ============  ============
+REJECT_ZONE setup, slow     4.044         2.798
+REJECT_ZONE hold, fast      0.314         0.314
+response_data[0] setup      1.517         1.501
+response_data[0] hold       0.305         0.305
+==========================  ============  ============
+
+Hold does not fall, since every changed path gains gates or keeps its length. The stage reports these figures for
+every mode at both corners, and the release's worst slack stays set by paths that the change does not touch.
+
+How sign-off counts it
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``frozen`` check counted 978 added cells for release 1.2's 1,020. The 42 missing are the spare tie-high
+cells, whose only pin is open: the check lists them, but counts an instance with no connected pin neither as added
+nor as removed (it also reported that ``except`` allowed 978 netlist changes). A copy of release 1.2's DEF in which
+one spare tie-high drives a net of its own reads 979 added cells, which confirms it. So a spare tie-high taken into
+use would count as added, and a tie cell left with no connected pin would count as removed. Release 1.3 takes no
+tie-high cell and leaves every tie cell connected, so:
+
+* cells_moved, cells_resized, cells_removed and cells_added are all 0;
+* nets_rerouted is at most 14: the 4 new nets, the 5 start nets whose pins change (``zone_reject_pulse``, both cause
+  bits, ``clear`` and ``_04184_``), ``eco_id_bit0_out``, which goes, and the 4 tie nets that lose loads.
+
+Every touched net's wire is destroyed and routed again, and every other net is held as a special net while the
+router runs, as in the spare stage. The stage writes each touched net's wire by layer before and after.
+
+Sign-off
+~~~~~~~~
+
+Release 1.3 has its own configuration, ``kleve-metal``, with the same limits, the revision 3 design and the revision
+3 reference netlist. Its ``[frozen]`` table is on release 1.2's final DEF and keeps ports, pins, pin order, outline,
+placement, clock tree and base layers, and lists in ``layers`` the layers kept unchanged: Cont, TopVia1, TopMetal1,
+TopVia2 and TopMetal2. ``netlist`` is not kept, since the change is a netlist change, and no ``except`` is needed: no
+flop, clock pin or cell place changes. The goals are the five figures above. An own check compares the GDS of
+releases 1.2 and 1.3 layer by layer, fill and seal ring included, and fails if a layer outside Metal1 to Metal5 and
+Via1 to Via4 differs.
+
+``make signoff`` builds releases 1.0 to 1.3 from a clean checkout, compares the DEFs of 1.0, 1.1 and 1.2 with the
+checksums recorded at their release, and signs off release 1.3 with its own checks. ``make signoff-1.2``,
+``signoff-1.1`` and ``signoff-1.0`` sign off the earlier releases, whose views now go to ``build/views-1.2`` and so on.

@@ -34,13 +34,15 @@ if {[llength $near] == 2 && [string is double [lindex $near 0]] && [string is do
 # FREE SPARES
 set found {}
 set used 0
+set covered 0
 foreach inst [$block getInsts] {
   if {![string match spare_*_$::env(SPARE_TYPE)* [$inst getName]]} { continue }
   if {![held_spare $inst]} { incr used; continue }
+  if {[spare_pin_covered $inst]} { incr covered; continue }
   lassign [centre $inst] cx cy
   lappend found [list [expr {abs($cx - $x) + abs($cy - $y)}] [$inst getName] $cx $cy]
 }
-puts "SPARE $what: [llength $found] free spares of type $::env(SPARE_TYPE), $used in use"
+puts "SPARE $what: [llength $found] free spares of type $::env(SPARE_TYPE), $used in use, $covered with a wire on a pin"
 foreach entry [lrange [lsort -real -index 0 $found] 0 [expr {$::env(SPARE_COUNT) - 1}]] {
   lassign $entry distance name cx cy
   puts [format "SPARE %-28s at %7.1f %7.1f, %6.1f um away" $name $cx $cy $distance]
