@@ -612,6 +612,36 @@ fill-timing-bad: $(FILL_TIMING_OUT)/fill.spef
 	  FILL_TIMING_SDC=$(abspath $(FILL_TIMING_OUT))/bad/func.sdc $(FILL_TIMING_RUN) > $(FILL_TIMING_OUT)/bad/period.log 2>&1
 	grep '^FILL_TIMING FAIL: negative setup slack with fill in func at slow' $(FILL_TIMING_OUT)/bad/period.log
 
+# GDS LAYER COMPARE
+# A metal-only release may differ from release 1.2 on the layers of GDS_DIFF_ALLOW alone, every
+# datatype of each, fill included. Release 1.2's GDS is read as it stands and never remade here.
+# gds-diff-bad passes only when the check fails on a copy of it with one logic cell moved one site.
+GDS_DIFF_A ?= $(SPARE)/final/$(TOP).gds
+GDS_DIFF_B ?= $(FINAL)/$(TOP).gds
+GDS_DIFF_ALLOW ?= Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+GDS_DIFF_OUT ?= $(dir $(GDS_DIFF_B))gds_diff
+GDS_DIFF_RUN = $(PIN) $(FILL_PYTHON) scripts/gds_layer_diff.py --threads $(FLOW_THREADS)
+
+.PHONY: gds-diff gds-diff-bad
+gds-diff: scripts/gds_layer_diff.py $(GDS_DIFF_B)
+	mkdir -p $(GDS_DIFF_OUT)
+	$(MEASURE) $(GDS_DIFF_OUT)/gds_diff.time $(GDS_DIFF_RUN) $(GDS_DIFF_A) $(GDS_DIFF_B) --allow $(GDS_DIFF_ALLOW) \
+	  --report $(GDS_DIFF_OUT)/gds_diff.rpt > $(GDS_DIFF_OUT)/gds_diff.log 2>&1 || { tail -30 $(GDS_DIFF_OUT)/gds_diff.log; exit 1; }
+	grep '^GDSDIFF PASS' $(GDS_DIFF_OUT)/gds_diff.log
+
+gds-diff-bad: scripts/gds_layer_diff.py tests/cases/gds_cell_moved.py
+	mkdir -p $(GDS_DIFF_OUT)/bad
+	$(PIN) $(FILL_PYTHON) tests/cases/gds_cell_moved.py $(GDS_DIFF_A) $(GDS_DIFF_OUT)/bad/$(TOP).gds > $(GDS_DIFF_OUT)/bad/damage.log 2>&1 \
+	  || { cat $(GDS_DIFF_OUT)/bad/damage.log; exit 1; }
+	grep '^DAMAGE moved' $(GDS_DIFF_OUT)/bad/damage.log
+	! $(GDS_DIFF_RUN) $(GDS_DIFF_A) $(GDS_DIFF_OUT)/bad/$(TOP).gds --allow $(GDS_DIFF_ALLOW) \
+	  --report $(GDS_DIFF_OUT)/bad/gds_diff.rpt > $(GDS_DIFF_OUT)/bad/gds_diff.log 2>&1
+	rm -f $(GDS_DIFF_OUT)/bad/$(TOP).gds
+	for layer in Activ.drawing GatPoly.drawing Cont.drawing; do \
+	  grep -qE "^GDSDIFF FAIL: .*outside the allowed list:.* $$layer( |$$)" $(GDS_DIFF_OUT)/bad/gds_diff.log \
+	    || { echo "gds-diff-bad: $$layer not named"; exit 1; }; done
+	grep '^GDSDIFF FAIL' $(GDS_DIFF_OUT)/bad/gds_diff.log
+
 # LANDING SUMMARY
 # Reached only when every step of ci has passed, since make stops at the first failure.
 CI_STEPS := stitch check-floorplan check-chain-ends check-pin-table equiv early function bench-fourstate eco-function \
