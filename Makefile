@@ -261,6 +261,57 @@ $(METAL)/synth/$(TOP).v: eco/rtl.patch eco/rtl_rev3.patch $(RTL_FILES) $(FUNC_SD
 	mkdir -p $(@D)
 	$(call run_synthesis,$@,$(FUNC_SDC),$(TOP),$$(ls $(METAL_SRC)/rtl/*.sv | sort))
 
+# The revision 3 copy's lock, design and bench, as CI runs them
+metal-function: $(METAL_SRC)/design.json signoff/kleve_metal.toml
+	mkdir -p $(METAL)/signoff
+	signoff run signoff/kleve_metal.toml --only lock,design,bench -j 4 --out $(METAL)/signoff/function \
+	  > $(METAL)/signoff/function.log 2>&1 || { tail -30 $(METAL)/signoff/function.log; exit 1; }
+	tail -1 $(METAL)/signoff/function.log
+
+# REGISTER BANK ALONE, REVISION 3
+# A rejection is recorded only while REJECT_ZONE is empty, or in the cycle of a write to it. metal-unit-bad
+# passes only when the unit bench fails in both simulators on a copy in which a held rejection is
+# overwritten in the cycle of any register write, and metal-bench-bad only when the chip bench's zones
+# run fails on a copy that keeps the latest rejection, as revision 2 does.
+METAL_UNIT_SRC ?= $(METAL_SRC)
+METAL_UNIT_OUT ?= $(METAL)/unit
+METAL_BENCH_SRC ?= $(METAL_SRC)
+METAL_BENCH_OUT ?= $(METAL)/bench
+METAL_BENCH_TESTS ?= zones
+
+.PHONY: metal-bench metal-bench-bad
+ci: metal-function metal-unit metal-unit-bad metal-bench-bad
+
+metal-unit: $(METAL_SRC)/design.json
+	$(call run_unit_bench,$(METAL_UNIT_SRC),$(METAL_UNIT_OUT))
+
+metal-unit-bad: $(METAL_SRC)/design.json tests/cases/reject_held_overwritten.patch
+	rm -rf $(METAL)/unit_bad
+	mkdir -p $(METAL)/unit_bad
+	cp -r $(METAL_SRC) $(METAL)/unit_bad/src
+	patch -s -p1 -d $(METAL)/unit_bad/src < tests/cases/reject_held_overwritten.patch
+	! $(MAKE) --no-print-directory metal-unit METAL_UNIT_SRC=$(METAL)/unit_bad/src METAL_UNIT_OUT=$(METAL)/unit_bad \
+	  > $(METAL)/unit_bad/run.log 2>&1
+	for simulator in verilator four-state; do \
+	  grep -q "^$$simulator MISMATCH .* REJECT_ZONE after rejection .* in the cycle of a write to STATUS, holding " \
+	    $(METAL)/unit_bad/run.log && grep "^$$simulator UNIT FAIL" $(METAL)/unit_bad/run.log || exit 1; \
+	done
+
+metal-bench: $(METAL_SRC)/design.json
+	$(call run_bench_copy,$(METAL_BENCH_SRC),$(METAL_BENCH_OUT),$(METAL_BENCH_TESTS))
+
+metal-bench-bad: $(METAL_SRC)/design.json tests/cases/reject_latest_kept.patch
+	rm -rf $(METAL)/bench_bad
+	mkdir -p $(METAL)/bench_bad
+	cp -r $(METAL_SRC) $(METAL)/bench_bad/src
+	patch -s -p1 -d $(METAL)/bench_bad/src < tests/cases/reject_latest_kept.patch
+	sed -i -e 's#"$(METAL_SRC)/#"$(METAL)/bench_bad/src/#' $(METAL)/bench_bad/src/design.json
+	! $(MAKE) --no-print-directory metal-bench METAL_BENCH_SRC=$(METAL)/bench_bad/src METAL_BENCH_OUT=$(METAL)/bench_bad \
+	  > $(METAL)/bench_bad/run.log 2>&1
+	grep -E '^MISMATCH zones at .* register 0x0b after rejection [12] of the sequence: expected 00000202' $(METAL)/bench_bad/run.log
+	grep -E '^MISMATCH zones at .* register 0x0b after rejection 4 of the sequence: expected 00000301' $(METAL)/bench_bad/run.log
+	grep '^BENCH FAIL zones' $(METAL)/bench_bad/run.log
+
 # SPARE CELLS
 # Release 1.2 is release 1.1's final database with spare cells in the base layers. Its function
 # is revision 2, so it shares release 1.1's RTL, bench and reference netlist.
@@ -645,7 +696,7 @@ gds-diff-bad: scripts/gds_layer_diff.py tests/cases/gds_cell_moved.py
 # LANDING SUMMARY
 # Reached only when every step of ci has passed, since make stops at the first failure.
 CI_STEPS := stitch check-floorplan check-chain-ends check-pin-table equiv early function bench-fourstate eco-function \
-  eco-unit eco-unit-bad
+  eco-unit eco-unit-bad metal-function metal-unit metal-unit-bad metal-bench-bad
 ci:
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
