@@ -665,7 +665,8 @@ fill-timing-bad: $(FILL_TIMING_OUT)/fill.spef
 
 # GDS LAYER COMPARE
 # A metal-only release may differ from release 1.2 on the layers of GDS_DIFF_ALLOW alone, every
-# datatype of each, fill included. Release 1.2's GDS is read as it stands and never remade here.
+# datatype of each, fill included. Release 1.2's GDS is made from its DEF, which the release
+# checksums hold.
 # gds-diff-bad passes only when the check fails on a copy of it with one logic cell moved one site.
 GDS_DIFF_A ?= $(SPARE)/final/$(TOP).gds
 GDS_DIFF_B ?= $(FINAL)/$(TOP).gds
@@ -674,7 +675,7 @@ GDS_DIFF_OUT ?= $(dir $(GDS_DIFF_B))gds_diff
 GDS_DIFF_RUN = $(PIN) $(FILL_PYTHON) scripts/gds_layer_diff.py --threads $(FLOW_THREADS)
 
 .PHONY: gds-diff gds-diff-bad
-gds-diff: scripts/gds_layer_diff.py $(GDS_DIFF_B)
+gds-diff: scripts/gds_layer_diff.py $(GDS_DIFF_A) $(GDS_DIFF_B)
 	mkdir -p $(GDS_DIFF_OUT)
 	$(MEASURE) $(GDS_DIFF_OUT)/gds_diff.time $(GDS_DIFF_RUN) $(GDS_DIFF_A) $(GDS_DIFF_B) --allow $(GDS_DIFF_ALLOW) \
 	  --report $(GDS_DIFF_OUT)/gds_diff.rpt > $(GDS_DIFF_OUT)/gds_diff.log 2>&1 || { tail -30 $(GDS_DIFF_OUT)/gds_diff.log; exit 1; }
