@@ -35,6 +35,24 @@ kleve-eco,setup_slack_ns,0.515104
 kleve-eco,synth_cells,34825
 kleve-eco,timed_endpoints,32905
 kleve-eco,wire_length_um,2.1477e+06
+kleve-metal,bench_line_msps,25
+kleve-metal,bench_shift_end_ns,81019
+kleve-metal,bench_shift_start_ns,36979
+kleve-metal,bench_workload_end_ns,87413.1
+kleve-metal,bench_workload_start_ns,39413.1
+kleve-metal,cell_area_um2,665533
+kleve-metal,core_area_um2,2.59397e+06
+kleve-metal,die_area_um2,5.48028e+06
+kleve-metal,excepted_endpoints,2274
+kleve-metal,exceptions,16
+kleve-metal,hold_slack_ns,0.131447
+kleve-metal,max_delays_ns,57.272
+kleve-metal,period_ns,7.272
+kleve-metal,power_mw,84.9591
+kleve-metal,setup_slack_ns,0.513864
+kleve-metal,synth_cells,34019
+kleve-metal,timed_endpoints,32905
+kleve-metal,wire_length_um,2.15816e+06
 kleve-spare,bench_line_msps,25
 kleve-spare,bench_shift_end_ns,81019
 kleve-spare,bench_shift_start_ns,36979
