@@ -564,7 +564,7 @@ Release 1.3 changes ``REJECT_ZONE`` so that it keeps the first rejection since i
 1.2 in the metal and via layers alone, on release 1.2's final database, so release 1.2's base layers are reused as
 they are. The RTL, model and testbench of revision 3 are a second pair of patches in ``eco/`` on top of revision 2's.
 The patched RTL is synthesized on its own as the reference for equivalence. The figures below come from the metal
-stage as ``make`` builds it, which is repeatable from the committed files.
+stage as ``make`` builds it, which wrote the same DEF in the working checkout and in the clean clone of run 019.
 
 Logic
 ~~~~~
@@ -675,7 +675,9 @@ response_data[0] hold       0.305         0.305
 ==========================  ============  ============
 
 Hold does not fall, since every changed path gains gates or keeps its length. The stage reports these figures for
-every mode at both corners, and the release's worst slack stays set by paths that the change does not touch.
+every mode at both corners, and the release's worst slack stays set by paths that the change does not touch. Run
+019's sign-off gives 2.641 ns at the ``REJECT_ZONE`` flops (3.939 in release 1.2), on the clear path from
+``op_address[1]``, and 1.280 ns at ``response_data[0]`` (1.318), both at slow, with hold unchanged.
 
 How sign-off counts it
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -458,17 +458,86 @@ Weaknesses of the unit bench:
 * Only the bank's RTL is simulated, and sign-off's coverage and mutants do not count the unit bench.
 * Neither the datapath soft reset nor ``rst_n`` is applied during a trial.
 
+Revision 3
+----------
+
+Release 1.3 is checked by the model and testbench of revision 3, which ``eco/bench_rev3.patch`` makes on top of
+revision 2's in the copy under ``build/metal/src`` (``make metal-src``). They were written from the specification by
+someone who did not write the RTL change. The model records a rejection only while the held cause reads 0, and the
+bench takes the new ``ID`` from it. The eight runs stay as they are, with these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Revision 3 checks
+   * - ``zones``
+     - After the event whose entry 8 has an invalid code, 0x308 from the earlier event is kept. A clearing write
+       comes before the invalid entry 0, so 0x100 is still seen, and 0x100 is then kept through the rounding event.
+       The sequence of five events reads the register after each: three rejections without a clear read 0x202 each
+       time, a clear written with data 0x202 reads 0, and two more rejections read 0x301 twice. ``STATUS`` reads 2
+       after each and is cleared each time.
+   * - ``spi``, ``workload``, ``shift``
+     - The new ``ID``.
+
+The unit bench of the register bank runs every trial of the table under Register bank alone twice, once with
+``REJECT_ZONE`` empty and once holding ``{cause 2, ~entry}``. With a write to ``REJECT_ZONE`` a rejection a cycle
+before leaves 0 and a rejection in the write's cycle or after leaves the new one, full or empty. With a write to
+``STATUS`` or no write, it leaves the held value when full and the new one when empty. Two more kinds of trial are
+added: for each of the eight rejections, a second rejection leaves the first, and after a clear the next is recorded
+and kept against a later one, with held causes 1, 2 and 3; and the datapath soft reset clears a held rejection, holds
+the register at 0 while set, and lets the next rejection in. That makes 120 trials. ``make metal-unit`` runs it in
+Verilator and the four-state simulator.
+
+Bad inputs, both in CI:
+
+* ``tests/cases/reject_latest_kept.patch`` goes back to revision 2's rule and keeps the new ``ID``. ``make
+  metal-bench-bad`` runs the ``zones`` run on it in Verilator and passes only when it fails on the register after
+  rejections 1, 2 and 4 of the sequence: it reports 11 mismatches. The unit bench also fails on it (40 mismatches in
+  120 trials in both simulators).
+* ``tests/cases/reject_held_overwritten.patch`` lets a rejection overwrite a held one when it comes in the cycle of a
+  write to any register. ``make metal-unit-bad`` passes only when both simulators report it for a write to
+  ``STATUS``: 8 mismatches in 120 trials. Every run of the chip bench passes on it.
+
+Two more bad copies were tried once by hand and are not kept as cases: the clearing write wins over a same-cycle
+rejection when one is held (the unit bench fails with 8 mismatches, and so does ``zones``, whose sweep then clears
+``REJECT_ZONE`` a step before ``STATUS``), and the clearing write is lost when a rejection arrives while one is held
+(the unit bench fails with 8 mismatches; the chip bench was not run on it).
+
+Sign-off's bench, coverage and mutants run on the revision 3 copy (run 019). The bench passed, coverage was 100% of
+lines and 98.7% of branches, and the mutants were caught 26 of 30, with the same four survivors as revision 1, and 20
+of 20 in the control draw. None of the 30 fell on the changed load condition of ``REJECT_ZONE``; the three in the
+register bank were caught.
+
+Known weaknesses of the revision 3 bench:
+
+* The chip bench passes the narrow bad input above, since it never puts a rejection into the cycle of a write to
+  another register while a rejection is held. Only the unit bench covers that.
+* The clearing sweep of ``zones`` starts with ``REJECT_ZONE`` empty and holds 0x301 at every later step, so it cannot
+  tell a rejection recorded in the write's cycle from one simply kept. It does see a clearing write that wins when
+  a rejection is held, through its comparison with ``STATUS``.
+* One event rejects at most one entry, so the first-rejection rule shows at the pins only across events.
+* The bench sets the expected value when an event is queued, not when the rejection comes. That holds because every
+  check and clear waits until the input is idle.
+* The unit bench does not apply ``rst_n`` to a held rejection, holds only cause 2 in the same-cycle trials, and
+  relies on the pulse encoding of revision 2's scheduler inputs.
+* ``make metal-bench-bad`` builds the chip bench without C++ optimization (about 2 minutes against 15), unlike
+  sign-off's build.
+
 Own checks
 ----------
 
 Some targets of the specification are not measured by sign-off, so checks of our own cover them on the final layout.
-``make own-checks`` runs all of them on the final layout of release 1.2 (``build/spare/final``, with release 1.1's
-chain list) as it stands, or of release 1.1 or 1.0 with ``RELEASE=1.1`` (``build/eco/final``, with the chain list
-that the ECO wrote) or ``RELEASE=1.0`` (``build/flow/final``, with the chain list of the stitching stage), and fails
-if any of them fails or cannot run. For release 1.2 it also runs the floorplan check on the final DEF. ``make
+``make own-checks`` runs all of them on the final layout of release 1.3 (``build/metal/final``, with release 1.1's
+chain list) as it stands, or of an earlier release with ``RELEASE=1.2`` (``build/spare/final``), ``RELEASE=1.1``
+(``build/eco/final``, with the chain list that the ECO wrote) or ``RELEASE=1.0`` (``build/flow/final``, with the
+chain list of the stitching stage), and fails if any of them fails or cannot run. For releases 1.2 and 1.3 it also
+runs the floorplan check on the final DEF, and for release 1.3 the GDS layer comparison below. ``make
 own-checks-bad`` runs each on its bad input from ``tests/cases`` and passes only when each fails in the way listed
-below. Both write their logs under ``build/spare/own`` (or ``build/eco/own``, ``build/flow/own``). A whole run
-takes about a minute and a half on four cores, most of it to build the Verilator model.
+below. Both write their logs under ``build/metal/own`` (or ``build/spare/own``, ``build/eco/own``,
+``build/flow/own``). A whole run takes a few minutes on four cores, most of it to build the Verilator model and to
+compare the GDS.
 
 No constraint file sets ``set_max_transition -clock_path``, so there is no clock-pin slew check. Slew on every pin is
 left to sign-off's electrical check against the library limits.
@@ -543,6 +612,22 @@ Chain ends
 of registers clocked apart, so that list never drifts from the stitch. It was seen to fail on a chain list with chain
 0's first flop removed (``tests/cases/chain_ends_moved.sed``), with two differences, and it also failed on the chains
 of run 007, whose ends were chosen by distance.
+
+GDS layers of a metal-only release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gds-diff`` (``scripts/gds_layer_diff.py``) compares the GDS of release 1.3 with release 1.2's, layer and
+datatype by layer and datatype, fill and seal ring included, with the kit's layer names. It first compares each
+cell's own shapes and its placements of other cells, and XORs every layer where anything differs over the whole die;
+the XOR decides. It lists each differing layer with its XOR area, polygon and text counts and the box of the
+differences, and fails if a layer outside Metal1 to Metal5 and Via1 to Via4 differs, or if a file is missing,
+empty or cut short. ``make gds-diff-bad`` moves the logic cell nearest the die centre one site (0.48 um) in a copy
+of release 1.2's GDS and passes only when the check fails and names Activ, GatPoly and Cont. On that copy it named
+Activ, GatPoly, Cont and pSD. A flat XOR of every layer gave the same layers and figures as the screened one on
+three pairs of files.
+
+It compares only merged geometry under the top cell: not GDS properties, cell names or text sizes. Allowing a metal
+allows its text and fill datatypes too.
 
 Timing with the metal fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

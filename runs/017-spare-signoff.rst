@@ -46,8 +46,10 @@ tiehi               42     tielo (ties)        216
 ==================  =====  ==================  =====
 
 That is 1,020 cells and 12,868 um2, as planned. Sign-off counts 978 added cells. All 1,020 stand in the netlist
-that it writes from the final layout, and we did not find which 42 its count leaves out (42 is the count both of
-the spare tie-high cells and of the spare buffers). Its ``frozen`` table allowed 978 netlist changes and 72 clock
+that it writes from the final layout. At the time of this run we did not find which 42 its count leaves out. They
+are the 42 spare tie-high cells, whose only pin is open: sign-off counts an instance with no connected pin neither
+as added nor as removed. A copy of this run's DEF with one tie-high driving a net of its own reads 979 (run 019
+record). Its ``frozen`` table allowed 978 netlist changes and 72 clock
 tree changes (the spare flops), and ``nets_rerouted`` was 220, which matches the 216 tie nets and the 4 start nets
 that the stage reports. No start cell was moved, removed or resized.
 

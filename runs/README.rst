@@ -218,6 +218,17 @@ extraction; the others are the sign-off's.
      - 665,533
      - 1,020 spare cells added, 43,218 placed
      - 018-release-run
+   * - 019
+     - 5478f49
+     - metal stage of revision 3 and whole sign-off of release 1.3 from a clean clone, SIGNOFF PASS
+     - 0.514
+     - 0
+     - 0.131
+     - 0
+     - 0
+     - 665,533
+     - 0 added, 4 spare cells in use, 14 nets rerouted, 43,218 placed
+     - 019-metal-signoff
 
 ``release_defs.sha256`` holds the checksums of the releases' final DEFs, written by ``make release-defs`` and
 compared by ``make check-release-defs``.
