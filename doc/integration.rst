@@ -84,8 +84,9 @@ Budgets
 
 The budgets below hold at the chip's pins, so the source's own clock-to-data spread and the board's trace skew must
 both fit inside them. The slack is the worst that run 013 found on those ports at the slow and the fast corner (release 1.0). The
-worst port slacks of release 1.1 (run 015) differ from these by under 1 ps, and those of release 1.2 (run 017) from
-release 1.1's by at most 2 ps.
+worst port slacks of release 1.1 (run 015) differ from these by under 1 ps, those of release 1.2 (run 017) from
+release 1.1's by at most 2 ps, and those of release 1.3 (run 019) from release 1.2's by at most 11 ps (the setup of
+``spi_miso``, which keeps 23.1 ns).
 
 .. list-table::
    :header-rows: 1
@@ -188,16 +189,16 @@ their BIST pins are tied to 0. The order of the control pins follows the interfa
    release ``rst_n`` as at power-up.
 
 In shift the four flop groups take the clock through successive steps of a delay line, so group 0 (at the scan-in
-end) clocks first and group 3 (at the scan-out end) last. In runs 013, 015 and 017 (releases 1.0 to 1.2) group 0 was
+end) clocks first and group 3 (at the scan-out end) last. In runs 013, 015, 017 and 019 (releases 1.0 to 1.3) group 0 was
 clocked 2.22 to 2.82 ns and group 3 21.39 to 24.10 ns after the edge at the pad, at slow. Scan-out therefore changes
 late in the cycle, and all three runs left 2.47 ns of setup slack at slow against the strobe 8 ns before the next rising
 edge. A faster shift clock or an earlier
 strobe is not covered. ``out_clk``, ``out_valid`` and ``out_data[15:8]`` come from scan flops of group 3, so they
 change during shift as the chain data passes, but they have no valid window in shift.
 
-The chains of releases 1.1 and 1.2 are below: those that the stitching stage built for release 1.0, with the ten
+The chains of releases 1.1 to 1.3 are below: those that the stitching stage built for release 1.0, with the ten
 flops of ``REJECT_ZONE`` in chain 5 between ``status[2]`` and ``status[1]``. The ECO writes the chain list with its
-layout, and the spare cell stage copies it; the 72 spare flops belong to no chain.
+layout, and the spare cell and metal stages copy it; the 72 spare flops belong to no chain.
 Chain k starts on the register bank flop ``start_phase_value[k / 2][k mod 2]`` and ends on the framer flop
 ``queue_number[k][0]``, which the layout settings name, in all three releases.
 
@@ -229,6 +230,8 @@ static drop limit of 2% per rail at 1.25 times the workload power is 1.6% at the
 =========================  ==========  ===============  ===============  ====
 Workload                   Power       Drop on VDD      Drop on VSS      Run
 =========================  ==========  ===============  ===============  ====
+functional, release 1.3    85.0 mW     0.545% (6.5 mV)  0.524%           019
+shift, release 1.3         46.9 mW     0.210% (2.5 mV)  0.198%           019
 functional, release 1.2    85.0 mW     0.545% (6.5 mV)  0.524%           017
 shift, release 1.2         46.9 mW     0.210% (2.5 mV)  0.198%           017
 functional, release 1.1    84.9 mW     0.545% (6.5 mV)  0.499%           015
@@ -237,28 +240,28 @@ functional, release 1.0    84.9 mW     0.545% (6.5 mV)  0.499%           013
 shift, release 1.0         46.8 mW     0.209% (2.5 mV)  0.198%           013
 =========================  ==========  ===============  ===============  ====
 
-Of these figures, runs 013, 015 and 017 count 25.6 mW (functional) and 22.6 mW (shift) in the pad cells. It gives no split
+Of these figures, runs 013, 015, 017 and 019 count 25.6 mW (functional) and 22.6 mW (shift) in the pad cells. It gives no split
 between the core and the I/O supplies.
 
 .. figure:: images/ir_VDD_func.png
    :width: 48%
 
-   Static drop on VDD, functional workload, release 1.2, run 017.
+   Static drop on VDD, functional workload, release 1.3, run 019.
 
 .. figure:: images/ir_VSS_func.png
    :width: 48%
 
-   Static drop on VSS, functional workload, release 1.2, run 017.
+   Static drop on VSS, functional workload, release 1.3, run 019.
 
 .. figure:: images/ir_VDD_shift.png
    :width: 48%
 
-   Static drop on VDD, shift workload, release 1.2, run 017.
+   Static drop on VDD, shift workload, release 1.3, run 019.
 
 .. figure:: images/ir_VSS_shift.png
    :width: 48%
 
-   Static drop on VSS, shift workload, release 1.2, run 017.
+   Static drop on VSS, shift workload, release 1.3, run 019.
 
 ``make ir-maps`` draws these maps again from the results of ``make signoff``.
 
@@ -288,17 +291,30 @@ output is open, so a spare flop is clocked low and held in reset. A change that 
 * A spare flop takes a clock leaf of its own shift group with fewer than 8 loads, a reset net traced to its domain's
   source and a scan enable net, and joins a chain of its group, as the revision 2 ECO did. The spare stage writes the
   nearest such nets for each cluster (``spare_access.txt`` beside the database).
-* Its sign-off keeps ``base_layers`` frozen against release 1.2's DEF, with the used spares listed as exceptions.
+* Its sign-off keeps ``base_layers`` frozen against release 1.2's DEF. A used spare gate needs no exception; a
+  used spare flop changes the clock tree and needs one.
+
+Release 1.3 used four of them, all in cluster 10 over the register bank: ``spare_10_04_inv_1``,
+``spare_10_13_nor3_1``, ``spare_10_15_a21oi_1`` and ``spare_10_03_inv_1``. They are no longer free, and ``make
+spare-find`` (which reads release 1.3's DEF) leaves them out, as it does the six spare flops and two mux2 that have
+another net's wire on a pin. The other 1,016 spare cells stay held.
+
+.. figure:: images/metal_nets.png
+   :width: 100%
+
+   The nets that release 1.3 routed again (Metal2 blue, Metal3 green, Metal4 purple) over the cells around them,
+   with the four used spares in red and the other spares in yellow (``make metal-picture``).
 
 Hand-off views
 --------------
 
-The views of release 1.2 are built from the final layout of the spare cell stage under ``build/views/`` and are
-never committed. ``make views`` (or ``make`` alone) builds all of them, after release 1.0's layout flow, the ECO of
-release 1.1 and the spare cell stage if they have not run. Each file can also be made on its own by naming it, for
-example ``make build/views/kleve_chip.lef``. ``make views-1.1`` and ``make views-1.0`` build the same views of the
-earlier releases under ``build/views-1.1/`` and ``build/views-1.0/``. Each later release keeps the ports, pins, pin
-order and outline of release 1.0, so the pin order table and the abstract's pins hold for all three releases.
+The views of release 1.3 are built from the final layout of the metal stage under ``build/views/`` and are never
+committed. ``make views`` (or ``make`` alone) builds all of them, after release 1.0's layout flow, the ECO of
+release 1.1, the spare cell stage and the metal stage if they have not run. Each file can also be made on its own by
+naming it, for example ``make build/views/kleve_chip.lef``. ``make views-1.2``, ``make views-1.1`` and ``make
+views-1.0`` build the same views of the earlier releases under ``build/views-1.2/``, ``build/views-1.1/`` and
+``build/views-1.0/``. Each later release keeps the ports, pins, pin order and outline of release 1.0, so the pin
+order table and the abstract's pins hold for all four releases.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +327,8 @@ order and outline of release 1.0, so the pin order table and the abstract's pins
    * - netlist
      - ``kleve_chip.v``
      - the final stage's netlist, copied
-     - scan shift through every chain and outputs known after reset, runs 013 (1.0), 015 (1.1) and 017 (1.2)
+     - scan shift through every chain and outputs known after reset, runs 013 (1.0), 015 (1.1), 017 (1.2) and 019
+       (1.3)
    * - netlist with supplies
      - ``kleve_chip_pg.v``
      - the final stage's netlist with supply pins, copied
@@ -320,7 +337,8 @@ order and outline of release 1.0, so the pin order table and the abstract's pins
      - ``kleve_chip.gds``
      - the routed layout with the kit's cell layouts, the seal ring, the project's Metal1 to Metal5 fill and the
        kit's fill for Activ, GatPoly and the top metals
-     - DRC and LVS by sign-off, runs 013 (1.0), 015 (1.1) and 017 (1.2)
+     - DRC and LVS by sign-off, runs 013 (1.0), 015 (1.1), 017 (1.2) and 019 (1.3); layer by layer against
+       release 1.2, run 019
    * - abstract
      - ``kleve_chip.lef``
      - the final database, with every layer that holds shapes blocked
@@ -328,7 +346,7 @@ order and outline of release 1.0, so the pin order table and the abstract's pins
    * - constraints
      - ``kleve_chip_func.sdc``, ``kleve_chip_shift.sdc``, ``kleve_chip_capture.sdc`` (made with the LEF)
      - the three modes' constraints, with propagated clocks
-     - not checked as written, sign-off checked the source constraints in runs 013, 015 and 017
+     - not checked as written, sign-off checked the source constraints in runs 013, 015, 017 and 019
    * - timing models
      - ``kleve_chip_slow_1p08V_125C.lib``, ``kleve_chip_typ_1p20V_25C.lib``, ``kleve_chip_fast_1p32V_m40C.lib``
      - the functional constraints and that corner's parasitics, with only that corner's libraries loaded
@@ -338,7 +356,7 @@ order and outline of release 1.0, so the pin order table and the abstract's pins
      - extraction of the final database
      - not checked
 
-The netlist checks of runs 013, 015 and 017 ran on the final stage's netlist, which the view copies unchanged. Sign-off's
+The netlist checks of runs 013, 015, 017 and 019 ran on the final stage's netlist, which the view copies unchanged. Sign-off's
 gate-level bench, equivalence and LVS run on a netlist that it writes itself from the final layout, and its timing
 uses its own extraction, so neither reads these views.
 
@@ -351,13 +369,14 @@ Note these limits of the views:
 Sign-off status
 ---------------
 
-Release 1.2 is signed off. The whole sign-off of its layout, run 017, ended SIGNOFF PASS with 29 checks passed
-(``frozen`` against release 1.1 included) and nothing pending, and the project's own checks and the timing with the
-metal fill passed on the same layout in that run. The release run (run 018) applied the release bars to the same
-layout and ended SIGNOFF PASS with 31 checks passed, the lock and the recorded figures included.
+Release 1.3 is signed off. The whole sign-off of its layout, run 019, ended SIGNOFF PASS with 29 checks passed
+(``frozen`` against release 1.2 included, with the base layers, Cont and the top metals kept) and nothing pending,
+and the project's own checks, the GDS layer comparison with release 1.2 and the timing with the metal fill passed on
+the same layout in that run. The release run (run 020) applied the release bars to the same layout and ended SIGNOFF
+PASS with 31 checks passed, the lock and the recorded figures included.
 
-Releases 1.1 and 1.0 stay signed off: runs 015 and 016 for release 1.1, runs 013 and 014 for release 1.0. Run 017
-rebuilt both from a clean clone with DEFs equal to the checksums recorded at their release, and their layout figures
-were checked again after the change to that check's script.
+Releases 1.2, 1.1 and 1.0 stay signed off: runs 017 and 018 for release 1.2, runs 015 and 016 for release 1.1, runs
+013 and 014 for release 1.0. Run 019 rebuilt all three from a clean clone with DEFs equal to the checksums recorded
+at their release.
 
 Nothing in the project analyses simultaneous switching of the output pads, the package or the board.

@@ -229,6 +229,17 @@ extraction; the others are the sign-off's.
      - 665,533
      - 0 added, 4 spare cells in use, 14 nets rerouted, 43,218 placed
      - 019-metal-signoff
+   * - 020
+     - 70c4435
+     - signoff --release of the metal configuration on the run 019 build, SIGNOFF PASS
+     - 0.514
+     - 0
+     - 0.131
+     - 0
+     - 0
+     - 665,533
+     - 0 added, 4 spare cells in use, 14 nets rerouted, 43,218 placed
+     - 020-release-run
 
 ``release_defs.sha256`` holds the checksums of the releases' final DEFs, written by ``make release-defs`` and
 compared by ``make check-release-defs``.
