@@ -518,6 +518,8 @@ Known weaknesses of the revision 3 bench:
   tell a rejection recorded in the write's cycle from one simply kept. It does see a clearing write that wins when
   a rejection is held, through its comparison with ``STATUS``.
 * One event rejects at most one entry, so the first-rejection rule shows at the pins only across events.
+* Revision 2's sequence read nothing between its three events; the revision 3 sequence reads the register after each,
+  so a run of rejections with no read between them is no longer made. Reads have no side effect in the specification.
 * The bench sets the expected value when an event is queued, not when the rejection comes. That holds because every
   check and clear waits until the input is idle.
 * The unit bench does not apply ``rst_n`` to a held rejection, holds only cause 2 in the same-cycle trials, and

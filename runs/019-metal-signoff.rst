@@ -56,7 +56,7 @@ Net                                    Kind   Change
 ``eco_write_0b_out`` (clear)           start  Metal3 55 to 188, Metal4 0 to 19
 ``_04184_``                            start  Metal3 26 to 47, Metal4 0 to 9
 ``eco_id_bit0_out``                    gone   Metal2 2 and Metal3 18 removed
-4 tie nets of cluster 10               tie    Metal2 23 to 49 down to 3 to 5 each, short Metal4 added
+4 tie nets of cluster 10               tie    Metal2 from 23 to 49 down to 3 to 5 each, short Metal4 added
 =====================================  =====  ================================================================
 
 The GDS layer comparison (``excerpts/019-gds-diff.txt``) found 14 of 57 layer and datatype pairs differing from
@@ -156,6 +156,12 @@ flop, the scan shift with 959 mismatches on chain 5 and 713 on chain 2, 1,386 un
 unknown after reset, every layout figure out of its limit, and both fill timing inputs. The revision 3 bad inputs
 failed as in the verification plan (``make metal-bench-bad``: 11 mismatches in ``zones``; ``make metal-unit-bad``: 8
 mismatches in 120 trials in both simulators).
+
+After the run, in the working checkout: ``make check-release-defs`` failed on a checksum file with one digit of
+release 1.2's checksum changed and on one without release 1.2's row; the metal stage, run again on its own output,
+stopped before any edit (``eco_id_bit0/Y is not connected``); and ``scripts/changed_slack.py`` failed on an empty
+table. The stage's own guard on new wires outside Metal1 to Metal4 was not seen failing, since the router is held
+below Metal5; sign-off's ``layers`` items and the GDS comparison cover the same ground and were seen failing.
 
 Not checked in this run: the lock (no lock folder beside the clone); crosstalk; the typical corner with the fill;
 anything that needs silicon or a package model. CI on a clean clone of 5478f49 passed 15 steps in 17.4 minutes,

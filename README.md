@@ -33,8 +33,8 @@ The masks that differ from release 1.2 are Metal1 to Metal5 and Via1 to Via4. Ne
 Metal1 to Metal4, and Metal5 and Via4 lose the old wires of two rerouted nets (`zone_reject_pulse`
 and `reject_cause[1]`). Every base layer, TopMetal1, TopMetal2, TopVia1 and TopVia2 are unchanged,
 fill and seal ring included: `make gds-diff` compares the two GDS files layer by layer and found 14
-layer and datatype pairs differing, all of them drawing and fill of Metal1 to Metal5 and Via1 to
-Via4 (run 019).
+layer and datatype pairs differing, the drawing of Metal1 to Metal5 and Via1 to Via4 and the fill
+of Metal1 to Metal5 (run 019).
 
 `make signoff` from a clean clone (run 019, at 5478f49) rebuilt releases 1.0, 1.1 and 1.2 with
 DEFs equal to the checksums in `runs/`, made release 1.3 and ended SIGNOFF PASS at the `kleve-metal`
@@ -99,7 +99,7 @@ sign-off.
 | DRC and LVS | clean | DRC clean with density, LVS clean, on the GDS with seal ring and fill | 019 |
 | Throughput | 25 MS/s per line | 25.0 (`bench_line_msps`) | 019 |
 | Mutants | 85% caught | 26 of 30 (86.7%), control draw 20 of 20, on the revision 3 copy (same survivors) | 019 |
-| Cells | about 31,000 (62,000 ceiling) | 34,624 synthesized for release 1.0, 66 added by the ECO of 1.1, 1,020 spare cells in 1.2 and none in 1.3, of which 4 are now in use; the revision 3 reference synthesizes to 34,019 | 019 |
+| Cells | about 31,000 (62,000 ceiling) | 34,624 synthesized for release 1.0, 66 added by the ECO of 1.1, 1,020 spare cells in 1.2 and none in 1.3, which uses 4 of the spares; the revision 3 reference synthesizes to 34,019 | 019 |
 | Metal-only change (goals of `kleve_metal.toml`) | no cell added, moved, removed or resized; 14 nets rerouted at most | 0 added, moved, removed or resized; 14 nets rerouted (4 new, 5 start nets with changed pins, 1 removed, 4 tie nets) | 019 |
 
 Static drop is linear in current, so the drop at 1.25 times the workload power is 1.25 times
