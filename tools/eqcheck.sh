@@ -3,6 +3,7 @@ set -euo pipefail
 
 database=$1
 threads=${3:-4}
+design=${4:-design.json}
 root=$(pwd)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libraries=(
@@ -21,7 +22,7 @@ rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in"
 
 # REFERENCE FROM THE RTL
-sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+sources=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 gatesyn ref --top kleve_chip ${libraries[@]/#/--lib } --findings "$work/in/ref.findings" \
   -o "$work/in/ref.v" $sources > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
