@@ -72,6 +72,31 @@ for {set group 0} {$group < 3} {incr group} {
     -to [get_pins -of_objects $later_flops -filter "lib_pin_name == D"]
 }
 
+# REGISTER CLOCK GATES
+# While scan_en is high every register clock gate is open through its test input, so what reaches
+# its enable is not taken either, and a functional path into a later group's gate loses its hold
+# check as one into a later group's D pin does. The clock gate check of the final netlist shows
+# that every gate's test input follows scan_en.
+set group_gates {{} {} {} {}}
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  set name [get_full_name $gate]
+  for {set group 0} {$group < 4} {incr group} {
+    foreach pattern [lindex $group_units $group] {
+      if {[string match $pattern $name]} {
+        lset group_gates $group [concat [lindex $group_gates $group] [list $gate]]
+        break
+      }
+    }
+  }
+}
+for {set group 0} {$group < 3} {incr group} {
+  set later_gates [concat {*}[lrange $group_gates [expr {$group + 1}] end]]
+  if {[llength $later_gates]} {
+    set_false_path -hold -from [lindex $group_flops $group] \
+      -to [get_pins -of_objects $later_gates -filter "lib_pin_name == GATE"]
+  }
+}
+
 # FUNCTIONAL INPUTS
 # While scan_en is high every scan flop loads SCD, so a data input that reaches a D pin is not
 # taken. The scan shift simulation of the final netlist drives the chains through the same pads

@@ -141,7 +141,22 @@ foreach pattern [concat {*}[dict values $domain_muxes]] {
   lappend tree_nets [[[[find_one $pattern] findITerm X] getNet] getName]
 }
 foreach net $group_nets { lappend tree_nets [$net getName] }
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+
+# Registers behind the clock gates of the power patch get a tree of their own below each gate
+# first, so that the group trees balance the gates with the delay behind them.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "CTS [llength $gated_nets] gated clock nets"
+set tree_options [list -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew]
+if {[llength $tree_buffers]} { lappend tree_options -buf_list $tree_buffers }
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+}
+clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options
 report_cts -out_file $::env(FLOW_OUT)/cts.rpt
 
 # FUNCTIONAL: FALLING-EDGE CAPTURE CLOCK
@@ -210,6 +225,8 @@ proc tree_sinks {net} {
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
         lappend nets [[$inst findITerm [expr {[$inst findITerm X] != "NULL" ? "X" : "Y"}]] getNet]
+      } elseif {[string match sg13g2_slgcp* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
       } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
         lappend pins [pin_of $iterm]
       }

@@ -42,6 +42,8 @@ proc clock_pins_by_group {} {
           set net [[$driver findITerm A1] getNet]
         } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
           set net [[$driver findITerm A] getNet]
+        } elseif {[$driver findITerm GCLK] != "NULL"} {
+          set net [[$driver findITerm CLK] getNet]
         } else {
           break
         }

@@ -60,6 +60,8 @@ proc shift_group {net} {
     }
     if {[string match sg13g2_mux2* [[$inst getMaster] getName]]} {
       set net [[$inst findITerm A1] getNet]
+    } elseif {[$inst findITerm GCLK] != "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
     } else {
       set inputs [signal_inputs $inst]
       if {[llength $inputs] != 1} {
@@ -73,7 +75,7 @@ proc shift_group {net} {
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] != "NULL"} { lappend flops $inst }
+  if {[$inst findITerm SCD] != "NULL"} { lappend flops $inst }
 }
 set group_of {}
 foreach inst $flops {
@@ -88,7 +90,7 @@ foreach inst $flops {
   if {![string match $synchronizer_first_stage [$inst getName]]} { continue }
   set second {}
   foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] == "D" && [[$iterm getInst] findITerm SCE] != "NULL"} {
+    if {[[$iterm getMTerm] getName] == "D" && [[$iterm getInst] findITerm SCD] != "NULL"} {
       lappend second [$iterm getInst]
     }
   }

@@ -102,3 +102,13 @@ set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # PLACEMENT
 set place_density 0.60
+
+# RELEASE 2.0
+# The spare control clusters of release 2.0 sit at the register centroids of the units that take
+# most changes, and its clock trees are built from buffers no larger than buf_8, for power.
+set spare_anchor_units {}
+set tree_buffers {}
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "2.0"} {
+  set spare_anchor_units {u_core.u_reg_bank.* u_core.u_datapath.u_zone_scheduler.*}
+  set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+}

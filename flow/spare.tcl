@@ -54,7 +54,7 @@ set data_words {u_core.u_framer.read_data* u_core.u_framer.ram_write_data* u_cor
 set control_registers {}
 set registers {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] == "NULL"} { continue }
+  if {[$inst findITerm SCD] == "NULL"} { continue }
   set name [plain_name $inst]
   lappend registers [list $name {*}[centre $inst]]
   set control 0
@@ -132,6 +132,30 @@ foreach key [lsort -dictionary [dict keys $datapath_tiles]] {
   if {$covered || [llength [dict get $datapath_tiles $key]] < $datapath_least} { continue }
   lappend sites [list datapath {*}[centroid [dict get $datapath_tiles $key]] [tile_box $key $datapath_pitch] \
     [dict get $datapath_tiles $key]]
+}
+
+# ANCHORED CONTROL CLUSTERS
+# Where the settings name units, the control site nearest each unit's register centroid moves
+# to that centroid, so that a change in the unit finds its spares close by.
+foreach pattern $spare_anchor_units {
+  set members [lsearch -all -inline -glob -index 0 $registers $pattern]
+  if {![llength $members]} { error "spare: no register matches $pattern" }
+  lassign [centroid $members] anchor_x anchor_y
+  set nearest -1
+  set nearest_distance inf
+  for {set index 0} {$index < [llength $sites]} {incr index} {
+    lassign [lindex $sites $index] kind x y
+    if {$kind != "control"} { continue }
+    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+    if {$distance < $nearest_distance} { set nearest $index; set nearest_distance $distance }
+  }
+  if {$nearest < 0} { error "spare: no control site to move to $pattern" }
+  lassign [lindex $sites $nearest] kind x y box site_members
+  set half [expr {$control_pitch / 2}]
+  set box [list [expr {$anchor_x - $half}] [expr {$anchor_y - $half}] [expr {$anchor_x + $half}] [expr {$anchor_y + $half}]]
+  lset sites $nearest [list control $anchor_x $anchor_y $box $members]
+  puts [format "SPARE anchor %s: %d registers centred at %.1f %.1f, control site %d moved %.1f um from %.1f %.1f" \
+    $pattern [llength $members] $anchor_x $anchor_y $nearest $nearest_distance $x $y]
 }
 
 # KEEP-OUTS
@@ -679,7 +703,7 @@ dict for {group pins} [clock_pins_by_group] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] == "NULL" || [string match spare_* [$inst getName]]} { continue }
+  if {[$inst findITerm SCD] == "NULL" || [string match spare_* [$inst getName]]} { continue }
   dict set candidates reset [[[$inst findITerm RESET_B] getNet] getName] [[$inst findITerm RESET_B] getNet]
   dict set candidates scan_enable [[[$inst findITerm SCE] getNet] getName] [[$inst findITerm SCE] getNet]
 }

@@ -115,7 +115,7 @@ proc group_flops {mux} {
         lappend queue [list [[$inst findITerm X] getNet] $inverted]
       } elseif {[string match sg13g2_*lgcp* $master] && $pin == "CLK"} {
         lappend queue [list [[$inst findITerm GCLK] getNet] $inverted]
-      } elseif {$pin == "CLK" && [$inst findITerm SCE] != "NULL"} {
+      } elseif {$pin == "CLK" && [$inst findITerm SCD] != "NULL"} {
         if {$inverted} { lappend inverted_flops $inst } else { lappend flops $inst }
       }
     }
@@ -126,7 +126,7 @@ proc group_flops {mux} {
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] == "NULL"} { continue }
+  if {[$inst findITerm SCD] == "NULL"} { continue }
   if {[held_spare $inst]} { incr spare_flops } else { incr scan_flops }
 }
 set group_pins {}

@@ -247,7 +247,7 @@ set scan_flops 0
 set spare_flops 0
 foreach inst $cells {
   set master [$inst getMaster]
-  if {[$inst findITerm SCE] != "NULL"} {
+  if {[$inst findITerm SCD] != "NULL"} {
     if {[held_spare $inst]} { incr spare_flops } else { incr scan_flops }
     continue
   }
@@ -335,6 +335,8 @@ proc shift_group {net} {
       set net [[$inst findITerm A1] getNet]
     } elseif {[passes_data $inst]} {
       set net [[$inst findITerm A] getNet]
+    } elseif {[$inst findITerm GCLK] != "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
     } else {
       return -1
     }
@@ -382,7 +384,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # against its chain list when one is given, are left out of that group's share balance.
 set scan_total 0
 foreach inst $cells {
-  if {[$inst findITerm SCE] != "NULL" && ![held_spare $inst]} { incr scan_total }
+  if {[$inst findITerm SCD] != "NULL" && ![held_spare $inst]} { incr scan_total }
 }
 set stitched {}
 if {[info exists ::env(FLOW_STITCH_CHAINS)]} {

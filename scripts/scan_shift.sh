@@ -23,10 +23,11 @@ awk 'FNR == NR && $1 ~ /^[0-9]+$/ { listed[$5] = 1; next }
   }' "$chains" "$netlist" || { echo "SCAN FAIL: $chains does not match $netlist"; exit 1; }
 
 # CELL MODELS
-# The clock gate has no function in the Liberty, and the pads have none at all, so both come
-# from the bench's own models, which replace any cell of the same name.
+# The clock gates have no function in the Liberty, and the pads have none at all, so they come
+# from the bench's own models and the register clock gate's model, which replace any cell of the
+# same name.
 bench_models=$here/tb/kit_cell_models.v
-replaced=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$bench_models" | tr '\n' ' ')
+replaced=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$bench_models" "$here/scripts/clock_gate_model.v" | tr '\n' ' ')
 awk -v replaced="$replaced" '
   BEGIN { n = split(replaced, list, " "); for (k = 1; k <= n; k++) skip[list[k]] = 1 }
   /^module / { name = $2; sub(/\(.*/, "", name); dropping = (name in skip) }
@@ -43,7 +44,7 @@ verilator --binary --timing --timescale 1ns/1ps +define+FUNCTIONAL -j "$threads"
   --top tb_scan_shift -Mdir "$out/obj" -o scan_shift \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-  "$out/liberty_models.v" "$bench_models" "$here/tb/scan/io_filler_models.v" "$here/tb/scan/bondpad_model.v" \
+  "$out/liberty_models.v" "$bench_models" "$here/scripts/clock_gate_model.v" "$here/tb/scan/io_filler_models.v" "$here/tb/scan/bondpad_model.v" \
   "$netlist" "$here/tb/scan/tb_scan_shift.sv" > "$out/build.log" 2>&1 \
   || { grep -m20 '%Error' "$out/build.log"; echo "SCAN FAIL: build, see $out/build.log"; exit 1; }
 

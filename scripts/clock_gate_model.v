@@ -1,0 +1,5 @@
+module sg13g2_slgcp_1 (output GCLK, input CLK, input GATE, input SCE);
+  reg enable;
+  always @(CLK or GATE or SCE) if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
