@@ -5,6 +5,10 @@ FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 CAPTURE_SDC ?= constraints/capture.sdc
 FLOW := build/flow
+METAL := build/metal
+METAL_SRC := $(METAL)/src
+LP := build/lp
+LP_SRC := $(LP)/src
 
 include tools/flow.mk
 
@@ -24,7 +28,7 @@ final: $(FLOW)/final/$(TOP).odb
 gds: $(FLOW)/final/$(TOP).gds
 picture: $(FLOW)/$(TOP)_placed.png
 pictures: picture $(FLOW)/$(TOP)_clock.png $(FLOW)/$(TOP)_routed.png
-ci: stitch check-floorplan check-chain-ends check-pin-table
+ci: lp-stitch check-floorplan check-chain-ends check-pin-table
 
 # SYNTHESIS
 $(FLOW)/synth/$(TOP).v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
@@ -93,18 +97,23 @@ $(FLOW)/final/$(TOP).gds: $(FLOW)/final/$(TOP).odb flow/gds.py flow/metal_fill.p
 	$(call run_gds,$(FLOW)/final)
 
 # CHECKS AND PICTURES
-check-floorplan: $(FLOW)/stitch/$(TOP).odb scripts/check_floorplan.tcl
-	export FLOW_DEF=$(FLOW)/stitch/$(TOP).def; $(call run_viewer,scripts/check_floorplan.tcl,$(FLOW)/stitch/check_floorplan.log)
-	grep '^CHECK' $(FLOW)/stitch/check_floorplan.log
+# The placement checks, equivalence and early sign-off run on the flow of the current release,
+# 2.0, whose placed netlist is compared with its own RTL.
+CHECK_FLOW := $(LP)
+CHECK_DESIGN := $(LP_SRC)/design.json
+CHECK_CONFIG := signoff/kleve_low_power.toml
+check-floorplan: $(CHECK_FLOW)/stitch/$(TOP).odb scripts/check_floorplan.tcl
+	export FLOW_DEF=$(CHECK_FLOW)/stitch/$(TOP).def; $(call run_viewer,scripts/check_floorplan.tcl,$(CHECK_FLOW)/stitch/check_floorplan.log)
+	grep '^CHECK' $(CHECK_FLOW)/stitch/check_floorplan.log
 
 # The chain ends that the stitch chose must be the ones that sign-off lists as clocked apart.
 # The damaged chain list from tests/cases must fail the same check.
-check-chain-ends: $(FLOW)/stitch/$(TOP).odb scripts/check_chain_ends.py signoff/kleve_common.toml
-	python3 scripts/check_chain_ends.py $(FLOW)/stitch/chains.txt signoff/kleve_common.toml
-	sed -f tests/cases/chain_ends_moved.sed $(FLOW)/stitch/chains.txt > $(FLOW)/stitch/chains_moved.txt
-	! cmp -s $(FLOW)/stitch/chains.txt $(FLOW)/stitch/chains_moved.txt
-	! python3 scripts/check_chain_ends.py $(FLOW)/stitch/chains_moved.txt signoff/kleve_common.toml > $(FLOW)/stitch/chains_moved.log 2>&1
-	grep '^CHAIN ENDS FAIL' $(FLOW)/stitch/chains_moved.log
+check-chain-ends: $(CHECK_FLOW)/stitch/$(TOP).odb scripts/check_chain_ends.py signoff/kleve_common.toml
+	python3 scripts/check_chain_ends.py $(CHECK_FLOW)/stitch/chains.txt signoff/kleve_common.toml
+	sed -f tests/cases/chain_ends_moved.sed $(CHECK_FLOW)/stitch/chains.txt > $(CHECK_FLOW)/stitch/chains_moved.txt
+	! cmp -s $(CHECK_FLOW)/stitch/chains.txt $(CHECK_FLOW)/stitch/chains_moved.txt
+	! python3 scripts/check_chain_ends.py $(CHECK_FLOW)/stitch/chains_moved.txt signoff/kleve_common.toml > $(CHECK_FLOW)/stitch/chains_moved.log 2>&1
+	grep '^CHAIN ENDS FAIL' $(CHECK_FLOW)/stitch/chains_moved.log
 
 $(FLOW)/$(TOP)_placed.png: $(FLOW)/place/$(TOP).odb flow/picture.tcl
 	export FLOW_DEF=$(FLOW)/place/$(TOP).def FLOW_PICTURE=$@; $(call run_viewer,flow/picture.tcl,$(FLOW)/picture.log)
@@ -120,17 +129,34 @@ clean-flow:
 
 # CONSTRAINT AND EQUIVALENCE CHECKS
 include tools/checks.mk
-CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) signoff/kleve.toml signoff/kleve_common.toml
+CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(CHECK_CONFIG) signoff/kleve_common.toml
 
-.PHONY: equiv early
-ci: equiv early
+.PHONY: equiv early power-equiv power-equiv-bad
+ci: equiv early power-equiv power-equiv-bad
 
-equiv: $(FLOW)/stitch/$(TOP).odb $(EQUIV_SCRIPTS)
-	$(call run_equivalence,$<,$(FLOW)/equiv)
+equiv: $(CHECK_FLOW)/stitch/$(TOP).odb $(EQUIV_SCRIPTS) | $(CHECK_DESIGN)
+	$(call run_equivalence,$<,$(CHECK_FLOW)/equiv,$(CHECK_DESIGN))
 
-early: $(FLOW)/stitch/$(TOP).odb $(CONSTRAINTS)
-	mkdir -p $(FLOW)/signoff
-	$(call run_early_signoff,$(FLOW)/stitch/$(TOP).def,$(FLOW)/signoff/kleve.early)
+early: $(CHECK_FLOW)/stitch/$(TOP).odb $(CONSTRAINTS)
+	mkdir -p $(CHECK_FLOW)/signoff
+	$(call run_early_signoff,$(CHECK_FLOW)/stitch/$(TOP).def,$(CHECK_FLOW)/signoff/kleve-low-power.early,$(CHECK_CONFIG))
+
+# The power patch against revision 3: the 2.0 netlist from synthesis equals the revision 3 RTL,
+# each clock gate standing for the enable of its registers. power-equiv-bad passes only when the
+# same method fails on the MAC array with one gate's enable short of a term.
+power-equiv: $(LP)/synth/$(TOP).v tools/eqcheck_power.sh | $(METAL_SRC)/design.json
+	$(call run_power_equivalence,$(METAL_SRC)/design.json,$<,$(LP)/power_equiv)
+
+power-equiv-bad: tools/eqcheck_power_unit.sh tests/cases/accumulator_enable_short.sed | $(LP_SRC)/design.json
+	$(call run_power_unit_equivalence,$(METAL_SRC),$(LP_SRC),$(LP)/power_equiv_unit,)
+	sed -f tests/cases/accumulator_enable_short.sed $(LP_SRC)/rtl/mac_array.sv > $(LP)/power_equiv_unit/mac_array_bad.sv
+	! cmp -s $(LP_SRC)/rtl/mac_array.sv $(LP)/power_equiv_unit/mac_array_bad.sv
+	! $(MAKE) --no-print-directory power-equiv-unit-bad > $(LP)/power_equiv_unit/bad.log 2>&1
+	grep '^EQUIV mac_array exit 1' $(LP)/power_equiv_unit/bad/run.log
+
+.PHONY: power-equiv-unit-bad
+power-equiv-unit-bad:
+	$(call run_power_unit_equivalence,$(METAL_SRC),$(LP_SRC),$(LP)/power_equiv_unit/bad,$(LP)/power_equiv_unit/mac_array_bad.sv)
 
 # BENCH AND SIGN-OFF OF THE FUNCTION
 include tools/sim.mk
@@ -242,8 +268,6 @@ eco-unit-bad: $(ECO_SRC)/design.json tests/cases/reject_clear_wins.patch
 # Release 1.3 is release 1.2's final database with the revision 3 change wired from its spare cells
 # in the metal and via layers alone. Its RTL, model and bench are revision 2's with the revision 3
 # patches applied on top, and that RTL synthesized on its own is the reference for equivalence.
-METAL := build/metal
-METAL_SRC := $(METAL)/src
 METAL_PATCHES := $(ECO_PATCHES) eco/rtl_rev3.patch eco/bench_rev3.patch
 
 .PHONY: metal-src metal-synth metal-function metal-unit metal-unit-bad
@@ -374,11 +398,112 @@ $(METAL)/$(TOP)_metal_nets.png: $(METAL)/final/$(TOP).def scripts/metal_picture.
 	python3 scripts/metal_picture.py $(METAL)/final/$(TOP).def $(METAL)/final/nets_rerouted.txt $@ \
 	  --lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
+# RELEASE 2.0: REVISION 3 AT LOWER POWER
+# Release 2.0 is a new implementation of revision 3, in the same pad ring, with clock gates on
+# the registers that seldom load. Its RTL is the revision 3 copy with the power patch on top,
+# and the flow is release 1.0's, with the settings of 2.0 selected by FLOW_RELEASE.
+LP_PATCHES := $(METAL_PATCHES) eco/rtl_power.patch
+LP_ENV := FLOW_RELEASE=2.0
+
+.PHONY: lp-src lp-synth lp-floorplan lp-place lp-stitch lp-cts lp-groute lp-route lp-final lp-spare lp-gds
+lp-src: $(LP_SRC)/design.json
+lp-synth: $(LP)/synth/$(TOP).v
+lp-floorplan: $(LP)/floorplan/$(TOP).odb
+lp-place: $(LP)/place/$(TOP).odb
+lp-stitch: $(LP)/stitch/$(TOP).odb
+lp-cts: $(LP)/cts/$(TOP).odb
+lp-groute: $(LP)/groute/$(TOP).odb
+lp-route: $(LP)/route/$(TOP).odb
+lp-final: $(LP)/final/$(TOP).odb
+lp-spare: $(LP)/spare/$(TOP).odb
+lp-gds: $(LP)/spare/$(TOP).gds
+
+$(LP_SRC)/design.json: $(LP_PATCHES) $(BENCH_FILES) tb/kit_cell_models.v design.json
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r rtl model tb design.json $(LP_SRC)/
+	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < $$patch || exit 1; done
+	sed -i -e 's#"\(rtl\|model\|tb\)/#"$(LP_SRC)/\1/#' $@
+
+# The 2.0 copy's lock, design and bench, as CI runs them
+.PHONY: lp-function
+ci: lp-function
+lp-function: $(LP_SRC)/design.json signoff/kleve_low_power.toml
+	mkdir -p $(LP)/signoff
+	signoff run signoff/kleve_low_power.toml --only lock,design,bench -j 4 --out $(LP)/signoff/function \
+	  > $(LP)/signoff/function.log 2>&1 || { tail -30 $(LP)/signoff/function.log; exit 1; }
+	tail -1 $(LP)/signoff/function.log
+
+$(LP)/synth/$(TOP).v: $(LP_PATCHES) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl | $(LP_SRC)/design.json
+	mkdir -p $(@D)
+	$(call run_synthesis,$@,$(FUNC_SDC),$(TOP),$$(ls $(LP_SRC)/rtl/*.sv | sort))
+
+$(LP)/floorplan/$(TOP).odb: $(LP)/synth/$(TOP).v flow/floorplan.tcl flow/pin_order.tcl $(KIT_SCRIPTS)
+	mkdir -p $(@D)
+	export FLOW_NETLIST=$< FLOW_OUT=$(@D) $(LP_ENV); $(call run_layout,flow/floorplan.tcl,$(@D))
+	grep '^FLOORPLAN' $(@D)/run.log
+
+$(LP)/macros/$(TOP).odb: $(LP)/floorplan/$(TOP).odb flow/macros.tcl $(KIT_SCRIPTS)
+	mkdir -p $(@D)
+	export FLOW_IN=$(<D) FLOW_OUT=$(@D) $(LP_ENV); $(call run_layout,flow/macros.tcl,$(@D))
+
+$(LP)/pdn/$(TOP).odb: $(LP)/macros/$(TOP).odb flow/pdn.tcl $(KIT_SCRIPTS)
+	mkdir -p $(@D)
+	export FLOW_IN=$(<D) FLOW_OUT=$(@D) $(LP_ENV); $(call run_layout,flow/pdn.tcl,$(@D))
+
+$(LP)/scan/$(TOP).odb: $(LP)/pdn/$(TOP).odb flow/scan_swap.tcl $(KIT_SCRIPTS)
+	mkdir -p $(@D)
+	export FLOW_IN=$(<D) FLOW_OUT=$(@D) $(LP_ENV); $(call run_layout,flow/scan_swap.tcl,$(@D))
+
+$(LP)/place/$(TOP).odb: $(LP)/scan/$(TOP).odb flow/place.tcl $(FUNC_SDC) $(KIT_SCRIPTS)
+	mkdir -p $(@D)
+	export FLOW_IN=$(<D) FLOW_OUT=$(@D) FLOW_SDC=$(abspath $(FUNC_SDC)) $(LP_ENV); $(call run_checked_placement,flow/place.tcl,$(@D))
+	grep '^PLACE' $(@D)/run.log
+
+$(LP)/stitch/$(TOP).odb: $(LP)/place/$(TOP).odb flow/scan_stitch.tcl $(FUNC_SDC) $(KIT_SCRIPTS)
+	mkdir -p $(@D)
+	export FLOW_IN=$(<D) FLOW_OUT=$(@D) FLOW_SDC=$(abspath $(FUNC_SDC)) $(LP_ENV); $(call run_layout,flow/scan_stitch.tcl,$(@D))
+	grep '^STITCH' $(@D)/run.log
+
+$(LP)/cts/$(TOP).odb: $(LP)/stitch/$(TOP).odb flow/cts.tcl $(TIMED_SCRIPTS)
+	mkdir -p $(@D)
+	export FLOW_IN=$(<D) FLOW_OUT=$(@D) $(TIMED_ENV) $(LP_ENV); $(call run_layout,flow/cts.tcl,$(@D))
+	grep '^CTS' $(@D)/run.log
+
+$(LP)/groute/$(TOP).odb: $(LP)/cts/$(TOP).odb flow/groute.tcl $(TIMED_SCRIPTS)
+	mkdir -p $(@D)
+	export FLOW_IN=$(<D) FLOW_OUT=$(@D) $(TIMED_ENV) $(LP_ENV); $(call run_layout,flow/groute.tcl,$(@D))
+	grep '^GROUTE' $(@D)/run.log
+
+$(LP)/route/$(TOP).odb: $(LP)/groute/$(TOP).odb flow/route.tcl $(TIMED_SCRIPTS)
+	mkdir -p $(@D)
+	export FLOW_IN=$(<D) FLOW_OUT=$(@D) $(TIMED_ENV) $(LP_ENV); $(call run_layout,flow/route.tcl,$(@D))
+	grep '^ROUTE' $(@D)/run.log
+
+$(LP)/final/$(TOP).odb: $(LP)/route/$(TOP).odb flow/eco.tcl $(TIMED_SCRIPTS)
+	mkdir -p $(@D)
+	export FLOW_IN=$(<D) FLOW_OUT=$(@D) $(TIMED_ENV) $(LP_ENV); $(call run_layout,flow/eco.tcl,$(@D))
+	grep '^FINAL' $(@D)/run.log
+
+# Spare cells as in release 1.2, with control clusters beside the register bank and the zone
+# scheduler
+$(LP)/spare/$(TOP).odb $(LP)/spare/chains.txt &: $(LP)/final/$(TOP).odb flow/spare.tcl $(TIMED_SCRIPTS)
+	mkdir -p $(LP)/spare
+	cp $(LP)/stitch/chains.txt $(LP)/spare/chains.txt
+	export FLOW_IN=$(LP)/final FLOW_OUT=$(LP)/spare $(TIMED_ENV) $(LP_ENV); $(call run_layout,flow/spare.tcl,$(LP)/spare)
+	grep -E '^SPARE (cells|legalized|farthest|reach|router|antenna|start nets|access for|anchor|[0-9]+ (clusters|tie|macros|spare))' \
+	  $(LP)/spare/run.log
+
+$(LP)/spare/$(TOP).v $(LP)/spare/$(TOP)_pg.v $(LP)/spare/$(TOP).def $(LP)/spare/spare_clusters.txt: $(LP)/spare/$(TOP).odb ;
+
+$(LP)/spare/$(TOP).gds: $(LP)/spare/$(TOP).odb flow/gds.py flow/metal_fill.py
+	$(call run_gds,$(LP)/spare)
+
 # RELEASES
-# Views, sign-off and own checks are made for release 1.3 unless RELEASE=1.0, 1.1 or 1.2 is given;
-# the targets ending in -1.0, -1.1 and -1.2 do that. A rebuild of an earlier release is held to the
+# Views, sign-off and own checks are made for release 2.0 unless RELEASE=1.0, 1.1, 1.2 or 1.3 is
+# given; the targets ending in -1.0 to -1.3 do that. A rebuild of an earlier release is held to the
 # checksum of its signed-off DEF in runs/ instead of being signed off again.
-RELEASE ?= 1.3
+RELEASE ?= 2.0
 ifeq ($(RELEASE),1.0)
 FINAL := $(FLOW)/final
 SYNTH_NETLIST := $(FLOW)/synth/$(TOP).v
@@ -409,19 +534,29 @@ SIGNOFF_DESIGN := $(ECO_SRC)/design.json
 SIGNOFF_NAME := kleve-spare
 OWN_EXTRA := floorplan-final
 EARLIER_DEFS := $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def
-else
+else ifeq ($(RELEASE),1.3)
 FINAL := $(METAL)/final
 SYNTH_NETLIST := $(METAL)/synth/$(TOP).v
 CHAINS := $(METAL)/final/chains.txt
-VIEWS := build/views
+VIEWS := build/views-1.3
 SIGNOFF_CONFIG := signoff/kleve_metal.toml
 SIGNOFF_DESIGN := $(METAL_SRC)/design.json
 SIGNOFF_NAME := kleve-metal
 OWN_EXTRA := floorplan-final gds-diff
 EARLIER_DEFS := $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def $(SPARE)/final/$(TOP).def
+else
+FINAL := $(LP)/spare
+SYNTH_NETLIST := $(LP)/synth/$(TOP).v
+CHAINS := $(LP)/spare/chains.txt
+VIEWS := build/views
+SIGNOFF_CONFIG := signoff/kleve_low_power.toml
+SIGNOFF_DESIGN := $(LP_SRC)/design.json
+SIGNOFF_NAME := kleve-low-power
+OWN_EXTRA := floorplan-final clock-gates
+EARLIER_DEFS := $(FLOW)/final/$(TOP).def
 endif
 
-.PHONY: views-1.0 signoff-1.0 views-1.1 signoff-1.1 views-1.2 signoff-1.2 check-release-defs
+.PHONY: views-1.0 signoff-1.0 views-1.1 signoff-1.1 views-1.2 signoff-1.2 views-1.3 signoff-1.3 check-release-defs releases
 views-1.0:
 	$(MAKE) --no-print-directory views RELEASE=1.0
 
@@ -440,6 +575,17 @@ views-1.2:
 signoff-1.2:
 	$(MAKE) --no-print-directory signoff RELEASE=1.2
 
+views-1.3:
+	$(MAKE) --no-print-directory views RELEASE=1.3
+
+signoff-1.3:
+	$(MAKE) --no-print-directory signoff RELEASE=1.3
+
+# Releases 1.0 to 1.3 rebuilt from their sources and held to their signed-off DEFs
+RELEASE_DEF_FILES := $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def $(SPARE)/final/$(TOP).def $(METAL)/final/$(TOP).def
+releases: $(RELEASE_DEF_FILES)
+	$(MAKE) --no-print-directory check-release-defs EARLIER_DEFS="$(RELEASE_DEF_FILES)"
+
 RELEASE_DEFS := runs/release_defs.sha256
 check-release-defs: $(EARLIER_DEFS)
 	test -n "$(EARLIER_DEFS)"
@@ -450,7 +596,7 @@ check-release-defs: $(EARLIER_DEFS)
 
 # The checksum file is written from the DEFs as built, at a release's sign-off.
 .PHONY: release-defs
-release-defs: $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def $(SPARE)/final/$(TOP).def $(METAL)/final/$(TOP).def
+release-defs: $(RELEASE_DEF_FILES)
 	{ echo "# sha256sum of each release's final DEF (1.0, 1.1, 1.2, 1.3) as signed off; written by make release-defs"; \
 	  sha256sum $^; } > $(RELEASE_DEFS)
 
@@ -531,7 +677,7 @@ OWN_CHAINS ?= $(CHAINS)
 OWN_OUT ?= $(OWN)
 OWN_DAMAGE ?=
 
-.PHONY: own-checks own-checks-bad scan-shift scan-shift-fourstate known-outputs layout-figures floorplan-final
+.PHONY: own-checks own-checks-bad scan-shift scan-shift-fourstate known-outputs layout-figures floorplan-final clock-gates
 own-checks:
 	status=0; for check in scan-shift scan-shift-fourstate known-outputs layout-figures $(OWN_EXTRA); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; done; exit $$status
@@ -554,11 +700,39 @@ layout-figures:
 # The floorplan check on the final layout. Flops that joined the chains after the stitch are
 # counted against the stitch's chain list.
 OWN_DEF ?= $(FINAL)/$(TOP).def
+STITCH_CHAINS := $(if $(filter 2.0,$(RELEASE)),$(LP),$(FLOW))/stitch/chains.txt
 floorplan-final:
 	mkdir -p $(OWN_OUT)
-	export FLOW_DEF=$(OWN_DEF) FLOW_STITCH_CHAINS=$(FLOW)/stitch/chains.txt; \
+	export FLOW_DEF=$(OWN_DEF) FLOW_STITCH_CHAINS=$(STITCH_CHAINS); \
 	  $(call run_viewer,scripts/check_floorplan.tcl,$(OWN_OUT)/floorplan_final.log)
 	grep '^CHECK' $(OWN_OUT)/floorplan_final.log
+
+# Every register clock gate is open while scan_en is 1, and clocks flops of its own stagger group
+# alone.
+OWN_GATE_NETLIST ?= $(OWN_NETLIST)
+clock-gates:
+	mkdir -p $(OWN_OUT)
+	python3 scripts/check_clock_gates.py $(OWN_GATE_NETLIST) $(OWN_CHAINS) > $(OWN_OUT)/clock_gates.log 2>&1 \
+	  || { tail -5 $(OWN_OUT)/clock_gates.log; exit 1; }
+	grep '^CLOCK GATES' $(OWN_OUT)/clock_gates.log
+
+# A gate whose test input is tied low, and a gate moved to another group's clock, must fail.
+.PHONY: clock-gates-bad
+clock-gates-bad:
+	mkdir -p $(OWN)/bad
+	python3 tests/cases/clock_gate_test_low.py $(OWN_NETLIST) $(OWN)/bad/clock_gate_low.v > $(OWN)/bad/clock_gate_low.gate
+	! cmp -s $(OWN_NETLIST) $(OWN)/bad/clock_gate_low.v
+	! $(MAKE) --no-print-directory clock-gates OWN_GATE_NETLIST=$(OWN)/bad/clock_gate_low.v OWN_OUT=$(OWN)/bad/low \
+	  > $(OWN)/bad/clock_gate_low.log 2>&1
+	grep -F "CLOCK GATES $$(cat $(OWN)/bad/clock_gate_low.gate): SCE comes from the constant 1'b0" $(OWN)/bad/low/clock_gates.log
+	grep '^CLOCK GATES FAIL' $(OWN)/bad/low/clock_gates.log
+	python3 tests/cases/clock_gate_wrong_group.py $(OWN_NETLIST) $(OWN_CHAINS) $(OWN)/bad/clock_gate_group.v \
+	  > $(OWN)/bad/clock_gate_group.gate
+	! cmp -s $(OWN_NETLIST) $(OWN)/bad/clock_gate_group.v
+	! $(MAKE) --no-print-directory clock-gates OWN_GATE_NETLIST=$(OWN)/bad/clock_gate_group.v OWN_OUT=$(OWN)/bad/group \
+	  > $(OWN)/bad/clock_gate_group.log 2>&1
+	grep -F "CLOCK GATES $$(cat $(OWN)/bad/clock_gate_group.gate): group " $(OWN)/bad/group/clock_gates.log
+	grep '^CLOCK GATES FAIL' $(OWN)/bad/group/clock_gates.log
 
 own-checks-bad:
 	mkdir -p $(OWN)/bad
@@ -577,6 +751,7 @@ own-checks-bad:
 	  grep "^CHECK FAIL $$figure:" $(OWN)/bad/layout_figures.log || exit 1; done
 	$(if $(filter floorplan-final,$(OWN_EXTRA)),$(MAKE) --no-print-directory spare-checks-bad)
 	$(if $(filter gds-diff,$(OWN_EXTRA)),$(MAKE) --no-print-directory gds-diff-bad)
+	$(if $(filter clock-gates,$(OWN_EXTRA)),$(MAKE) --no-print-directory clock-gates-bad)
 
 # Held spares: a functional flop taken out of its chain fails the floorplan check and the scan
 # shift, and a spare flop whose clock is wired in fails the floorplan check.
@@ -696,8 +871,8 @@ gds-diff-bad: scripts/gds_layer_diff.py tests/cases/gds_cell_moved.py
 
 # LANDING SUMMARY
 # Reached only when every step of ci has passed, since make stops at the first failure.
-CI_STEPS := stitch check-floorplan check-chain-ends check-pin-table equiv early function bench-fourstate eco-function \
-  eco-unit eco-unit-bad metal-function metal-unit metal-unit-bad metal-bench-bad
+CI_STEPS := lp-stitch check-floorplan check-chain-ends check-pin-table equiv early power-equiv power-equiv-bad function bench-fourstate eco-function \
+  eco-unit eco-unit-bad metal-function metal-unit metal-unit-bad metal-bench-bad lp-function
 ci:
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
