@@ -636,7 +636,7 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP
 # and the timing with the metal fill. Only one run goes at a time.
 # The whole run writes its figures to runs/signoff.csv, which is committed with its record.
 .NOTPARALLEL: signoff
-signoff: $(if $(EARLIER_DEFS),check-release-defs) signoff-func signoff-shift ir-maps own-checks fill-timing
+signoff: $(if $(EARLIER_DEFS),check-release-defs) signoff-func signoff-shift ir-maps power-breakdown own-checks fill-timing
 
 signoff-func: views $(SYNTH_NETLIST) $(SIGNOFF_DESIGN)
 	mkdir -p $(SIGNOFF_OUT)
@@ -665,6 +665,31 @@ ir-maps: scripts/ir_map.py
 	      --limits signoff/kleve.limits.toml --title "$$net $$workload" || exit 1; \
 	  done; \
 	done
+
+# POWER BREAKDOWN
+# Power by class, unit and stagger group, with the flops behind the clock gates, from the whole
+# run's power table. The class split must match sign-off's figures; power-breakdown-bad passes
+# only when that check fails on a copy of the power table without its pad rows.
+POWER_RUN ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
+POWER_OUT ?= $(SIGNOFF_OUT)/power_breakdown
+POWER_INPUTS = --report $(POWER_RUN)/report.json --activity $(POWER_RUN)/activity/activity.tcl \
+  --netlist $(FINAL)/$(TOP).v --chains $(CHAINS)
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown: scripts/power_breakdown.py
+	mkdir -p $(POWER_OUT)
+	python3 scripts/power_breakdown.py $(POWER_INPUTS) --instances $(POWER_RUN)/power/instances.tsv \
+	  --out $(POWER_OUT)/power.rst > $(POWER_OUT)/power.log 2>&1 || { cat $(POWER_OUT)/power.log; exit 1; }
+	grep '^POWER BREAKDOWN PASS' $(POWER_OUT)/power.log
+
+power-breakdown-bad: scripts/power_breakdown.py tests/cases/power_breakdown_short.py
+	mkdir -p $(POWER_OUT)/bad
+	python3 tests/cases/power_breakdown_short.py $(POWER_RUN)/power/instances.tsv $(POWER_OUT)/bad/instances.tsv
+	! python3 scripts/power_breakdown.py $(POWER_INPUTS) --instances $(POWER_OUT)/bad/instances.tsv \
+	  --out $(POWER_OUT)/bad/power.rst > $(POWER_OUT)/bad/power.log 2>&1
+	grep -E '^POWER pad .*FAIL$$' $(POWER_OUT)/bad/power.log
+	grep '^POWER BREAKDOWN FAIL' $(POWER_OUT)/bad/power.log
+	rm -f $(POWER_OUT)/bad/instances.tsv
 
 # OWN CHECKS
 # Scan shift through every chain, outputs known after reset, and the clock, hold buffer and
