@@ -33,14 +33,15 @@ for file in "$work/in/ref.v" "$work/in/net.v"; do
 done
 cp tools/eqcheck_pads.v "$work/in/pads.v"
 
-# JOB
-# Functional mode: scan_en and test_mode held at 0, so every clock gate's test input is low and
-# each gate stands for the enable of its registers. The register bank's and the framer's gates
-# are open while their reset is asserted, so a clock edge at the instant a reset ends would load
-# them: the check takes it that such an edge does not count (race: hold), which the recovery and
-# removal timing of the synchronized resets ensures.
+# JOBS
+# Functional mode holds scan_en and test_mode at 0, and capture holds test_mode at 1 and scan_en
+# at 0: every clock gate's test input is low, so each gate stands for the enable of its registers.
+# The register bank's and the framer's gates are open while their reset is asserted, so a clock
+# edge at the instant a reset ends would load them: the check takes it that such an edge does not
+# count (race: hold), which the recovery and removal timing of the synchronized resets ensures.
 library_list=$(printf "'%s', " "${libraries[@]}")
-cat > "$work/job.yaml" <<JOB
+write_job() {
+  cat > "$1/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/pads.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/pads.v', 'in/ref.v.boxes']
@@ -54,7 +55,7 @@ clock_gates: as_enables
 race: hold
 clock: ['clk', 'in_clk', 'spi_sclk']
 control_rule: off
-constants: {scan_en: 0, test_mode: 0}
+constants: $2
 reset: {rst_n: 0}
 reset_cycles: 3
 threads: $threads
@@ -62,14 +63,29 @@ budget_wall_s: 1500
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
+}
+write_job "$work" "{scan_en: 0, test_mode: 0}"
+rm -rf "$work/capture"
+mkdir -p "$work/capture"
+cp -r "$work/in" "$work/capture/in"
+write_job "$work/capture" "{scan_en: 0, test_mode: 1}"
 
-# PROOF
+# PROOFS
 # Only exit 0 is a proof; 2 is no answer and fails as well.
-cd "$work"
-set +e
-eqcheck --config job.yaml > eqcheck.out 2>&1
-result=$?
-set -e
-grep -o 'Verdict.*' eqcheck.out | tail -1 | cut -c1-200
-echo "EQUIV power patch exit $result"
-exit $result
+status=0
+for job in functional capture; do
+  cd "$work"
+  if [ $job = capture ]; then
+    cd capture
+  fi
+  set +e
+  eqcheck --config job.yaml > eqcheck.out 2>&1
+  result=$?
+  set -e
+  grep -o 'Verdict.*' eqcheck.out | tail -1 | cut -c1-200
+  echo "EQUIV power patch $job exit $result"
+  if [ $result -ne 0 ]; then
+    status=$result
+  fi
+done
+exit $status
