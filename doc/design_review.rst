@@ -370,3 +370,91 @@ fixes:
      - The new branch of ``reject_cause[0]`` (about 300 um) ends on one nor3 input, with no diode allowed.
      - The stage runs the antenna check after routing and stops on a violation.
      - metal stage report (0 antenna violations)
+
+Review of release 2.0
+---------------------
+
+The plan of release 2.0 (plan, section Release 2.0) was read after the first trial layouts and before the release's
+sign-off run, against the power patch, the shift constraints, the clock tree stage, the clock gate check, the trial
+layouts' stage reports and a power check of a trial layout with all 72 gates. The reviewer re-ran the two tree passes,
+the scan shift and a capture-mode equivalence job, and queried arrivals, gate enables and the shift exception. The
+findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - medium
+     - The trees below the gates are 649 buf_16 of 660 buffers, where the plan says buf_2 to buf_8: the gated pass
+       builds them from buf_8 and smaller, and the second pass, for the group trees, resizes them. They take 2.22 mW
+       in the trial, about 1 mW more than buf_8 would.
+     - The plan says so. Not changed in release 2.0, which meets its power goal without it; a probe with buf_16
+       barred around both passes gave no buf_16, gated flops level with the rest and lower skew. Listed as open.
+     - open; the probe's tree figures in the run 021 record
+   * - P2
+     - medium
+     - The trial power figure (72.82 mW) came from a layout with sizing for power, which the release leaves out, and
+       the shift workload and IR drop were not run for 2.0.
+     - Sign-off's power and IR checks in both workloads run on the release layout, and the plan quotes them.
+     - run 021
+   * - P3
+     - low
+     - The stagger loop of the tree stage stopped at its cap of 8 buffers before groups 2 and 3, with gaps of 2.12 and
+       2.09 ns at fast against its aim of 2.15, and says nothing of it; the forwarded clock balance used all 8 rounds.
+     - The final gaps (2.19 ns and more at fast) pass the 2.0 ns limit, which the own check holds. The cap warning is
+       listed as open.
+     - own check ``stagger``, run 021
+   * - P4
+     - low
+     - The enable budget was taken at fast (0.34 ns). At slow a gate's clock pin leads its flops by 0.37 to 1.02 ns
+       (median 0.63), and the zone descriptor gate's enable keeps 0.68 ns of setup slack in the trial layout, not
+       the 1.23 ns of the unit's synthesis.
+     - The plan gives the slow figures. Every gating check is timed in every mode and corner by sign-off's slack
+       check.
+     - sign-off ``slack``, run 021
+   * - P5
+     - low
+     - Some gates are open most of the time: the framer's idle timer 100%, the coefficient SRAM address and tap
+       registers 72%, the next output word 50%, the FIFO read pointers 36%. The idle timer's gate costs about
+       0.1 mW more than it saves.
+     - Listed as open: the five cost 0.15 to 0.2 mW in all, and the release meets its goal with them.
+     - open; ``make power-breakdown`` gives each gate's duty
+   * - P6
+     - low
+     - The 16 MAC gates sit 314 to 374 um from the centroid of their 80 flops, which span about 300 by 800 um, so
+       the subtrees overlap and take 1.47 mW.
+     - Listed as open: moving each gate to its flops' centroid after placement was not tried.
+     - open
+   * - P7
+     - low
+     - 1,020 of the 1,280 chain links into the accumulators come from a flop behind another gate, so 798 hold buffers
+       sit on accumulator scan inputs, and hold buffers rise from 1.74% to 3.37% of the cell area (limit 8%).
+     - Listed as open: the stitch could order each group's segment by gate.
+     - own check ``hold buffers``, run 021
+   * - P8
+     - low
+     - The plan gave the reset term to the register bank and the framer as if the datapath units' registers needed
+       none, though they use the same kind of synchronized reset.
+     - The plan and verification plan now say what was seen: the bench read wrong reset values of ``ZONES`` and
+       ``IDLE_FLUSH`` without the term, and the other units' gated registers load before their values reach a pin.
+       A bench run from random power-up values on the 2.0 copy is listed as not run.
+     - bench on the 2.0 copy (CI ``lp-function``, run 021)
+   * - P9
+     - low
+     - Margins eroded against release 1.3: insertion at slow 3.13 ns (2.70), output port setup at slow 1.55 ns
+       (2.60), scan-out setup in shift at slow 1.59 ns (2.26), since the chain tails sit behind the queue gates.
+     - The README and the run record list them beside release 1.3's figures.
+     - run 021
+   * - P10
+     - low
+     - The power patch's equivalence ran in functional mode only, while the plan claims capture behaves as in
+       revision 3.
+     - ``make power-equiv`` runs a second job with ``test_mode`` at 1 and ``scan_en`` at 0; both pass. A capture
+       job on a netlist with one MAC gate's enable tied high ended with no answer after 1,205 s.
+     - CI ``power-equiv``

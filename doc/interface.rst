@@ -285,10 +285,11 @@ Revision  Release  ``ID``      Changes
 2         1.1      0x4B4C4D32  register ``REJECT_ZONE`` at 0x0B; nothing else changes at the ports or in the
           1.2                  other registers (release 1.2 adds spare cells only)
 3         1.3      0x4B4C4D33  ``REJECT_ZONE`` keeps the first rejection since it was last cleared instead of the
-                               latest; nothing else changes
+          2.0                  latest; nothing else changes (release 2.0 is a new implementation at lower power)
 ========  =======  ==========  ===============================================================================
 
-The host tells the revisions apart by ``ID``.
+The host tells the revisions apart by ``ID``. Releases 1.3 and 2.0 implement the same revision, so no register
+tells them apart.
 
 Memories
 ~~~~~~~~

@@ -710,3 +710,183 @@ Via1 to Via4 differs.
 ``make signoff`` builds releases 1.0 to 1.3 from a clean checkout, compares the DEFs of 1.0, 1.1 and 1.2 with the
 checksums recorded at their release, and signs off release 1.3 with its own checks. ``make signoff-1.2``,
 ``signoff-1.1`` and ``signoff-1.0`` sign off the earlier releases, whose views now go to ``build/views-1.2`` and so on.
+
+Release 2.0: revision 3 at lower power
+--------------------------------------
+
+Release 2.0 is a new implementation of revision 3 for portable systems. It keeps revision 3's function, every target
+of the specification, and release 1.3's die, outline, pad ring, pin order and ports, so it drops into the same
+socket. It is a new mask set. Its aim is the functional workload of the locked bench at 76.4 mW or less, 90% of
+release 1.3's 84.96 mW (run 019). ``ID`` stays 0x4B4C4D33, since the function is revision 3's.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below are sign-off's power check of release 1.3 (run 019), broken down by ``scripts/power_breakdown.py``
+from its per-instance table, activity and final netlist. The script reproduces sign-off's five classes to the
+microwatt and fails if any class is more than 1% or 0.05 mW off. Pads and their 8 pF board loads take 25.55 mW that
+no change inside the ring can touch, so the 8.5 mW to save is about 14% of the 59.4 mW in the core.
+
+=================  ======  ==========  =============  =====  ======
+Unit (mW)          Clock   Sequential  Combinational  Macro  Total
+=================  ======  ==========  =============  =====  ======
+mac_array                  15.48       10.89                 26.37
+nco_mixer                  3.22        2.64                  5.86
+coef_fetch         0.01    2.31        0.30           2.62   5.24
+framer             0.03    3.21        0.28           0.14   3.67
+zone_scheduler             2.42        0.18                  2.61
+reg_bank                   1.99        0.11                  2.09
+output_stage               0.63        0.32                  0.95
+in_fifo                    0.60        0.11                  0.71
+in_capture                 0.20        0.09                  0.29
+spi_port                   0.08        0.01                  0.09
+clock tree         11.34                                     11.34
+pads                                                         25.55
+total              11.38   30.33       14.93          2.76   84.96
+=================  ======  ==========  =============  =====  ======
+
+By stagger group the core splits into 8.25 mW (group 0), 13.35 (group 1), 30.74 (group 2, the MAC array) and 6.65
+(group 3), with 0.40 mW in the trunk ahead of the group muxes. Clock tree cells are charged to the group whose mux
+drives them.
+
+Sequential power is 6 uW a flop or so whatever the flop does: an idle register bank flop takes 5.7 uW, all of it in
+its clock pin. The load share is the share of core cycles in which a flop's output changes, a lower bound on how
+often it loads.
+
+==============  =====  ==========  ===========  =====================================
+Unit            Flops  Load share  uW per flop  Flops with an enable in the RTL
+==============  =====  ==========  ===========  =====================================
+mac_array       2220   0.220       6.97         1280 (the accumulators)
+framer          575    0.028       5.59         369
+nco_mixer       422    0.252       7.62         128
+zone_scheduler  399    0.037       6.07         303
+coef_fetch      359    0.106       6.44         194
+reg_bank        347    0.000       5.72         341
+in_fifo         272    0.032       2.19         256
+spi_port        161    0.007       0.52         95
+output_stage    98     0.126       6.40         32
+in_capture      51     0.186       3.90         2
+==============  =====  ==========  ===========  =====================================
+
+Three thousand flops hold their value most of the time behind an enable multiplexer, and each still takes its clock
+every cycle. That is where the saving is.
+
+Means
+~~~~~
+
+**Clock gates.** Synthesis was asked first to infer gates from the revision 3 RTL as it stands, with the kit's
+``sg13g2_slgcp_1`` named as the gate. On the whole chip it inferred none, in every variant tried (tools/ lists them):
+it infers them on the datapath alone, but not with the rest of the core around it. So the gates are written into the
+RTL as a power patch on top of revision 3's (``eco/rtl_power.patch``), applied to a copy like revision 3's. A new
+wrapper, ``register_clock_gate``, holds one ``sg13g2_slgcp_1``: a latch on the enable, open while the clock is low,
+and an AND with the clock, with a test input (SCE) or-ed into the enable ahead of the latch. The gate is the kit's
+only one with a test input, and needs no buffer ahead of it: one gate with its tree serves 80 flops.
+
+A register group gets a gate when its bits share one enable, hold 8 bits or more and load in a small share of the
+cycles. Below 8 bits the gate's own clock pin and latch (about 4.5 uW) eat most of the saving. The enable of each gate
+is exactly the condition under which revision 3 loads the group, and the group's hold multiplexer goes. Registers
+that load nearly every cycle stay ungated (the MAC columns' pipeline, the realignment registers, the SRAM read data
+registers and the mixer's sample pipeline), as do synchronizers, the reset synchronizers and groups under 8 bits.
+
+==============  =====  ============  ====================================================================
+Unit            Gates  Flops gated   Gated groups
+==============  =====  ============  ====================================================================
+mac_array       16     1280 of 2220  accumulators, one gate per line and slot (I and Q lanes, 80 bits)
+framer          15     352 of 575    queues, burst state, idle timer, row pointers, next word
+reg_bank        11     335 of 347    request, response, configuration, counters, REJECT_ZONE
+zone_scheduler  5      274 of 399    slot, zone, candidate and cache descriptors, SRAM address
+in_fifo         9      248 of 272    eight entries (write clock), read pointers
+coef_fetch      12     188 of 359    coefficient registers, slot phases, tap and SRAM addresses
+nco_mixer       4      128 of 422    the four phase accumulators
+total           72     2805 of 4913
+==============  =====  ============  ====================================================================
+
+Every gate sits in the unit whose clock input it takes, so it is behind that unit's group mux and clocks flops of
+one stagger group only (the FIFO's write gates take the input clock, which is group 0's clock in test mode). The
+placer puts each gate among its flops, since the gate's output net is its largest.
+
+A gated flop keeps the power of its data pin, which the hold multiplexer used to keep still. The accumulators load
+their new sum through the gate in 18% of cycles, but the sum at their D pins changes every cycle, so they fall from
+5.2 to about 3.6 uW each, not to 1 uW. A trial layout with the 16 MAC gates alone measured 81.94 mW (sign-off's
+power check on a routed trial database), 3.0 mW below release 1.3: 1.9 mW in sequential, 1.2 mW of enable
+multiplexers in combinational, and no change in the clock tree. The register bank, framer and scheduler groups have
+quiet data, so their gates save nearly all of their flops' clock power. The estimate for all 72 gates was 9 to 12 mW.
+
+**The gates in test.** The test input of every gate is on ``scan_en``. In shift it holds every gate open, so every
+flop takes every shift edge of its group and the chains are as long and as balanced as without gates. In capture
+``scan_en`` is 0 and the gates follow their enables, as the hold multiplexers did: a flop whose enable is off keeps
+its value in the capture cycle, with or without the gate, so the patterns and the fault list stay those of revision
+3's logic. The shift constraints leave out the hold check from a group's flops into a later group's gate enables, as
+they already do into its D pins, since the enable is not taken while ``scan_en`` is 1. The own check
+``clock-gates`` shows on the final netlist that each gate's test input comes from the ``scan_en`` pad through
+buffers or inverter pairs alone, which is what makes that exception hold.
+
+The register bank's and the framer's gates are also open while their reset is asserted. The bench runs in
+Verilator, which applies an asynchronous reset only where its signal changes, and the synchronized resets start low
+with no change, so a register behind a closed gate keeps its power-up value until its first load, where revision 3's
+takes its reset value at its first clock edge. Without the term the bench read 0 from ``ZONES`` and ``IDLE_FLUSH``
+after reset. The other units' gated registers use the same kind of reset but load before their values reach a pin,
+so the bench passes without the term there (review finding P8). In silicon the reset clears the flops without a
+clock either way.
+
+**Enable timing.** The gate's clock pin sits a subtree above its flops, so its enable is due earlier than their
+data by the delay of that subtree: 0.37 to 1.02 ns at slow (median 0.63 ns) in the trial layout, 0.45 ns at most at
+fast. The latch closes at the rising edge at the gate, which the timer checks as a clock gating setup check in every
+mode and corner. The deepest enables are the framer's
+burst state (20 cells, 2.67 ns of slack at ideal clocks in the unit's own synthesis), the register bank's abort count
+(17 cells, 2.93 ns) and the zone descriptors, whose depth compare was rewritten (``depth ^ depth_carry`` for ``depth
++ 1``, proved equal) to take it from 20 cells and 0.06 ns to 15 cells and 1.23 ns. In the trial layout at slow, with
+the subtrees built, the zone descriptor gate keeps 0.68 ns, the next output word 1.50 ns, the burst state 1.57 ns and
+the idle timer 1.69 ns. The tree builder sees the subtree when it balances the gate against the ungated flops, and
+setup repair then treats the enable pins as endpoints.
+
+**The clock tree.** Release 1.3's tree takes 11.38 mW, 19% of the core's power: about 880 buffers and inverters, a
+quarter of them buf_8 and buf_16. For 2.0 the tree builder makes the tree below each gate first, and then the group trees,
+which take each gate's clock pin with the delay behind it and balance it against the ungated flops. Built the other
+way round, with the gated nets listed beside the group nets, the gated flops came 0.9 ns late (skew 1.19 ns at slow
+after the tree). The tree builder is given buf_2, buf_4 and buf_8 alone, and the trunk stays on its hand-placed buf_16
+cells on Metal4 and Metal5. The gated pass keeps to that list, but the second pass resizes the gated subtrees it
+balances: 649 of their 660 buffers end as buf_16 (review finding P1), about 1 mW more than buf_8 would take. The
+subtrees run only in the cycles their gates open, so most of the leaf nets and buffers below them are quiet.
+
+**Cell sizing.** Power recovery by sizing on global routes, with all the slack above 0.3 ns offered, took the worst
+setup slack from 0.51 to 0.00 ns for 0.8% less cell area. The slack is worth more than that: the grounded fill costs
+0.3 ns, and the margin was left alone.
+
+**Other means.** Two SRAM clock gates already stop the schedule SRAM and the second coefficient SRAM in every cycle
+of the workload, and the frame buffers run 4% of cycles, so the macros' 2.76 mW is what the workload reads. The SRAM
+read data registers (64 bits in the scheduler, 128 in the coefficient fetch, 128 in the framer) load every cycle in
+revision 3, and gating them, like isolating the MAC columns in the 27% of cycles without a sample, would make these
+registers hold other values than revision 3's; neither is taken, since the gates reach the target without them.
+
+===========================  ======================  =================================
+Means                        Expected saving (mW)    Measured
+===========================  ======================  =================================
+clock gates, 72              9 to 12                 see the run record
+gated subtrees, buf_8 tree   1 to 2
+sizing                       about 0.3               not taken
+total against 8.5            10 to 14
+===========================  ======================  =================================
+
+Layout
+~~~~~~
+
+The flow is release 1.0's stage scripts under the settings of 2.0, from synthesis of the patched copy to the final
+database, then the spare stage of release 1.2. Each stage writes its database. Where a stage script is shared with
+releases 1.0 to 1.3, it changes only where a gate is present or 2.0's settings select it, and ``make releases``
+rebuilds 1.0 to 1.3 equal to their recorded DEF checksums.
+
+Spare cells take about 2% of the cell area in 46 clusters, as in release 1.2. The two control clusters nearest the
+register centroids of the register bank and the zone scheduler are moved to those centroids by query, and then to the
+nearest free room: both end about 55 um from their centroids, where release 1.2's cluster 10, which revision 3 used,
+lay 345 um from the register bank's centroid and 232 um from the scheduler's.
+
+Sign-off
+~~~~~~~~
+
+Release 2.0 has its own configuration, ``kleve-low-power``, with the same limits and both power workloads. Its design
+is the 2.0 copy, and its reference netlist is the patched RTL synthesized on its own. ``[frozen]`` is on release
+1.0's final DEF (releases 1.1 to 1.3 kept its ring, pins and outline by their own frozen checks) and keeps ports,
+pins, pin order and outline. Its goal is ``power_mw`` at most 76.4. The equivalence of the patched RTL with revision
+3's is a check of the project's own (``make power-equiv``): the revision 3 RTL against the netlist that synthesis makes
+from the patched RTL, with each clock gate standing for the enable of its flops, in functional mode.

@@ -527,6 +527,52 @@ Known weaknesses of the revision 3 bench:
 * ``make metal-bench-bad`` builds the chip bench without C++ optimization (about 2 minutes against 15), unlike
   sign-off's build.
 
+Release 2.0
+-----------
+
+Release 2.0 implements revision 3, so its function is checked by the locked model and bench of revision 3, run on
+the 2.0 copy under ``build/lp/src`` (the revision 3 copy with ``eco/rtl_power.patch`` on top). CI runs the bench on it
+(``make lp-function``), and the whole sign-off runs the bench, coverage and mutants on it. The bench was not changed
+for 2.0, and no run was added: the gates change no value at the pins.
+
+The patch is held to revision 3 by equivalence rather than by the bench alone:
+
+* ``make power-equiv`` (in CI) proves the revision 3 RTL equal to the netlist that synthesis makes from the patched
+  RTL, in functional mode (``scan_en`` and ``test_mode`` at 0), each clock gate standing for the enable of its flops.
+  Registers are free, and a clock edge at the instant a reset ends is taken not to load (the resets are synchronized
+  and their recovery and removal are timed). The layout's own equivalence with the patched RTL is ``make equiv``.
+* ``make power-equiv-bad`` (in CI) makes the same proof on the MAC array alone, registers paired, and passes only when
+  it fails on a copy whose accumulator gate enable has lost its slot term (``tests/cases/accumulator_enable_short.sed``).
+  On the whole chip, a netlist with one gate's enable tied high ran out of the checker's budget after 1,074 s with no
+  answer, which fails but proves nothing either way, so the chip-wide bad case is not kept.
+* While the patch was written, each unit was proved against its revision 3 file on its own, registers paired: the MAC
+  array, zone scheduler, coefficient fetch, mixer and input FIFO in strict mode, and the register bank and framer
+  with registers free (their reset term, below, makes a paired proof fail at a reset that ends on a clock edge).
+  Bad copies of the coefficient fetch (a tap gate without its continuing term), the register bank (the abort count
+  gate without its clear) and the framer (the burst gate without its strobe) each failed (exit 1). A zone gate
+  without its zone change term ended with no answer (exit 2), and the bench's ``zones`` and ``schedule`` checks failed
+  on it in the four-state simulator.
+
+The register bank's and framer's gates are open while their reset is asserted. The bench runs in Verilator, which
+applies an asynchronous reset only where its signal changes, and the synchronized resets start low without a change:
+without the term, ``spi`` read 0 for ``ZONES`` and ``IDLE_FLUSH`` after reset, where revision 3 reads 1 and 0x800. In
+the four-state simulator the bench passed with and without the term.
+
+The own check ``make clock-gates`` reads the final netlist and the chain list. It fails unless every
+``sg13g2_slgcp_1`` has its ``SCE`` on the ``scan_en`` pad's net through buffers or inverter pairs, its clock from
+exactly one group mux, and only flops of that group behind it. ``make clock-gates-bad`` passes only when it fails on a
+copy with one gate's ``SCE`` tied low and on a copy with one gate's clock moved to the next group's mux.
+
+Known weaknesses of the release 2.0 checks:
+
+* The bench's mutants are drawn from the RTL at large; none is aimed at a gate enable, so a wrong enable that the
+  bench misses would be left to the equivalence proofs.
+* The unit proofs of the mixer and zone scheduler pair registers only with every register kept (some bits of the
+  mixer reach no output) and, for the zone scheduler, with either polarity allowed, so a real fault there ends with
+  no answer rather than a difference.
+* The proofs cover functional mode only. In shift every gate is open by ``SCE``, which the own check and the scan
+  shift run cover; capture with gates is not simulated.
+
 Own checks
 ----------
 
@@ -603,6 +649,10 @@ The shift constraints hold three exceptions inside the shift clock. Each rests o
   input at random and finds every chain bit in place.
 * The paths to the outputs outside the chains are false, since the tester does not strobe them while shifting (the
   interface specification, section Test mode).
+* In release 2.0, hold is not checked on functional paths from one flop group into the enables of a later group's
+  register clock gates. With ``SCE`` at 1 the gate passes every edge whatever its enable does; the own check
+  ``clock-gates`` shows on the final netlist that every gate's ``SCE`` comes from the ``scan_en`` pad through buffers
+  or inverter pairs alone, and the scan shift run finds every chain bit in place behind the 72 gates.
 
 The functional constraints have no multicycle path and no false path inside one clock. Their exceptions are the
 bounds on the asynchronous reset and on the crossings between clocks.
