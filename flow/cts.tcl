@@ -23,6 +23,9 @@ proc net_driver {net} {
 proc loads {net} {
   return [lmap iterm [$net getITerms] { expr {[$iterm getIoType] == "INPUT" ? $iterm : [continue]} }]
 }
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
 proc find_one {pattern} {
   set cells [get_cells -hierarchical $pattern]
   if {[llength $cells] != 1} { error "clock tree: [llength $cells] cells match $pattern" }
@@ -159,6 +162,7 @@ if {[llength $gated_nets]} {
 clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options
 report_cts -out_file $::env(FLOW_OUT)/cts.rpt
 
+
 # FUNCTIONAL: FALLING-EDGE CAPTURE CLOCK
 # The inversion ahead of the falling-edge capture mux is a sink of the input clock's tree, so
 # the falling-edge registers came about 0.9 ns after the rising-edge ones, and hold repair
@@ -198,9 +202,6 @@ propagate_clocks
 estimate_parasitics -placement
 set by_group [clock_pins_by_group]
 
-proc pin_of {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
 proc mean_arrival {scene pins} {
   set sum 0.0
   set count 0
@@ -397,6 +398,36 @@ for {set round 0} {$round < 8} {incr round} {
   global_connect
   estimate_parasitics -placement
 }
+# CLOCKS LEFT WITHOUT A TREE
+# The tree builder leaves the clock pins of a few sinks on the root of a tree. Behind the input
+# FIFO's gates the input clock's root came to 11 loads with the inversions and muxes moved onto it
+# above, over the fanout limit, so where a tree net's loads pass the limit its clock pins are
+# moved under buffers of their own, from west to east.
+set split_master [expr {[llength $tree_buffers] ? [lindex $tree_buffers end] : $trunk_buffer}]
+foreach name [concat $tree_nets $gated_nets] {
+  set net [$block findNet $name]
+  set all [loads $net]
+  if {[llength $all] <= $tree_cluster_size} { continue }
+  set sinks {}
+  foreach iterm $all {
+    if {[[$iterm getMTerm] getName] == "CLK"} {
+      lappend sinks [list $iterm [lindex [[$iterm getInst] getLocation] 0]]
+    }
+  }
+  set others [expr {[llength $all] - [llength $sinks]}]
+  set parts [expr {max(1, ([llength $sinks] + $tree_cluster_size - 1) / $tree_cluster_size)}]
+  if {$others + $parts > $tree_cluster_size} { error "cts: $name keeps $others loads besides its clock pins" }
+  set sinks [lsort -integer -index 1 $sinks]
+  set size [expr {([llength $sinks] + $parts - 1) / $parts}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set label clk_split_${part}_[string map {/ _ . _ [ _ ] _} $name]
+    insert_buffer -buffer_cell $split_master -load_pins [lmap item $group { pin_of [lindex $item 0] }] \
+      -buffer_name $label -net_name ${label}_net
+  }
+  puts "CTS $name: [llength $sinks] clock pins moved under $parts $split_master, $others other loads kept"
+}
+estimate_parasitics -placement
 detailed_placement
 
 # TIMING REPAIR
