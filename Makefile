@@ -368,7 +368,7 @@ $(SPARE)/$(TOP)_spare_cells.png: $(SPARE)/final/$(TOP).def $(SPARE)/final/spare_
 SPARE_TYPE ?= sdfrbpq
 SPARE_NEAR ?= 1000 1500
 SPARE_COUNT ?= 5
-SPARE_DEF ?= $(METAL)/final/$(TOP).def
+SPARE_DEF ?= $(LP)/spare/$(TOP).def
 spare-find: $(SPARE_DEF) scripts/spare_find.tcl scripts/spare_cells.tcl
 	export FLOW_DEF=$(SPARE_DEF) SPARE_TYPE='$(SPARE_TYPE)' SPARE_NEAR='$(SPARE_NEAR)' SPARE_COUNT=$(SPARE_COUNT); \
 	  $(call run_query,scripts/spare_find.tcl,$(SPARE)/spare_find.log)
@@ -498,6 +498,20 @@ $(LP)/spare/$(TOP).v $(LP)/spare/$(TOP)_pg.v $(LP)/spare/$(TOP).def $(LP)/spare/
 
 $(LP)/spare/$(TOP).gds: $(LP)/spare/$(TOP).odb flow/gds.py flow/metal_fill.py
 	$(call run_gds,$(LP)/spare)
+
+# Pictures of release 2.0: routed layout and clock nets
+.PHONY: lp-pictures
+lp-pictures: $(LP)/$(TOP)_routed.png $(LP)/$(TOP)_clock.png
+
+$(LP)/$(TOP)_routed.png: $(LP)/spare/$(TOP).odb flow/picture.tcl
+	export FLOW_DEF=$(LP)/spare/$(TOP).def FLOW_PICTURE=$@ FLOW_VIEW=routing; $(call run_viewer,flow/picture.tcl,$(LP)/picture_routed.log)
+
+# The README's picture, at 640 pixels a side
+doc/images/kleve_routed_2_0.png: $(LP)/$(TOP)_routed.png
+	convert $< -resize 640x640 -colors 64 PNG8:$@
+
+$(LP)/$(TOP)_clock.png: $(LP)/spare/$(TOP).odb flow/picture.tcl
+	export FLOW_DEF=$(LP)/spare/$(TOP).def FLOW_PICTURE=$@ FLOW_VIEW=clock; $(call run_viewer,flow/picture.tcl,$(LP)/picture_clock.log)
 
 # RELEASES
 # Views, sign-off and own checks are made for release 2.0 unless RELEASE=1.0, 1.1, 1.2 or 1.3 is
