@@ -230,6 +230,8 @@ static drop limit of 2% per rail at 1.25 times the workload power is 1.6% at the
 =========================  ==========  ===============  ===============  ====
 Workload                   Power       Drop on VDD      Drop on VSS      Run
 =========================  ==========  ===============  ===============  ====
+functional, release 2.0    73.2 mW     0.451% (5.4 mV)  0.400%           022
+shift, release 2.0         49.9 mW     0.232% (2.8 mV)  0.201%           022
 functional, release 1.3    85.0 mW     0.545% (6.5 mV)  0.524%           019
 shift, release 1.3         46.9 mW     0.210% (2.5 mV)  0.198%           019
 functional, release 1.2    85.0 mW     0.545% (6.5 mV)  0.524%           017
@@ -240,28 +242,28 @@ functional, release 1.0    84.9 mW     0.545% (6.5 mV)  0.499%           013
 shift, release 1.0         46.8 mW     0.209% (2.5 mV)  0.198%           013
 =========================  ==========  ===============  ===============  ====
 
-Of these figures, runs 013, 015, 017 and 019 count 25.6 mW (functional) and 22.6 mW (shift) in the pad cells. It gives no split
+Of these figures, runs 013, 015, 017 and 019 count 25.6 mW (functional) and 22.6 mW (shift) in the pad cells, and run 022 25.6 and 23.8 mW. It gives no split
 between the core and the I/O supplies.
 
 .. figure:: images/ir_VDD_func.png
    :width: 48%
 
-   Static drop on VDD, functional workload, release 1.3, run 019.
+   Static drop on VDD, functional workload, release 2.0, run 022.
 
 .. figure:: images/ir_VSS_func.png
    :width: 48%
 
-   Static drop on VSS, functional workload, release 1.3, run 019.
+   Static drop on VSS, functional workload, release 2.0, run 022.
 
 .. figure:: images/ir_VDD_shift.png
    :width: 48%
 
-   Static drop on VDD, shift workload, release 1.3, run 019.
+   Static drop on VDD, shift workload, release 2.0, run 022.
 
 .. figure:: images/ir_VSS_shift.png
    :width: 48%
 
-   Static drop on VSS, shift workload, release 1.3, run 019.
+   Static drop on VSS, shift workload, release 2.0, run 022.
 
 ``make ir-maps`` draws these maps again from the results of ``make signoff``.
 
@@ -296,7 +298,7 @@ output is open, so a spare flop is clocked low and held in reset. A change that 
 
 Release 1.3 used four of them, all in cluster 10 over the register bank: ``spare_10_04_inv_1``,
 ``spare_10_13_nor3_1``, ``spare_10_15_a21oi_1`` and ``spare_10_03_inv_1``. They are no longer free, and ``make
-spare-find`` (which reads release 1.3's DEF) leaves them out, as it does the six spare flops and two mux2 that have
+spare-find`` on release 1.3's DEF leaves them out, as it does the six spare flops and two mux2 that have
 another net's wire on a pin. The other 1,016 spare cells stay held.
 
 .. figure:: images/metal_nets.png
@@ -304,6 +306,48 @@ another net's wire on a pin. The other 1,016 spare cells stay held.
 
    The nets that release 1.3 routed again (Metal2 blue, Metal3 green, Metal4 purple) over the cells around them,
    with the four used spares in red and the other spares in yellow (``make metal-picture``).
+
+Release 2.0
+-----------
+
+Release 2.0 implements revision 3 at lower power. It replaces release 1.3 on the same board: the die, pad ring, pin
+order, ports, port timing, registers, memories and ``ID`` (0x4B4C4D33) are those of release 1.3, so software can't
+tell the two apart by their registers. Sign-off holds the ports, pins, pin order and outline to release 1.0's DEF,
+which releases 1.1 to 1.3 kept as well.
+
+Inside, 72 clock gates (``sg13g2_slgcp_1``) stop the clock of 2,805 of the 4,913 flops in the cycles in which they
+hold their value: the MAC accumulators, most of the register bank and the framer's control, the zone scheduler's
+descriptors, the coefficient registers, the phase accumulators and the input FIFO's entries. Nothing changes at the
+pins. The gates are transparent to the tester: the test input of every gate is on ``scan_en``, so in shift every
+flop takes every shift edge of its group, and in capture the gates follow their enables, which gives the same
+captured values as revision 3's hold multiplexers. Chains, scan-in and scan-out pads, lockup latches and the test
+sequence above are unchanged. The stitching stage built the chains of release 2.0 anew:
+
+=====  ================  =================  ======  ==============
+Chain  Scan-in           Scan-out           Flops   Lockup latches
+=====  ================  =================  ======  ==============
+0      ``in_data[0]``    ``out_data[0]``    615     3
+1      ``in_data[1]``    ``out_data[1]``    613     3
+2      ``in_data[2]``    ``out_data[2]``    614     3
+3      ``in_data[3]``    ``out_data[3]``    615     3
+4      ``in_data[4]``    ``out_data[4]``    614     3
+5      ``in_data[5]``    ``out_data[5]``    614     3
+6      ``in_data[6]``    ``out_data[6]``    613     3
+7      ``in_data[7]``    ``out_data[7]``    614     3
+total                                       4,912   24
+=====  ================  =================  ======  ==============
+
+The functional workload takes 73.2 mW in release 2.0 against 85.0 mW in release 1.3 (run 022), 25.6 mW of it in
+the pad cells in both, and the shift workload 49.9 mW against 46.9 mW, since in shift every gate is open and the
+trees below the gates run as well. The static drop at the functional workload is 0.451% on VDD (5.4 mV) and 0.400%
+on VSS, and at the shift workload 0.232% and 0.201%, against 1.6%. The maps above are release 2.0's. In shift the
+groups are clocked 2.57 to 3.28 ns (group 0) and 21.91 to 24.55 ns (group 3) after the edge at the pad at slow, and
+scan-out keeps 1.80 ns of setup slack against the strobe 8 ns before the next rising edge.
+
+Release 2.0 carries 1,022 spare cells in 43 clusters, about 2% of its cell area, with the same mix, ties and use as
+release 1.2's (section Spare cells above). Its control clusters nearest the register bank and the zone scheduler sit
+at those units' register centroids, about 55 um from each, so a change in either finds its spares close by. ``make
+spare-find`` lists them from release 2.0's DEF (``SPARE_DEF=build/metal/final/kleve_chip.def`` for release 1.3).
 
 Hand-off views
 --------------
@@ -368,6 +412,11 @@ Note these limits of the views:
 
 Sign-off status
 ---------------
+
+Release 2.0 is not signed off: its whole sign-off, run 022, ended SIGNOFF OPEN with 28 checks passed (``frozen``
+against release 1.0 and the power goal of 76.4 mW included) and one item open, the mutant score (83.3% against 85%),
+a fault of the locked bench that ``signoff/pending`` lists. The project's own checks, the shift power and IR variant
+and the timing with the metal fill passed on the same layout. Every other target of the specification is met.
 
 Release 1.3 is signed off. The whole sign-off of its layout, run 019, ended SIGNOFF PASS with 29 checks passed
 (``frozen`` against release 1.2 included, with the base layers, Cont and the top metals kept) and nothing pending,

@@ -859,14 +859,18 @@ read data registers (64 bits in the scheduler, 128 in the coefficient fetch, 128
 revision 3, and gating them, like isolating the MAC columns in the 27% of cycles without a sample, would make these
 registers hold other values than revision 3's; neither is taken, since the gates reach the target without them.
 
-===========================  ======================  =================================
-Means                        Expected saving (mW)    Measured
-===========================  ======================  =================================
-clock gates, 72              9 to 12                 see the run record
-gated subtrees, buf_8 tree   1 to 2
+===========================  ======================  =====================================
+Means                        Expected saving (mW)    Measured, run 022 (mW)
+===========================  ======================  =====================================
+clock gates, 72              9 to 12                 9.80: sequential 7.98, enable
+                                                     multiplexers 1.82 (combinational)
+gated subtrees, buf_8 tree   1 to 2                  1.99 (clock power 11.38 to 9.38)
 sizing                       about 0.3               not taken
-total against 8.5            10 to 14
-===========================  ======================  =================================
+total against 8.5            10 to 14                11.78 (84.96 to 73.18)
+===========================  ======================  =====================================
+
+Sign-off's power check of the release 2.0 layout (run 022) measured 73.18 mW, 3.22 mW under the goal. The shift
+workload rose from 46.89 to 49.94 mW, since in shift every gate is open and the gated subtrees run too.
 
 Layout
 ~~~~~~

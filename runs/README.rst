@@ -241,6 +241,29 @@ extraction; the others are the sign-off's.
      - 0 added, 4 spare cells in use, 14 nets rerouted, 43,218 placed
      - 020-release-run
 
+   * - 021
+     - 71350fe
+     - make signoff of release 2.0 from a clean clone, SIGNOFF FAIL (input clock fanout 11 against 8, mutants 83.3%); power 73.22 mW
+     - 0.726
+     - 0
+     - 0.113
+     - 0
+     - 0
+     - 649,568
+     - 72 clock gates over 2,805 flops, 38,021 placed
+     - 021-low-power-signoff
+   * - 022
+     - 8d441d2
+     - make signoff's targets of release 2.0 in a clean clone, SIGNOFF OPEN (mutants 83.3%, pending); power 73.18 mW
+     - 0.627
+     - 0
+     - 0.100
+     - 0
+     - 0
+     - 648,973
+     - 72 clock gates over 2,805 flops, 1,022 spare cells, 38,028 placed
+     - 022-low-power-signoff
+
 ``release_defs.sha256`` holds the checksums of the releases' final DEFs, written by ``make release-defs`` and
 compared by ``make check-release-defs``.
 

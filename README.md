@@ -9,7 +9,7 @@ the registers and the schedule and coefficient memories. The chip is one flat le
 (top `kleve_chip`), with a 67-pad ring, seven SRAMs and about 35,000 cells, clocked at
 137.5 MHz, with full scan in eight chains on four staggered shift clocks.
 
-![Routed layout](doc/images/kleve_routed.png)
+![Routed layout of release 2.0](doc/images/kleve_routed_2_0.png)
 
 ![Nets of the revision 3 change in release 1.3](doc/images/metal_nets.png)
 
@@ -17,149 +17,150 @@ the registers and the schedule and coefficient memories. The chip is one flat le
 
 ## Status
 
-**Release 1.3 at commit 5478f49, signed off.** Release 1.3 is release 1.2 with the revision 3
-change (`ID` 0x4B4C4D33) made in the metal and via layers alone: `REJECT_ZONE` now keeps the first
-rejection since it was last cleared instead of the latest, and a rejection in the cycle of a
-clearing write is still recorded. Release 1.2's base layers are reused as they are. Four spare
-cells of cluster 10 (`spare_10_04_inv_1`, `spare_10_13_nor3_1`, `spare_10_15_a21oi_1`,
-`spare_10_03_inv_1`) gate the load of the ten `REJECT_ZONE` flops, and `ID` bit 0 takes revision
-1's read data bit, which is already 1 during a read of `ID`, so it needs no spare. The stage
-(`flow/metal.tcl`) runs on release 1.2's final database with every cell locked, routes the 14
-touched nets again on Metal1 to Metal4 with every other net held, and runs no placement, fill or
-buffering. The picture above shows those nets by layer (Metal2 blue, Metal3 green, Metal4 purple)
-with the used spares in red.
+**Release 2.0 at commit 8d441d2, SIGNOFF OPEN with one item, the mutant score of the locked bench.** Release 2.0 is a new implementation of
+revision 3 (`ID` 0x4B4C4D33) at lower power, in release 1.3's die, pad ring, pin order and ports,
+so it drops into the same socket; software can't tell it from release 1.3 by its registers. It is a
+new mask set. 72 register clock gates (`sg13g2_slgcp_1`, with their test input on `scan_en`) stop
+the clock of 2,805 of the 4,913 flops in the cycles in which they hold their value: the MAC
+accumulators, most of the register bank and the framer's control, the zone scheduler's
+descriptors, the coefficient registers, the phase accumulators and the input FIFO. Synthesis
+inferred no gate on the whole chip, so they are written into the RTL as a power patch on top of
+revision 3's (`eco/rtl_power.patch`), and `make power-equiv` proves the result equal to the
+revision 3 RTL in functional and capture mode with each gate standing for its enable. The layout
+is release 1.0's flow under 2.0's settings: the trees below the gates are built first so that the
+group trees balance them, the tree uses buffers up to buf_8 (the second pass still resizes the
+gated subtrees to buf_16, review finding P1), and spare cells are placed as in release 1.2 with
+the control clusters at the register bank's and the zone scheduler's register centroids.
 
-The masks that differ from release 1.2 are Metal1 to Metal5 and Via1 to Via4. New wires lie on
-Metal1 to Metal4, and Metal5 and Via4 lose the old wires of two rerouted nets (`zone_reject_pulse`
-and `reject_cause[1]`). Every base layer, TopMetal1, TopMetal2, TopVia1 and TopVia2 are unchanged,
-fill and seal ring included: `make gds-diff` compares the two GDS files layer by layer and found 14
-layer and datatype pairs differing, the drawing of Metal1 to Metal5 and Via1 to Via4 and the fill
-of Metal1 to Metal5 (run 019).
+A clean clone of 8d441d2 with an empty home folder ran the targets of `make signoff` side by side
+(run 022, 109 minutes): release 1.0's DEF matched its checksum as the frozen start, and the whole
+sign-off of release 2.0 ended SIGNOFF OPEN at `kleve-low-power` with 28 checks passed, `frozen`
+(ports, pins, pin order, outline) and the power goal included, and one open: mutants, 83.3% against
+85%, listed in `signoff/pending` as a fault of the locked bench. The functional workload takes
+73.18 mW against 84.96 mW for release 1.3 (13.9% less) and the goal of 76.4 mW. The shift power
+variant, the IR maps, the power breakdown, every own check (the clock gate check among them) and
+the timing with the metal fill passed on the same layout. Run 021, the first whole sign-off
+(`make signoff` at 71350fe), failed on the input clock's fanout, which the tree stage now splits,
+and on the same mutant score. No release run was made, since an item is open. The commits after
+8d441d2 add records, documents and pictures and change no design, flow or check. Every figure
+below is from run 022 unless the table says otherwise.
 
-`make signoff` from a clean clone (run 019, at 5478f49) rebuilt releases 1.0, 1.1 and 1.2 with
-DEFs equal to the checksums in `runs/`, made release 1.3 and ended SIGNOFF PASS at the `kleve-metal`
-configuration with 29 checks passed, `frozen` against release 1.2 included (base layers,
-placement, clock tree, Cont and the top metals kept; 0 cells added, moved, removed or resized; 14
-nets rerouted). The shift power variant, the IR maps, the project's own checks on the release 1.3
-layout, the GDS layer comparison and the timing with the metal fill all passed. The release run
-(run 020, `signoff run --release` on the run 019 build) ended SIGNOFF PASS with 31 checks passed,
-the lock and the recorded figures included. The later commits add records, documents and
-`scripts/changed_slack.py`, which reads sign-off's timing tables for the record, and change no
-design, flow or check.
-Nothing is listed in `signoff/pending`. Every figure below is from run 019 unless the table says
-otherwise.
+What changed since release 1.3:
 
-What changed since release 1.2:
+- `eco/rtl_power.patch`, the power patch with the `register_clock_gate` wrapper, applied to a copy
+  of the revision 3 RTL (`make lp-src`), and `signoff/kleve_low_power.toml`, its sign-off with
+  `[frozen]` ports, pins, pin order and outline against release 1.0 and `power_mw` at most 76.4,
+- the 2.0 flow (`make lp-synth` to `make lp-spare`, `make lp-gds`), with the tree stage's gated
+  pass, its fanout split and its buffer list, the spare stage's anchored clusters, and the
+  flow and checks finding flops by their scan data pin and tracing clocks through gates,
+- the shift constraints leave out hold into a later group's gate enables, as into its D pins,
+- the own check `make clock-gates` (every gate open while `scan_en` is 1, one stagger group per
+  gate), seen to fail on a gate with its test input tied low and on a gate moved to another
+  group's clock (`make clock-gates-bad`),
+- `make power-equiv` and `make power-equiv-bad`, the patch's equivalence with revision 3 and its
+  bad case on the MAC array, and `make power-breakdown`, sign-off's power by class, unit and
+  stagger group with the flops behind each gate,
+- CI runs 2.0's flow through placement in place of 1.0's, with its equivalence, early sign-off,
+  the power patch's equivalence and its bench; `make releases` rebuilds 1.0 to 1.3 against their
+  checksums,
+- the plan's section on release 2.0, the review table's findings P1 to P10, the verification
+  plan, the integration notes and the specification's revision table.
 
-- `eco/rtl_rev3.patch` and `eco/bench_rev3.patch`, the revision 3 RTL, model and benches, applied
-  to a copy on top of revision 2's (`make metal-src`); the specification's revision table,
-- `flow/metal.tcl`, the metal-only stage, and `signoff/kleve_metal.toml`, its sign-off with
-  `[frozen]` against release 1.2 and the goals of the plan (no cell added, moved, removed or
-  resized, at most 14 nets rerouted),
-- `make gds-diff`, the layer-by-layer GDS comparison, seen to fail on a copy with one cell moved a
-  site (`make gds-diff-bad`),
-- the revision 3 bad inputs in CI: the chip bench fails on revision 2's latest-rejection rule with
-  the new `ID` (`make metal-bench-bad`), and the unit bench in both simulators on a held rejection
-  overwritten in the cycle of a register write (`make metal-unit-bad`),
-- `make spare-find` no longer offers a used spare or one with another net's wire on a pin,
-- the cause of sign-off's count of 978 added cells for release 1.2: the 42 spare tie-high cells,
-  whose only pin is open, are not counted (a probe with one tie-high wired reads 979; plan and
-  run 017 record corrected),
-- the plan's section on revision 3, the review table's findings M1 to M6, and the verification
-  plan and integration notes for release 1.3.
+Releases 1.0 to 1.3 are rebuilt by the same `make`. `make releases` builds their DEFs and compares
+them with `runs/release_defs.sha256` (all four equal at 22701f9, in 5.6 minutes); `make views-1.3`,
+`make signoff-1.3` and the same for 1.2, 1.1 and 1.0 build their views and run their own sign-off.
+Release 1.3 stays signed off by runs 019 and 020.
 
-Releases 1.0, 1.1 and 1.2 are rebuilt by the same `make`: their databases are the stages before
-the metal stage. `make signoff` compares their DEFs with `runs/release_defs.sha256` instead of
-signing them off again; `make views-1.2`, `make signoff-1.2`, `make views-1.1`, `make
-signoff-1.1`, `make views-1.0` and `make signoff-1.0` build their views and run their own
-sign-off.
-
-| Target (specification) | Limit | Measured, release 1.3 (release 1.2) | Run |
+| Target (specification) | Limit | Measured, release 2.0 (release 1.3) | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 137.5 MHz (7.272 ns) | +0.514 ns worst slack, func (+0.514) | 019 |
-| Hold at fast, every mode | 0 ns | +0.131 ns func, shift and capture (+0.131) | 019 |
-| Revision 3 paths (sign-off, func) | 0 ns | `REJECT_ZONE` flops +2.641 ns setup at slow (+3.939), +0.310 ns hold at fast (same); `response_data[0]` +1.280 ns setup at slow (+1.318), +0.305 ns hold at fast (same) | 019 |
-| Setup and hold with the metal fill (grounded, flow Liberty) | 0 ns | every mode and corner positive; func setup at slow +0.200 ns (+0.200) | 019, own check |
-| Clock uncertainty | 0.22 ns setup, 50 ps hold | in the SDC of every mode (sdc check) | 019 |
-| Input delay, DDR | 4.0 ns max, 1.0 ns min per edge | both edges timed, slack met | 019 |
-| Output delay | 6.0 ns max, held 1.0 ns, 8 pF | timed against `out_clk`, slack met | 019 |
-| SPI input and output delay | 40% of the period | inputs from the falling edge, output from the rising edge, slack met | 019 |
-| Functional insertion from the pad | 3.5 ns | 2.703 ns slow, 1.363 ns fast (same) | 019, own check |
-| Functional skew | 0.6 ns | 0.186 ns slow, 0.261 ns fast (0.494 and 0.403 ns from the earliest early arrival; same) | 019, own check |
-| Scan shift at 25 MHz through the clock pad | timed | +2.471 ns setup slow, +0.131 ns hold fast (same) | 019 |
-| Port skew at port registers, every mode | 3% of the period or 0.5 ns, the larger | met, chain ends listed as clocked apart by the stagger | 019 |
-| Scan chains | 8, balanced within 5% | 611 to 622 flops (1.8%); all eight shift in simulation of the final netlist; 72 spare flops held outside | 019, own check |
-| Shift-window separation | 2 ns at both corners | 2.15 ns fast, 5.06 ns slow (same) | 019, own check |
-| Hold buffers | under 8% of cell area | 1.71% (same) | 019, own check |
-| Static IR drop, functional workload | 2% per rail at 1.25 times the workload power (1.6% at 1.0) | 0.545% VDD, 0.524% VSS at 84.96 mW (0.68% and 0.66% at 1.25 times) (same) | 019 |
-| Static IR drop, shift workload | 2% per rail at 1.25 times the shift power (1.6% at 1.0) | 0.210% VDD, 0.198% VSS at 46.9 mW (same) | 019 |
-| Leakage at the typical corner | no limit | 9.75 uW at the functional workload (9.75 uW) | 019 |
-| Core supply pads | 5 VDD, 5 VSS, one of each per edge | 5 and 5: north, east, west one pair, south two | 019, own check |
-| Die | square, core at 53% | 2,341 um square (5.48 mm2); 51.3% placed | 019 |
-| DRC and LVS | clean | DRC clean with density, LVS clean, on the GDS with seal ring and fill | 019 |
-| Throughput | 25 MS/s per line | 25.0 (`bench_line_msps`) | 019 |
-| Mutants | 85% caught | 26 of 30 (86.7%), control draw 20 of 20, on the revision 3 copy (same survivors) | 019 |
-| Cells | about 31,000 (62,000 ceiling) | 34,624 synthesized for release 1.0, 66 added by the ECO of 1.1, 1,020 spare cells in 1.2 and none in 1.3, which uses 4 of the spares; the revision 3 reference synthesizes to 34,019 | 019 |
-| Metal-only change (goals of `kleve_metal.toml`) | no cell added, moved, removed or resized; 14 nets rerouted at most | 0 added, moved, removed or resized; 14 nets rerouted (4 new, 5 start nets with changed pins, 1 removed, 4 tie nets) | 019 |
+| Functional power, workload of the locked bench | 76.4 mW (90% of release 1.3) | 73.18 mW (84.96): clock 9.38, sequential 22.35, combinational 13.11, macro 2.77, pads 25.57 | 022 |
+| Core clock, setup at slow with OCV | 137.5 MHz (7.272 ns) | +0.627 ns worst slack, func (+0.514) | 022 |
+| Hold at fast, every mode | 0 ns | +0.100 ns func, +0.113 ns shift and capture (+0.131) | 022 |
+| Setup and hold with the metal fill (grounded, flow Liberty) | 0 ns | every mode and corner positive; func setup at slow +0.199 ns (+0.200) | 022, own check |
+| Clock uncertainty | 0.22 ns setup, 50 ps hold | in the SDC of every mode (sdc check) | 022 |
+| Input delay, DDR | 4.0 ns max, 1.0 ns min per edge | both edges timed, slack met | 022 |
+| Output delay | 6.0 ns max, held 1.0 ns, 8 pF | timed against `out_clk`, slack met | 022 |
+| SPI input and output delay | 40% of the period | inputs from the falling edge, output from the rising edge, slack met | 022 |
+| Functional insertion from the pad | 3.5 ns | 3.131 ns slow, 1.540 ns fast (2.703, 1.363) | 022, own check |
+| Functional skew, gated flops included | 0.6 ns | 0.248 ns slow, 0.294 ns fast (0.596 and 0.451 ns from the earliest early arrival; 1.3: 0.186 and 0.261) | 022, own check |
+| Scan shift at 25 MHz through the clock pad | timed | +1.802 ns setup slow, +0.113 ns hold fast (+2.471, +0.131) | 022 |
+| Port skew at port registers, every mode | 3% of the period or 0.5 ns, the larger | met (0.275 ns), chain ends listed as clocked apart by the stagger | 022 |
+| Scan chains | 8, balanced within 5% | 613 to 615 flops (0.3%); all eight shift in simulation of the final netlist behind the 72 gates; 72 spare flops held outside | 022, own check |
+| Shift-window separation | 2 ns at both corners | 2.19 ns fast, 5.14 ns slow (2.15, 5.06) | 022, own check |
+| Hold buffers | under 8% of cell area | 3.32% (1.71%) | 022, own check |
+| Static IR drop, functional workload | 2% per rail at 1.25 times the workload power (1.6% at 1.0) | 0.451% VDD, 0.400% VSS at 73.18 mW (0.545%, 0.524%) | 022 |
+| Static IR drop, shift workload | 2% per rail at 1.25 times the shift power (1.6% at 1.0) | 0.232% VDD, 0.201% VSS at 49.94 mW (0.210%, 0.198% at 46.89 mW) | 022 |
+| Leakage at the typical corner | no limit | 10.3 uW at the functional workload (9.75 uW) | 022 |
+| Core supply pads | 5 VDD, 5 VSS, one of each per edge | 5 and 5: north, east, west one pair, south two | 022, own check |
+| Die, outline, pad ring, pin order, ports | those of release 1.3 | sign-off's `frozen` against release 1.0's DEF (which 1.1 to 1.3 kept): ports, pins, pin order, outline unchanged | 022 |
+| DRC and LVS | clean | DRC clean with density, LVS clean, on the GDS with seal ring and fill | 022 |
+| Throughput | 25 MS/s per line | 25.0 (`bench_line_msps`) | 022 |
+| Mutants | 85% caught | 25 of 30 (83.3%), one more proved equivalent, control draw 19 of 20, on the 2.0 copy: open, a fault of the locked bench | 022, pending |
+| Spare cells | about 2% of cell area | 1,022 cells in 43 clusters (2.0% of the cell area); control clusters about 55 um from the register bank's and the zone scheduler's register centroids (cluster 10 of 1.2: 345 and 232 um) | 022 |
+| Cells | about 31,000 (62,000 ceiling) | 28,241 synthesized (34,019 for the revision 3 reference), 38,028 placed with tree, repair and spare cells (43,218) | 022 |
 
 Static drop is linear in current, so the drop at 1.25 times the workload power is 1.25 times
 the figure at 1.0, which the limits file bounds at 1.6%.
 
-Margins that stay thin, before and after the change (run 017 for release 1.2, run 019 for 1.3):
+Margins that became thinner in release 2.0 (run 019 for release 1.3, run 022 for 2.0):
 
-- the shift windows at the fast corner are 2.15 ns apart, against 2.0 ns (2.15 ns after),
-- functional skew taken from the earliest early arrival is 0.494 ns at slow, against 0.6 ns (0.494 ns after),
-- hold at fast is +0.131 ns in every mode, on the scan path between two synchronizer stages (+0.131 ns),
-- func setup at slow keeps +0.200 ns with the metal fill taken as grounded shapes (+0.200 ns after).
+- functional skew taken from the earliest early arrival is 0.596 ns at slow, against 0.6 ns (0.494 ns),
+- insertion at slow is 3.131 ns against 3.5 ns (2.703 ns),
+- hold at fast is +0.100 ns, on a func path (+0.131 ns),
+- scan-out setup in shift at slow is +1.80 ns (+2.47 ns), since the chain tails sit behind the queue gates,
+- the shift windows at the fast corner are 2.19 ns apart against 2.0 ns (2.15 ns), and the tree stage's stagger loop
+  reached its cap of eight buffers before two groups,
+- func setup at slow keeps +0.199 ns with the metal fill taken as grounded shapes (+0.200 ns).
 
 Open and not covered:
 
-- The functional drop on VSS rose from 0.499% to 0.524% in release 1.2 at the same MAC array flop,
-  and the cause of the 0.3 mV was not found; release 1.3 leaves it at 0.524%.
+- Mutants: 83.3% against 85% (run 021), listed in `signoff/pending`. The draw follows the RTL, so
+  the patched copy drew other mutants than revision 3; the locked bench lets two new ones survive
+  (the SPI read data mux stuck on the coefficient memory's data, and group 1's shift clock input
+  inverted). The bench is locked for this release.
+- Review findings P1 (gated subtrees resized to buf_16, about 1 mW), P5 (five gates open most of
+  the time, 0.15 to 0.2 mW), P6 (the MAC gates 314 to 374 um from their flops) and P7 (chain order
+  across gated subtrees, which doubles the hold buffers to 3.3%) are not acted on in 2.0.
+- The power patch's bad case on the whole chip ends with no answer from the checker (1,074 s), so
+  the kept bad case runs on the MAC array alone; the unit proofs of the other units were made
+  while the patch was written and are not repeated by make.
+- The bench is not run from random power-up values on the 2.0 copy (review finding P8).
 - The chip-level bench passes a design in which a held rejection is overwritten in the cycle of a
-  write to another register; only the unit bench fails on it. The unit bench places its events by
-  the register bank's acknowledge edge, and its same-cycle trials hold only cause 2.
-- The chip-level revision 2 bench still passes a design in which both clears win (release 1.1 and
-  1.2); only the unit bench fails on it.
-- Eight spare cells (six flops and two mux2) keep another net's wire over a pin, and `make
-  spare-find` leaves them out.
+  write to another register; only the unit bench fails on it (revision 3, unchanged).
 - Crosstalk, the fill's effect at the typical corner, simultaneous switching of the output pads,
   the package and the board, and anything that needs silicon.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls with six jobs side by side: synthesis,
-floorplan and pad ring, macros, power grid, scan swap, global placement and scan stitching; the
-floorplan and chain check, the check that the chain ends match the sign-off's list, and the pin
-table check; equivalence of the stitched netlist with the RTL; the early sign-off of the
-constraints in every mode; the bench in the four-state simulator; the sign-off's lock, design,
-bench, coverage and mutant checks; the lock, design and bench checks of the revision 2 and
-revision 3 copies (`make eco-function`, `make metal-function`); the unit bench of the revision 2
-and revision 3 register banks, also on their bad inputs (`make eco-unit`, `make eco-unit-bad`,
-`make metal-unit`, `make metal-unit-bad`); and the chip bench on the revision 3 bad input (`make
-metal-bench-bad`). From a clean clone with an empty home folder it took 17.4 minutes at 5478f49
-(15 steps passed, beside a sign-off run on other cores).
+The test command is `make ci`, which `.ci/run` calls with six jobs side by side: release 2.0's
+synthesis, floorplan and pad ring, macros, power grid, scan swap, global placement and scan
+stitching (`make lp-stitch`); the floorplan and chain check, the check that the chain ends match
+the sign-off's list, and the pin table check; equivalence of the stitched netlist with the 2.0 RTL;
+the early sign-off of the constraints in every mode at `kleve-low-power`; the power patch's
+equivalence with revision 3 in functional and capture mode and its bad case (`make power-equiv`,
+`make power-equiv-bad`); the bench in the four-state simulator; the sign-off's lock, design, bench,
+coverage and mutant checks of release 1.0's RTL; the lock, design and bench checks of the revision
+2, revision 3 and 2.0 copies (`make eco-function`, `make metal-function`, `make lp-function`); the
+unit bench of the revision 2 and revision 3 register banks, also on their bad inputs; and the chip
+bench on the revision 3 bad input. From a clean clone with an empty home folder it took 16.6
+minutes at 19cc3b7 (18 steps passed, beside a sign-off run on other cores).
 
-`make` builds the hand-off views of release 1.3 under `build/views/`: the netlists, the GDS
-with seal ring and fill, the LEF, the SDC of each mode, and Liberty and SPEF for each corner.
-On the way it builds release 1.0's layout, the revision 2 copy and its reference synthesis, the
-two ECO stages of release 1.1 (`make eco-edit`, `make eco`), the spare cell stage of release 1.2
-(`make spare`), the revision 3 copy and its reference synthesis (`make metal-src`, `make
-metal-synth`) and the metal stage (`make metal`). `make signoff` rebuilds everything that is out
-of date, compares the DEFs of releases 1.0, 1.1 and 1.2 with the checksums in
-`runs/release_defs.sha256` (`make check-release-defs`), and runs the whole sign-off of release
-1.3 (writing its figures to `runs/signoff.csv`), then power and IR of the shift workload, the IR
-maps, the project's own checks (scan shift through every chain, outputs known after reset, clock
-insertion, skew and stagger, hold buffers, pad ring, the floorplan and chain check on the final
-DEF, and the GDS layer comparison with release 1.2) and the timing with the metal fill, all on
-the release 1.3 layout. `make views-1.2`, `make signoff-1.2`, `make views-1.1`, `make
-signoff-1.1`, `make views-1.0` and `make signoff-1.0` do the same for the earlier releases;
-they are signed off again only when a script that they use changes. `make own-checks-bad` and
-`make fill-timing-bad` show those checks failing on bad inputs, `make metal-picture` draws the
-rerouted nets, `make spare-picture` the spare clusters, and `make spare-find` lists the free
-spares of a type near a register or a point. The run time depends on the machine: from a clean
-clone `make signoff` took 139 minutes in run 019 (`FLOW_THREADS=7` on cores 7 to 13; the
-default is 4 threads on cores 0 to 3).
+`make` builds the hand-off views of release 2.0 under `build/views/`: the netlists, the GDS with
+seal ring and fill, the LEF, the SDC of each mode, and Liberty and SPEF for each corner. `make
+signoff` rebuilds everything that is out of date, compares release 1.0's DEF (the frozen start)
+with its checksum, and runs the whole sign-off of release 2.0 (writing its figures to
+`runs/signoff.csv`), then power and IR of the shift workload, the IR maps, the power breakdown
+(`make power-breakdown`), the project's own checks (scan shift through every chain, outputs known
+after reset, clock insertion, skew and stagger, hold buffers, pad ring, the floorplan and chain
+check on the final DEF, and the clock gate check) and the timing with the metal fill. `make
+releases` rebuilds releases 1.0 to 1.3 and compares their DEFs with `runs/release_defs.sha256`
+(650 s from a clean clone at 00cc2c6 with two threads); `make views-1.3`, `make signoff-1.3` and
+the same for 1.2, 1.1 and 1.0 do the rest for the earlier releases. `make own-checks-bad` and `make
+fill-timing-bad` show those checks failing on bad inputs, `make lp-pictures` draws the 2.0 layout,
+and `make spare-find` lists the free spares of a type near a register or a point in release 2.0
+(`SPARE_DEF` for another release). From a clean clone `make signoff` took 108 minutes in run 021
+(`FLOW_THREADS=7` on cores 8 to 14; the default is 4 threads on cores 0 to 3), up to the failing
+sign-off; run 022 ran the same targets side by side in 109 minutes.
 
 The project needs the machine's `signoff` command (version 1.6d), which is the sign-off, and
 the synthesis, layout, simulation and equivalence programs that `tools/README.rst` lists with
@@ -171,10 +172,10 @@ their versions and steps. Outputs go to `build/`, which may be a link to a cache
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | reference model and self-checking testbench, scan and reset benches |
 | `constraints/` | SDC for the func, shift and capture modes |
-| `flow/` | layout stages in Tcl, settings by stage, the two ECO stages, the spare cell stage, the metal stage, GDS and metal fill scripts |
-| `eco/` | the revision 2 and revision 3 changes of RTL, model and bench, as patches |
-| `scripts/` | floorplan, chain end, pin table and final layout checks, scan shift run, fill timing, GDS layer comparison, IR maps, ECO, spare and metal pictures, spare look-up, slack at the changed flops |
-| `signoff/` | sign-off configurations of the four releases and their common part, locked limits, pending items |
+| `flow/` | layout stages in Tcl, settings by stage (with those of release 2.0), the two ECO stages, the spare cell stage, the metal stage, GDS and metal fill scripts |
+| `eco/` | the revision 2 and revision 3 changes of RTL, model and bench, and release 2.0's power patch, as patches |
+| `scripts/` | floorplan, chain end, pin table, final layout and clock gate checks, scan shift run, fill timing, GDS layer comparison, IR maps, power breakdown, ECO, spare and metal pictures, spare look-up, slack at the changed flops |
+| `signoff/` | sign-off configurations of the five releases and their common part, locked limits, pending items |
 | `tools/` | tool-specific make includes and scripts |
 | `tests/cases/` | bad inputs on which the project's own checks and the benches are seen to fail |
 | `runs/` | table of runs, a record of each run that decided something, report excerpts, DEF checksums of the releases |
