@@ -2,6 +2,8 @@
 
 EQUIV_THREADS ?= 4
 EQUIV_SCRIPTS := tools/eqcheck.sh tools/eqcheck_pads.v tools/eqcheck_drop_port.py
+POWER_EQUIV_SCRIPTS := tools/eqcheck_power.sh tools/eqcheck_pads.v
+POWER_UNIT_EQUIV_SCRIPTS := tools/eqcheck_power_unit.sh
 
 # equivalence: database, work folder (tools/eqcheck.sh writes the job and keeps the run there)
 define run_equivalence
