@@ -144,10 +144,10 @@ early: $(CHECK_FLOW)/stitch/$(TOP).odb $(CONSTRAINTS)
 # The power patch against revision 3: the 2.0 netlist from synthesis equals the revision 3 RTL,
 # each clock gate standing for the enable of its registers. power-equiv-bad passes only when the
 # same method fails on the MAC array with one gate's enable short of a term.
-power-equiv: $(LP)/synth/$(TOP).v tools/eqcheck_power.sh | $(METAL_SRC)/design.json
+power-equiv: $(LP)/synth/$(TOP).v $(POWER_EQUIV_SCRIPTS) | $(METAL_SRC)/design.json
 	$(call run_power_equivalence,$(METAL_SRC)/design.json,$<,$(LP)/power_equiv)
 
-power-equiv-bad: tools/eqcheck_power_unit.sh tests/cases/accumulator_enable_short.sed | $(LP_SRC)/design.json
+power-equiv-bad: $(POWER_UNIT_EQUIV_SCRIPTS) tests/cases/accumulator_enable_short.sed | $(LP_SRC)/design.json
 	$(call run_power_unit_equivalence,$(METAL_SRC),$(LP_SRC),$(LP)/power_equiv_unit,)
 	sed -f tests/cases/accumulator_enable_short.sed $(LP_SRC)/rtl/mac_array.sv > $(LP)/power_equiv_unit/mac_array_bad.sv
 	! cmp -s $(LP_SRC)/rtl/mac_array.sv $(LP)/power_equiv_unit/mac_array_bad.sv

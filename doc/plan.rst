@@ -803,7 +803,8 @@ total           72     2805 of 4913
 
 Every gate sits in the unit whose clock input it takes, so it is behind that unit's group mux and clocks flops of
 one stagger group only (the FIFO's write gates take the input clock, which is group 0's clock in test mode). The
-placer puts each gate among its flops, since the gate's output net is its largest.
+placer leaves each gate where its nets pull it; the MAC gates ended 314 to 374 um from the centroid of their 80
+flops (review finding P6).
 
 A gated flop keeps the power of its data pin, which the hold multiplexer used to keep still. The accumulators load
 their new sum through the gate in 18% of cycles, but the sum at their D pins changes every cycle, so they fall from
@@ -883,7 +884,8 @@ rebuilds 1.0 to 1.3 equal to their recorded DEF checksums.
 Spare cells take about 2% of the cell area in 46 clusters, as in release 1.2. The two control clusters nearest the
 register centroids of the register bank and the zone scheduler are moved to those centroids by query, and then to the
 nearest free room: both end about 55 um from their centroids, where release 1.2's cluster 10, which revision 3 used,
-lay 345 um from the register bank's centroid and 232 um from the scheduler's.
+lay 345 um from the register bank's centroid and 233 um from the scheduler's. Release 1.2 had another control cluster (07) 40 um from the register bank's centroid, but none nearer than
+137 um to the scheduler's; release 2.0's nearest are 57 and 54 um (DEF positions of the final layouts).
 
 Sign-off
 ~~~~~~~~
@@ -893,4 +895,4 @@ is the 2.0 copy, and its reference netlist is the patched RTL synthesized on its
 1.0's final DEF (releases 1.1 to 1.3 kept its ring, pins and outline by their own frozen checks) and keeps ports,
 pins, pin order and outline. Its goal is ``power_mw`` at most 76.4. The equivalence of the patched RTL with revision
 3's is a check of the project's own (``make power-equiv``): the revision 3 RTL against the netlist that synthesis makes
-from the patched RTL, with each clock gate standing for the enable of its flops, in functional mode.
+from the patched RTL, with each clock gate standing for the enable of its flops, in functional and capture mode.

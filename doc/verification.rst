@@ -538,7 +538,8 @@ for 2.0, and no run was added: the gates change no value at the pins.
 The patch is held to revision 3 by equivalence rather than by the bench alone:
 
 * ``make power-equiv`` (in CI) proves the revision 3 RTL equal to the netlist that synthesis makes from the patched
-  RTL, in functional mode (``scan_en`` and ``test_mode`` at 0), each clock gate standing for the enable of its flops.
+  RTL in functional mode (``scan_en`` and ``test_mode`` at 0) and in capture (``test_mode`` at 1, ``scan_en`` at 0), each
+  clock gate standing for the enable of its flops.
   Registers are free, and a clock edge at the instant a reset ends is taken not to load (the resets are synchronized
   and their recovery and removal are timed). The layout's own equivalence with the patched RTL is ``make equiv``.
 * ``make power-equiv-bad`` (in CI) makes the same proof on the MAC array alone, registers paired, and passes only when
@@ -570,8 +571,8 @@ Known weaknesses of the release 2.0 checks:
 * The unit proofs of the mixer and zone scheduler pair registers only with every register kept (some bits of the
   mixer reach no output) and, for the zone scheduler, with either polarity allowed, so a real fault there ends with
   no answer rather than a difference.
-* The proofs cover functional mode only. In shift every gate is open by ``SCE``, which the own check and the scan
-  shift run cover; capture with gates is not simulated.
+* The proofs cover functional and capture mode. In shift every gate is open by ``SCE``, which the own check and the
+  scan shift run cover; capture with gates is not simulated.
 
 Own checks
 ----------

@@ -68,8 +68,7 @@ What changed since release 1.3:
   plan, the integration notes and the specification's revision table.
 
 Releases 1.0 to 1.3 are rebuilt by the same `make`. `make releases` builds their DEFs and compares
-them with `runs/release_defs.sha256` (all four equal at 22701f9, in 5.6 minutes); `make views-1.3`,
-`make signoff-1.3` and the same for 1.2, 1.1 and 1.0 build their views and run their own sign-off.
+them with `runs/release_defs.sha256`: from a clean clone at 00cc2c6 all four were equal.
 Release 1.3 stays signed off by runs 019 and 020.
 
 | Target (specification) | Limit | Measured, release 2.0 (release 1.3) | Run |
@@ -97,7 +96,7 @@ Release 1.3 stays signed off by runs 019 and 020.
 | DRC and LVS | clean | DRC clean with density, LVS clean, on the GDS with seal ring and fill | 022 |
 | Throughput | 25 MS/s per line | 25.0 (`bench_line_msps`) | 022 |
 | Mutants | 85% caught | 25 of 30 (83.3%), one more proved equivalent, control draw 19 of 20, on the 2.0 copy: open, a fault of the locked bench | 022, pending |
-| Spare cells | about 2% of cell area | 1,022 cells in 43 clusters (2.0% of the cell area); control clusters about 55 um from the register bank's and the zone scheduler's register centroids (cluster 10 of 1.2: 345 and 232 um) | 022 |
+| Spare cells | about 2% of cell area | 1,022 cells in 43 clusters (2.0% of the cell area); control clusters about 55 um from the register bank's and the zone scheduler's register centroids (cluster 10 of 1.2: 345 and 233 um) | 022 |
 | Cells | about 31,000 (62,000 ceiling) | 28,241 synthesized (34,019 for the revision 3 reference), 38,028 placed with tree, repair and spare cells (43,218) | 022 |
 
 Static drop is linear in current, so the drop at 1.25 times the workload power is 1.25 times
@@ -154,9 +153,8 @@ with its checksum, and runs the whole sign-off of release 2.0 (writing its figur
 (`make power-breakdown`), the project's own checks (scan shift through every chain, outputs known
 after reset, clock insertion, skew and stagger, hold buffers, pad ring, the floorplan and chain
 check on the final DEF, and the clock gate check) and the timing with the metal fill. `make
-releases` rebuilds releases 1.0 to 1.3 and compares their DEFs with `runs/release_defs.sha256`
-(650 s from a clean clone at 00cc2c6 with two threads); `make views-1.3`, `make signoff-1.3` and
-the same for 1.2, 1.1 and 1.0 do the rest for the earlier releases. `make own-checks-bad` and `make
+releases` takes 650 s with two threads; `make views-1.3`, `make signoff-1.3` and the same for 1.2,
+1.1 and 1.0 build the earlier releases' views and run their own sign-off. `make own-checks-bad` and `make
 fill-timing-bad` show those checks failing on bad inputs, `make lp-pictures` draws the 2.0 layout,
 and `make spare-find` lists the free spares of a type near a register or a point in release 2.0
 (`SPARE_DEF` for another release). From a clean clone `make signoff` took 108 minutes in run 021
