@@ -42,8 +42,9 @@ variant, the IR maps, the power breakdown, every own check (the clock gate check
 the timing with the metal fill passed on the same layout. Run 021, the first whole sign-off
 (`make signoff` at 71350fe), failed on the input clock's fanout, which the tree stage now splits,
 and on the same mutant score. No release run was made, since an item is open. The commits after
-8d441d2 add records, documents, the picture targets and release 2.0 as the spare look-up's
-default, and change no design, flow or check. Every figure
+8d441d2 add records, documents, the picture targets, release 2.0 as the spare look-up's
+default and the power equivalence scripts named in the tools include, and change no design, flow
+or check. Every figure
 below is from run 022 unless the table says otherwise.
 
 What changed since release 1.3:
