@@ -64,6 +64,7 @@
       "+test=workload",
       "+test=zones",
       "+test=events",
+      "+test=access",
       "+test=errors",
       "+test=resets",
       "+test=spi",

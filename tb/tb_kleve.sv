@@ -1789,6 +1789,270 @@ module tb_kleve;
     drain_outputs(5000.0);
   endtask
 
+  // RUN: ACCESS
+  // SPI read-back of every region of the map after writes of known data, the register bank's answer to
+  // each kind of access back to back, a write abort followed at once by an event start, and rst_n in
+  // mid-run with both FIFO pointers away from zero while the core clock runs slow.
+  localparam int ACCESS_ADDRESSES = 8;
+
+  function automatic logic [63:0] region_word(int region, int address, int round);
+    return {8'(region), 8'(address), 8'(round), 8'hA5 ^ 8'(address), $urandom};
+  endfunction
+
+  task automatic run_access();
+    expected_event record;
+    expected_event second;
+    int addresses [ACCESS_ADDRESSES];
+    int writable [6];
+    logic [31:0] values [6];
+    int phase;
+    realtime released;
+
+    power_up();
+
+    // Distinct words at the same addresses in the three memories, and in the writable registers
+    addresses = '{0, 1, 2, 85, 127, 128, 254, 255};
+    writable = '{REG_ZONES, REG_IDLE_FLUSH, REG_START_PHASE0, REG_START_PHASE0 + 1, REG_START_PHASE0 + 2,
+                 REG_START_PHASE0 + 3};
+    for (int region = REGION_SCHEDULE; region <= REGION_COEF1; region++)
+      foreach (addresses[i])
+        mem_write(region, addresses[i], region_word(region, addresses[i], 1));
+    foreach (writable[k]) begin
+      values[k] = $urandom;
+      if (writable[k] == REG_ZONES)
+        values[k] = 32'(9'h100 | 9'(k));
+      if (writable[k] == REG_IDLE_FLUSH)
+        values[k] = 32'h0000_1357;
+      reg_write(writable[k], values[k]);
+    end
+
+    // Read back with the region changing at every frame, and a register read between the memories
+    for (int i = ACCESS_ADDRESSES - 1; i >= 0; i--) begin
+      mem_expect(REGION_COEF1, addresses[i], "read back, after the other regions were written");
+      mem_expect(REGION_SCHEDULE, addresses[i], "read back after a coefficient read");
+      reg_expect(writable[i % 6], (writable[i % 6] == REG_ZONES) ? 32'(values[i % 6][8:0]) :
+                 (writable[i % 6] == REG_IDLE_FLUSH) ? 32'(values[i % 6][15:0]) : values[i % 6], '1,
+                 "read back between memory reads");
+      mem_expect(REGION_COEF0, addresses[i], "read back after a register read");
+      reg_expect(REG_ID, CHIP_ID, '1, "between memory reads");
+    end
+
+    // Each kind of access right after each other kind, with the shortest gap between frames
+    for (int k = 0; k < 4; k++) begin
+      int address;
+      logic [63:0] word;
+      address = addresses[2 * k + 1];
+      word = region_word(REGION_COEF0 + k % 2, address, 2);
+      spi_write(REGION_COEF0 + k % 2, address, word, 80, 50.0, 50.0);
+      model.coefficients[k % 2][address] = word;
+      mem_expect(REGION_COEF0 + k % 2, address, "right after its write");
+      spi_write(REGION_REGISTERS, REG_START_PHASE0 + k, 64'(32'hC0DE_0000 + k), 80, 50.0, 50.0);
+      model.start_phase[k] = 32'hC0DE_0000 + k;
+      mem_expect(REGION_SCHEDULE, address, "right after a register write");
+      reg_expect(REG_START_PHASE0 + k, 32'hC0DE_0000 + k, '1, "after a memory read");
+      word = region_word(REGION_SCHEDULE, address, 2);
+      spi_write(REGION_SCHEDULE, address, word, 80, 50.0, 50.0);
+      model.schedule[address] = word;
+      reg_expect(REG_START_PHASE0 + k, 32'hC0DE_0000 + k, '1, "right after a memory write");
+      mem_expect(REGION_SCHEDULE, address, "after a register read");
+      mem_expect(REGION_COEF1 - k % 2, address, "after a schedule read");
+    end
+    reg_expect(REG_STATUS, 32'h0, '1, "after the accesses");
+    reg_expect(REG_EVENT_COUNT, 32'h0, '1, "after the accesses");
+
+    // While the datapath soft reset is set, memory reads return 0 and memory writes are dropped;
+    // register accesses go on
+    reg_write(REG_CONTROL, 32'h2);
+    mem_expect_value(REGION_COEF0, addresses[3], 64'h0, "during the datapath soft reset");
+    mem_write(REGION_COEF0, addresses[3], ~region_word(REGION_COEF0, addresses[3], 3), 1'b0);
+    mem_expect_value(REGION_SCHEDULE, addresses[3], 64'h0, "during the datapath soft reset");
+    mem_write(REGION_SCHEDULE, addresses[3], ~region_word(REGION_SCHEDULE, addresses[3], 3), 1'b0);
+    reg_write(REG_START_PHASE0 + 2, 32'h0BAD_CAFE);
+    model.start_phase[2] = 32'h0BAD_CAFE;
+    reg_expect(REG_START_PHASE0 + 2, 32'h0BAD_CAFE, '1, "during the datapath soft reset");
+    reg_expect(REG_CONTROL, 32'h2, '1, "during the datapath soft reset");
+    reg_write(REG_CONTROL, 32'h0);
+    flush_expected();
+    #(WRITE_LATENCY);
+    mem_expect(REGION_COEF0, addresses[3], "after writes dropped by the datapath soft reset");
+    mem_expect(REGION_SCHEDULE, addresses[3], "after writes dropped by the datapath soft reset");
+
+    // A write abort in place of a second pair, and an event start in the very next pair
+    phase = 21;
+    configure_phase(0, phase, 6000);
+    mem_write(REGION_SCHEDULE, 0, schedule_entry(0, 32'h1D2C_3B4A, 0, phase, 0, 9));
+    reg_write(REG_ZONES, 1);
+    reg_write(REG_IDLE_FLUSH, 2048);
+    settle_configuration();
+    queue_event(44, 8191, 0, record);
+    queue_cycle(input_word(TAG_GROUP, 101), input_word(TAG_CONTINUATION, 102));
+    queue_cycle(input_word(TAG_CONTINUATION, 103), input_word(TAG_IDLE, 0));
+    abort_current(1'b1, 1'b1);
+    queue_event(37, 8191, 0, second);
+    queue_cycle(input_word(TAG_EVENT, 104), input_word(TAG_CONTINUATION, 105));
+    queue_cycle(input_word(TAG_GROUP, 106), input_word(TAG_CONTINUATION, 107));
+    abort_current(1'b1, 1'b1);
+    queue_event(41, 8191, 0, record);
+    queue_event(1, 8191, 0, record);
+    wait_input_idle();
+    drain_outputs();
+    reg_expect(REG_ABORT_COUNT, 32'd2, '1, "after two write aborts");
+    reg_expect(REG_EVENT_COUNT, events_started, '1, "after two write aborts");
+    reg_expect(REG_STATUS, 32'h1, '1, "after two write aborts");
+    reg_write(REG_STATUS, 32'h1);
+
+    // rst_n in mid-event with the core clock at 400 ns: the FIFO fills, so both pointers are away from
+    // zero, and the core side leaves reset two slow edges after rst_n rises. The core clock comes back
+    // to its rated period 2 us later, and the next event must be whole.
+    queue_event(80, 8191, 0, record);
+    while (record.group_time.size() < 23)
+      @(posedge in_clk);
+    timing_check_on = 1'b0;
+    cut_allowed = 1'b1;
+    clk_period = 400.0;
+    #3000.0;
+    rst_n = 1'b0;
+    flush_expected();
+    registers_to_reset_values();
+    #1.0;
+    check_outputs_in_reset("1 ns into rst_n with the core clock slow");
+
+    // rst_n lasts nine slow core cycles, longer than the datapath pipeline, as every reset at the rated
+    // clock does
+    #3599.0;
+    rst_n = 1'b1;
+    released = $realtime;
+    clear_input_queue();
+    #2000.0;
+    clk_period = period_ns;
+    #1000.0;
+    previous_out_clk_rise = -1.0;
+    timing_check_on = 1'b1;
+    cut_allowed = 1'b0;
+    reg_expect(REG_EVENT_COUNT, 32'h0, '1, "after rst_n with the core clock slow");
+    reg_expect(REG_ZONES, 32'h1, '1, "after rst_n with the core clock slow");
+    phase = 33;
+    configure_phase(0, phase, 6000);
+    mem_write(REGION_SCHEDULE, 0, schedule_entry(0, 32'h0F1E_2D3C, 0, phase, 0, 8));
+    settle_configuration();
+    queue_event(50, 8191, 0, record);
+    queue_event(1, 8191, 0, record);
+    wait_input_idle();
+    drain_outputs();
+    reg_expect(REG_EVENT_COUNT, 32'd2, '1, "after the restart");
+    reg_expect(REG_STATUS, 32'h0, '1, "after the restart");
+    reg_expect(REG_ABORT_COUNT, 32'h0, '1, "after the restart");
+    if (record.number != 1)
+      fail($sformatf("bench: the restart numbered its events from %0d", record.number - 1));
+  endtask
+
+  // RUN: POWER-UP
+  // The run is given random start values for every flop, memory word and bench variable (its entry in
+  // the design file asks the simulator for them). rst_n is low from the start, as at power-up, and the
+  // outputs must be at 0 at its end; every register must then read its reset value, and an event must
+  // pass whole.
+  task automatic run_powerup();
+    expected_event record;
+    int phase;
+
+    power_up();
+
+    // The SPI frame logic is held in reset by spi_cs_n high, and spi_cs_n has been high since the start.
+    // A simulator takes an asynchronous reset only at its falling edge, so one empty frame (spi_cs_n low
+    // for 100 ns without an spi_sclk edge) gives that reset its edge; silicon needs no such frame.
+    spi_cs_n = 1'b0;
+    #100.0;
+    spi_cs_n = 1'b1;
+    #60.0;
+    reg_expect(REG_ID, CHIP_ID, '1, "after power-up");
+    reg_expect(REG_CONTROL, 32'h0, '1, "after power-up");
+    reg_expect(REG_ZONES, 32'h1, '1, "after power-up");
+    reg_expect(REG_IDLE_FLUSH, 32'd2048, '1, "after power-up");
+    for (int l = 0; l < LINES; l++)
+      reg_expect(REG_START_PHASE0 + l, 32'h0, '1, "after power-up");
+    reg_expect(REG_STATUS, 32'h0, '1, "after power-up");
+    reg_expect(REG_ABORT_COUNT, 32'h0, '1, "after power-up");
+    reg_expect(REG_EVENT_COUNT, 32'h0, '1, "after power-up");
+    phase = 40;
+    configure_phase(1, phase, 6000);
+    mem_write(REGION_SCHEDULE, 0, schedule_entry(0, 32'h2B3C_4D5E, 0, phase, 1, 10));
+    configure_start_phases();
+    settle_configuration();
+    queue_event(70, 8191, 0, record);
+    queue_event(1, 8191, 0, record);
+    wait_input_idle();
+    drain_outputs();
+    reg_expect(REG_EVENT_COUNT, 32'd2, '1, "after the events");
+    reg_expect(REG_STATUS, 32'h0, '1, "after the events");
+  endtask
+
+  // TEST MODE: SCAN_EN WITHOUT CLOCK EDGES
+  // In test mode every flop is clocked on the rising edge of clk alone, and scan_en changes only while
+  // clk is low and stopped, so a scan_en pulse with clk stopped is a shift of no cycles: it must leave
+  // every flop as it was. Each session starts from rst_n in capture and clocks one SPI read frame by
+  // hand (in test mode the SPI port runs on clk, one bit per rising edge, and its frame starts at rst_n),
+  // sampling every output 20 ns after each rising edge. A session with scan_en pulses in every stopped
+  // clock low phase must give the same outputs, cycle by cycle, as the same session without them.
+  localparam int TEST_FRAME_CYCLES = 100;
+
+  task automatic test_mode_session(input int region, input int address, input int pulses,
+                                   output logic [TEST_FRAME_CYCLES*19-1:0] outputs);
+    logic [15:0] frame;
+    frame = {spi_command(1'b1, region), 8'(address)};
+    outputs = '0;
+    clk = 1'b0;
+    scan_en = 1'b0;
+    spi_mosi = 1'b0;
+    rst_n = 1'b0;
+    #40.0;
+    rst_n = 1'b1;
+    #40.0;
+    for (int c = 0; c < TEST_FRAME_CYCLES; c++) begin
+      spi_mosi = (c < 16) ? frame[15 - c] : 1'b0;
+      #10.0;
+      clk = 1'b1;
+      #20.0;
+      outputs[19 * c +: 19] = {spi_miso, out_clk, out_valid, out_data};
+      clk = 1'b0;
+      #10.0;
+      for (int p = 0; p < pulses; p++) begin
+        scan_en = 1'b1;
+        #5.0;
+        scan_en = 1'b0;
+        #5.0;
+      end
+    end
+    spi_mosi = 1'b0;
+  endtask
+
+  // Runs with clk stopped low, test_mode 1, scan_en 0 and rst_n high; leaves them so
+  task automatic check_scan_enable_pulses();
+    logic [TEST_FRAME_CYCLES*19-1:0] reference;
+    logic [TEST_FRAME_CYCLES*19-1:0] pulsed;
+    int regions [4];
+    int addresses [4];
+    int mismatches;
+    regions = '{REGION_COEF0, REGION_COEF1, REGION_SCHEDULE, REGION_REGISTERS};
+    addresses = '{4 * 9 + 1, 17, 255, REG_ID};
+    mismatches = 0;
+    foreach (regions[k]) begin
+      test_mode_session(regions[k], addresses[k], 0, reference);
+      if ($isunknown(reference))
+        fail($sformatf("test mode: an output is unknown in a read frame of region %0d", regions[k]));
+      for (int pulses = 1; pulses <= 4; pulses++) begin
+        test_mode_session(regions[k], addresses[k], pulses, pulsed);
+        for (int c = 0; c < TEST_FRAME_CYCLES; c++)
+          if (pulsed[19 * c +: 19] !== reference[19 * c +: 19]) begin
+            mismatches++;
+            if (mismatches <= 8)
+              fail($sformatf("test mode: with %0d scan_en pulses in each stopped clock phase, the outputs after rising edge %0d of a read of region %0d are %h, without them %h",
+                             pulses, c + 1, regions[k], pulsed[19 * c +: 19], reference[19 * c +: 19]));
+          end
+      end
+    end
+    $display("test mode: %0d read frames with scan_en pulses, %0d cycles differ", 16, mismatches);
+  endtask
+
   // RUN: SHIFT
   // Chain length that the out_clk check allows for; the chains of the final layout hold 614 to 617 flops
   localparam int SHIFT_FILL = 800;
@@ -1812,6 +2076,11 @@ module tb_kleve;
     queue_event(1, 8191, 0, record);
     wait_input_idle();
     drain_outputs();
+
+    // The last SPI reads of both coefficient memories leave known words on their outputs, which the
+    // memories hold while their clocks are stopped in test mode
+    mem_expect(REGION_COEF0, 4 * phase + 1, "before test mode");
+    mem_expect(REGION_COEF1, 17, "before test mode");
 
     // Into shift: rst_n low across the test_mode edge, scan_en with the clock stopped low
     output_check_on = 1'b0;
@@ -1882,6 +2151,9 @@ module tb_kleve;
     if (test_out_clk_changes < 32)
       fail($sformatf("out_clk changed %0d times in 64 capture cycles", test_out_clk_changes));
 
+    // Shifts of no cycles between capture cycles
+    check_scan_enable_pulses();
+
     // Back to func: rst_n low across the test_mode edge
     #20.0;
     rst_n = 1'b0;
@@ -1940,6 +2212,8 @@ module tb_kleve;
       "zones": run_zones();
       "events": run_events();
       "errors": run_errors();
+      "access": run_access();
+      "powerup": run_powerup();
       "resets": run_resets();
       "spi": run_spi();
       "shift": run_shift();
