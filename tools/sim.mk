@@ -64,3 +64,21 @@ define run_bench_copy
 	done; \
 	exit $$status
 endef
+
+# chip bench of a patched copy from random start values in Verilator: source folder, output folder, test,
+# seeds. Every seed runs, and the recipe fails if any of them fails.
+define run_bench_seeds
+	mkdir -p $2
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL -j 4 \
+	  --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top tb_kleve \
+	  -Mdir $2/obj -o tb $(SRAM_MODELS) tb/kit_cell_models.v \
+	  $$(python3 -c "import json;d=json.load(open('$1/design.json'));print(' '.join(d['files']+d['bench']['files']))") \
+	  > $2/build.log 2>&1 || { grep -m20 '%Error' $2/build.log; exit 1; }
+	status=0; \
+	for seed in $4; do \
+	  $(PIN) $2/obj/tb +verilator+seed+$$seed +verilator+rand+reset+2 +test=$3 +period_ns=7.272 \
+	    > $2/$3_$$seed.log 2>&1 && grep -qx 'BENCH PASS' $2/$3_$$seed.log && result=pass || { result=fail; status=1; }; \
+	  echo "seed $$seed $$result: $$(grep -m1 -E '^MISMATCH|Error' $2/$3_$$seed.log | cut -c1-160)"; \
+	done; \
+	exit $$status
+endef
