@@ -172,7 +172,7 @@ bench-fourstate: $(BENCH_FILES)
 
 function: $(BENCH_FILES) design.json signoff/kleve.toml signoff/kleve_common.toml
 	mkdir -p $(FLOW)/signoff
-	signoff run signoff/kleve.toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff/function \
+	signoff run signoff/kleve.toml --only lock,design,bench --out $(FLOW)/signoff/function \
 	  > $(FLOW)/signoff/function.log 2>&1 || { tail -30 $(FLOW)/signoff/function.log; exit 1; }
 	tail -1 $(FLOW)/signoff/function.log
 
@@ -425,12 +425,21 @@ $(LP_SRC)/design.json: $(LP_PATCHES) $(BENCH_FILES) tb/kit_cell_models.v design.
 	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < $$patch || exit 1; done
 	sed -i -e 's#"\(rtl\|model\|tb\)/#"$(LP_SRC)/\1/#' $@
 
-# The 2.0 copy's lock, design and bench, as CI runs them
+# The power-up run of the 2.0 copy from random start values, one run for each seed. It is a listed miss,
+# not in CI: the simulator applies an asynchronous reset only where its signal falls, and a reset that the
+# start values hold low from time 0 never falls, so some flops keep their start values through rst_n.
+POWERUP_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+.PHONY: powerup-random
+powerup-random: $(LP_SRC)/design.json
+	$(call run_bench_seeds,$(LP_SRC),$(LP)/powerup_random,powerup,$(POWERUP_SEEDS))
+
+# The 2.0 copy's lock, design, bench, coverage and mutants, as CI runs them; the mutant check runs on
+# the current release
 .PHONY: lp-function
 ci: lp-function
 lp-function: $(LP_SRC)/design.json signoff/kleve_low_power.toml
 	mkdir -p $(LP)/signoff
-	signoff run signoff/kleve_low_power.toml --only lock,design,bench -j 4 --out $(LP)/signoff/function \
+	signoff run signoff/kleve_low_power.toml --only lock,design,bench,coverage,mutants -j 4 --out $(LP)/signoff/function \
 	  > $(LP)/signoff/function.log 2>&1 || { tail -30 $(LP)/signoff/function.log; exit 1; }
 	tail -1 $(LP)/signoff/function.log
 
@@ -567,7 +576,7 @@ SIGNOFF_CONFIG := signoff/kleve_low_power.toml
 SIGNOFF_DESIGN := $(LP_SRC)/design.json
 SIGNOFF_NAME := kleve-low-power
 OWN_EXTRA := floorplan-final clock-gates
-EARLIER_DEFS := $(FLOW)/final/$(TOP).def
+EARLIER_DEFS := $(FLOW)/final/$(TOP).def $(LP)/spare/$(TOP).def
 endif
 
 .PHONY: views-1.0 signoff-1.0 views-1.1 signoff-1.1 views-1.2 signoff-1.2 views-1.3 signoff-1.3 check-release-defs releases
@@ -595,8 +604,9 @@ views-1.3:
 signoff-1.3:
 	$(MAKE) --no-print-directory signoff RELEASE=1.3
 
-# Releases 1.0 to 1.3 rebuilt from their sources and held to their signed-off DEFs
-RELEASE_DEF_FILES := $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def $(SPARE)/final/$(TOP).def $(METAL)/final/$(TOP).def
+# Releases 1.0 to 2.0 rebuilt from their sources and held to their signed-off DEFs
+RELEASE_DEF_FILES := $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def $(SPARE)/final/$(TOP).def $(METAL)/final/$(TOP).def \
+  $(LP)/spare/$(TOP).def
 releases: $(RELEASE_DEF_FILES)
 	$(MAKE) --no-print-directory check-release-defs EARLIER_DEFS="$(RELEASE_DEF_FILES)"
 
@@ -611,7 +621,7 @@ check-release-defs: $(EARLIER_DEFS)
 # The checksum file is written from the DEFs as built, at a release's sign-off.
 .PHONY: release-defs
 release-defs: $(RELEASE_DEF_FILES)
-	{ echo "# sha256sum of each release's final DEF (1.0, 1.1, 1.2, 1.3) as signed off; written by make release-defs"; \
+	{ echo "# sha256sum of each release's final DEF (1.0, 1.1, 1.2, 1.3, 2.0) as signed off; written by make release-defs"; \
 	  sha256sum $^; } > $(RELEASE_DEFS)
 
 # HAND-OFF VIEWS AND SIGN-OFF

@@ -16,3 +16,8 @@ endmodule
 module sg13g2_dlhrq_1 (output reg Q, input D, input GATE, input RESET_B);
   always @(D or GATE or RESET_B) if (!RESET_B) Q = 1'b0; else if (GATE) Q = D;
 endmodule
+module sg13g2_slgcp_1 (output GCLK, input CLK, input GATE, input SCE);
+  reg enable;
+  always @(CLK or GATE or SCE) if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
