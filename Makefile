@@ -425,6 +425,35 @@ $(LP_SRC)/design.json: $(LP_PATCHES) $(BENCH_FILES) tb/kit_cell_models.v design.
 	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < $$patch || exit 1; done
 	sed -i -e 's#"\(rtl\|model\|tb\)/#"$(LP_SRC)/\1/#' $@
 
+# Each new bench check fails on a copy of the 2.0 RTL with the fault that it aims at: the access run on
+# an abort mark put off by a pair and on coefficient memories that answer schedule accesses, and the
+# shift run on group 1's shift clock inverted.
+BENCH_BAD_CASES := abort_write_deferred:in_capture:access coefficient_port_takes_schedule:coef_fetch:access \
+  group1_shift_clock_inverted:kleve_core:shift
+.PHONY: bench-bad
+ci: bench-bad
+bench-bad: $(LP_SRC)/design.json $(foreach case,$(BENCH_BAD_CASES),tests/cases/$(word 1,$(subst :, ,$(case))).sed)
+	rm -rf $(LP)/bench_bad
+	for case in $(BENCH_BAD_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; test=$${rest#*:}; \
+	  mkdir -p $(LP)/bench_bad/$$name; cp -r $(LP_SRC) $(LP)/bench_bad/$$name/src; \
+	  sed -f tests/cases/$$name.sed $(LP_SRC)/rtl/$$file.sv > $(LP)/bench_bad/$$name/src/rtl/$$file.sv; \
+	  ! cmp -s $(LP_SRC)/rtl/$$file.sv $(LP)/bench_bad/$$name/src/rtl/$$file.sv || exit 1; \
+	  sed -i -e 's#"$(LP_SRC)/#"$(LP)/bench_bad/'$$name'/src/#' $(LP)/bench_bad/$$name/src/design.json; \
+	done
+	for case in $(BENCH_BAD_CASES); do \
+	  name=$${case%%:*}; test=$${case##*:}; \
+	  ( ! $(MAKE) --no-print-directory bench-copy BENCH_COPY_SRC=$(LP)/bench_bad/$$name/src \
+	      BENCH_COPY_OUT=$(LP)/bench_bad/$$name/out BENCH_COPY_TESTS=$$test > $(LP)/bench_bad/$$name/run.log 2>&1 \
+	    && grep -q "^BENCH FAIL $$test" $(LP)/bench_bad/$$name/run.log && echo "$$name: $$test failed as it should" \
+	    || { echo "$$name: $$test did not fail"; exit 1; } ) & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+
+.PHONY: bench-copy
+bench-copy:
+	$(call run_bench_copy,$(BENCH_COPY_SRC),$(BENCH_COPY_OUT),$(BENCH_COPY_TESTS))
+
 # The power-up run of the 2.0 copy from random start values, one run for each seed. It is a listed miss,
 # not in CI: the simulator applies an asynchronous reset only where its signal falls, and a reset that the
 # start values hold low from time 0 never falls, so some flops keep their start values through rst_n.
