@@ -296,15 +296,18 @@ metal-function: $(METAL_SRC)/design.json signoff/kleve_metal.toml
 # A rejection is recorded only while REJECT_ZONE is empty, or in the cycle of a write to it. metal-unit-bad
 # passes only when the unit bench fails in both simulators on a copy in which a held rejection is
 # overwritten in the cycle of any register write, and metal-bench-bad only when the chip bench's zones
-# run fails on a copy that keeps the latest rejection, as revision 2 does.
+# run fails on a copy that keeps the latest rejection, as revision 2 does. In the zones run,
+# metal-bench-held-bad needs the held sweep to fail on the first of these copies, but not at its step after
+# the rejection's cycle, and metal-bench-unread-bad needs the rejections with no read between them to fail
+# on a copy that keeps the latest rejection until REJECT_ZONE is read.
 METAL_UNIT_SRC ?= $(METAL_SRC)
 METAL_UNIT_OUT ?= $(METAL)/unit
 METAL_BENCH_SRC ?= $(METAL_SRC)
 METAL_BENCH_OUT ?= $(METAL)/bench
 METAL_BENCH_TESTS ?= zones
 
-.PHONY: metal-bench metal-bench-bad
-ci: metal-function metal-unit metal-unit-bad metal-bench-bad
+.PHONY: metal-bench metal-bench-bad metal-bench-held-bad metal-bench-unread-bad
+ci: metal-function metal-unit metal-unit-bad metal-bench-bad metal-bench-held-bad metal-bench-unread-bad
 
 metal-unit: $(METAL_SRC)/design.json
 	$(call run_unit_bench,$(METAL_UNIT_SRC),$(METAL_UNIT_OUT))
@@ -335,6 +338,29 @@ metal-bench-bad: $(METAL_SRC)/design.json tests/cases/reject_latest_kept.patch
 	grep -E '^MISMATCH zones at .* register 0x0b after rejection [12] of the sequence: expected 00000202' $(METAL)/bench_bad/run.log
 	grep -E '^MISMATCH zones at .* register 0x0b after rejection 4 of the sequence: expected 00000301' $(METAL)/bench_bad/run.log
 	grep '^BENCH FAIL zones' $(METAL)/bench_bad/run.log
+
+# zones run of the revision 3 copy with a case patch: patch, output folder
+define run_bench_case
+	rm -rf $2
+	mkdir -p $2
+	cp -r $(METAL_SRC) $2/src
+	patch -s -p1 -d $2/src < $1
+	sed -i -e 's#"$(METAL_SRC)/#"$2/src/#' $2/src/design.json
+	! $(MAKE) --no-print-directory metal-bench METAL_BENCH_SRC=$2/src METAL_BENCH_OUT=$2 > $2/run.log 2>&1
+endef
+
+metal-bench-held-bad: $(METAL_SRC)/design.json tests/cases/reject_held_overwritten.patch
+	$(call run_bench_case,tests/cases/reject_held_overwritten.patch,$(METAL)/bench_held_bad)
+	grep -E '^MISMATCH zones at .* register 0x0b after rejection 00000301 over 00000101, with a write to START_PHASE3 at sweep step [0-9]+ .*: expected 00000101' \
+	  $(METAL)/bench_held_bad/run.log
+	! grep -E 'at sweep step ([0-9]+) \(cleared from \1\)' $(METAL)/bench_held_bad/run.log
+	grep '^BENCH FAIL zones' $(METAL)/bench_held_bad/run.log
+
+metal-bench-unread-bad: $(METAL_SRC)/design.json tests/cases/reject_kept_until_read.patch
+	$(call run_bench_case,tests/cases/reject_kept_until_read.patch,$(METAL)/bench_unread_bad)
+	grep -E '^MISMATCH zones at .* register 0x0b after three rejections with no read between them: expected 00000202' \
+	  $(METAL)/bench_unread_bad/run.log
+	grep '^BENCH FAIL zones' $(METAL)/bench_unread_bad/run.log
 
 # SPARE CELLS
 # Release 1.2 is release 1.1's final database with spare cells in the base layers. Its function
@@ -950,7 +976,7 @@ gds-diff-bad: scripts/gds_layer_diff.py tests/cases/gds_cell_moved.py
 # LANDING SUMMARY
 # Reached only when every step of ci has passed, since make stops at the first failure.
 CI_STEPS := lp-stitch check-floorplan check-chain-ends check-pin-table equiv early power-equiv power-equiv-bad function bench-fourstate eco-function \
-  eco-unit eco-unit-bad metal-function metal-unit metal-unit-bad metal-bench-bad lp-function
+  eco-unit eco-unit-bad metal-function metal-unit metal-unit-bad metal-bench-bad metal-bench-held-bad metal-bench-unread-bad lp-function bench-bad
 ci:
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -311,7 +311,7 @@ for an event that ends between the two depths, and the RTL of both revisions rej
        not greater than the running zone's (cause 2), entry 2 with code 7 and a start that is not greater
        (cause 1), an invalid entry 0 (0x100), and entry 5 of the rounding event (cause 2). Three events with different rejections leave the
        last; a write to ``STATUS`` does not clear it, writes of 0xFFFFFFFF, 0x3FF and 0 do; an event without a
-       rejection leaves the old value, or 0 after a clear. Then the same-cycle sweep below.
+       rejection leaves the old value, or 0 after a clear. Then the same-cycle sweep and the held sweep below.
    * - ``errors``
      - An abort right behind the event-start group with entry 1 rejected for its code (``STATUS`` 0x3,
        ``REJECT_ZONE`` 0x101), and the in-flight sweep below.
@@ -335,6 +335,11 @@ step starts late or out of phase.
   each step. Each sweep must keep the rejection at step 0, show it cleared by step 11, change once, and change at
   the same step as the other. The check rests on the rule of ``STATUS``, where an event in the cycle of its bit's
   clearing write leaves the bit set. Both sweeps change at step 8 in Verilator and in the four-state simulator.
+* Held rejection against another write (``zones``): before each step a clear and an event with entry 1 at code 6
+  load 0x101 (A), and ``STATUS`` is cleared. Entry 1 is then moved off the grid at depth 18 (B, 0x301), and the
+  last bit of a write to ``START_PHASE3`` with its own value is swept as above, over the steps from four below the
+  same-cycle sweep's first cleared step up to it (steps 4 to 8). ``REJECT_ZONE`` must read 0x301 and ``STATUS`` 2
+  at every step. Each step takes two trials, about 36 us.
 * Candidate in flight (``errors``): entry 1 has code 5 and is read when zone 0 begins. Twelve steps of 3.5 ns move
   the input soft reset across a lone event-start group. Every event that ``EVENT_COUNT`` counts must leave
   ``STATUS`` 2 and ``REJECT_ZONE`` 0x101, and one that it does not count must leave both at 0; step 0 must not be
@@ -477,7 +482,8 @@ bench takes the new ``ID`` from it. The eight runs stay as they are, with these 
        comes before the invalid entry 0, so 0x100 is still seen, and 0x100 is then kept through the rounding event.
        The sequence of five events reads the register after each: three rejections without a clear read 0x202 each
        time, a clear written with data 0x202 reads 0, and two more rejections read 0x301 twice. ``STATUS`` reads 2
-       after each and is cleared each time.
+       after each and is cleared each time. The first three events are then repeated after a clear with no read
+       between them, and a single read must give 0x202. The held sweep must read 0x101 at every step.
    * - ``spi``, ``workload``, ``shift``
      - The new ``ID``.
 
@@ -490,7 +496,7 @@ and kept against a later one, with held causes 1, 2 and 3; and the datapath soft
 the register at 0 while set, and lets the next rejection in. That makes 120 trials. ``make metal-unit`` runs it in
 Verilator and the four-state simulator.
 
-Bad inputs, both in CI:
+Bad inputs, all in CI:
 
 * ``tests/cases/reject_latest_kept.patch`` goes back to revision 2's rule and keeps the new ``ID``. ``make
   metal-bench-bad`` runs the ``zones`` run on it in Verilator and passes only when it fails on the register after
@@ -498,7 +504,12 @@ Bad inputs, both in CI:
   120 trials in both simulators).
 * ``tests/cases/reject_held_overwritten.patch`` lets a rejection overwrite a held one when it comes in the cycle of a
   write to any register. ``make metal-unit-bad`` passes only when both simulators report it for a write to
-  ``STATUS``: 8 mismatches in 120 trials. Every run of the chip bench passes on it.
+  ``STATUS``: 8 mismatches in 120 trials. ``make metal-bench-held-bad`` runs ``zones`` on it and passes only when
+  the held sweep fails, but not at its step after the rejection's cycle. It fails at steps 5, 6 and 7 alone (3
+  mismatches), the steps that the probe placed in the rejection's cycle.
+* ``tests/cases/reject_kept_until_read.patch`` lets later rejections replace a held one until ``REJECT_ZONE`` is
+  read. ``make metal-bench-unread-bad`` runs ``zones`` on it and passes only when the single read after the
+  three rejections with no read between them fails.
 
 Two more bad copies were tried once by hand and are not kept as cases: the clearing write wins over a same-cycle
 rejection when one is held (the unit bench fails with 8 mismatches, and so does ``zones``, whose sweep then clears
@@ -512,14 +523,12 @@ register bank were caught.
 
 Known weaknesses of the revision 3 bench:
 
-* The chip bench passes the narrow bad input above, since it never puts a rejection into the cycle of a write to
-  another register while a rejection is held. Only the unit bench covers that.
+* The held sweep covers one other register (``START_PHASE3``) and one pair of rejections, and finds the
+  rejection's cycle through the same-cycle sweep's step, so it relies on that sweep passing first.
 * The clearing sweep of ``zones`` starts with ``REJECT_ZONE`` empty and holds 0x301 at every later step, so it cannot
   tell a rejection recorded in the write's cycle from one simply kept. It does see a clearing write that wins when
   a rejection is held, through its comparison with ``STATUS``.
 * One event rejects at most one entry, so the first-rejection rule shows at the pins only across events.
-* Revision 2's sequence read nothing between its three events; the revision 3 sequence reads the register after each,
-  so a run of rejections with no read between them is no longer made. Reads have no side effect in the specification.
 * The bench sets the expected value when an event is queued, not when the rejection comes. That holds because every
   check and clear waits until the input is idle.
 * The unit bench does not apply ``rst_n`` to a held rejection, holds only cause 2 in the same-cycle trials, and

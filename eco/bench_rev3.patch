@@ -46,7 +46,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
  
    localparam int REGION_REGISTERS = 0;
    localparam int REGION_SCHEDULE = 1;
-@@ -1010,6 +1009,7 @@
+@@ -1011,6 +1010,7 @@
      wait_input_idle();
      #2000.0;
      reg_expect(REG_STATUS, 32'h2, '1, "after an invalid code");
@@ -54,7 +54,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
      reject_zone_expect("after an invalid code that followed an off-grid entry");
      reg_write(REG_STATUS, 32'h2);
      reg_write(REG_REJECT_ZONE, 32'hFFFF_FFFF);
-@@ -1065,6 +1065,7 @@
+@@ -1066,6 +1066,7 @@
      reg_expect(REG_STATUS, 32'h2, '1, "after an invalid entry that starts before the running zone");
      reject_zone_expect("after an invalid entry that starts before the running zone");
      reg_write(REG_STATUS, 32'h2);
@@ -62,7 +62,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
  
      // Entry 0 with an invalid code: no window opens
      mem_write(REGION_SCHEDULE, 0, schedule_entry(0, increment_a, 6, phase_a, 0, 8));
-@@ -1233,6 +1234,7 @@
+@@ -1235,6 +1236,7 @@
      wait_input_idle();
      drain_outputs();
      reg_expect(REG_STATUS, 32'h2, '1, "after the rounding event");
@@ -70,13 +70,15 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
      reject_zone_expect("after the rounding event, over an invalid entry 0");
      reg_write(REG_STATUS, 32'h2);
    endtask
-@@ -1272,34 +1274,43 @@
+@@ -1274,33 +1276,64 @@
      drain_outputs();
    endtask
  
 -  // Three events with a rejection each and no read between them; REJECT_ZONE keeps the last
 +  // Three events with a rejection each and no clear of REJECT_ZONE between them, then two more after a
 +  // clear. REJECT_ZONE must keep the first of each run while every event sets STATUS.zone_reject again.
++  // The first three are then repeated after a clear with no read between them, so that a read of
++  // REJECT_ZONE cannot be what keeps the first.
    task automatic run_reject_sequence(input int phase);
      expected_event record;
 -    int entries [3];
@@ -116,15 +118,32 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
 +      reg_expect(REG_REJECT_ZONE, held[k], '1, $sformatf("after rejection %0d of the sequence", k));
 +      reject_zone_expect($sformatf("after rejection %0d of the sequence", k));
 +      reg_write(REG_STATUS, 32'h2);
++    end
++
++    // No read between rejections
++    reg_write(REG_REJECT_ZONE, 32'h0);
++    for (int k = 0; k < 3; k++) begin
++      if (k == 1)
++        mem_write(REGION_SCHEDULE, 1, schedule_entry(16, 32'h0765_4321, 6, phase, 0, 8));
++      if (k == 2)
++        mem_write(REGION_SCHEDULE, 1, schedule_entry(18, 32'h0765_4321, 0, phase, 0, 8));
++      settle_configuration();
++      queue_event(30, 8191, 0, record);
++      if (record.reject_entry != entries[k] || record.reject_cause != causes[k])
++        fail($sformatf("model: event %0d of the unread sequence rejects entry %0d cause %0d, expected %0d and %0d",
++                       k, record.reject_entry, record.reject_cause, entries[k], causes[k]));
++      wait_input_idle();
      end
--    #1000.0;
+     #1000.0;
 -    reg_expect(REG_REJECT_ZONE, 32'h0000_0301, '1, "after three rejections");
 -    reject_zone_expect("after three rejections");
--    reg_write(REG_STATUS, 32'h2);
++    reg_expect(REG_STATUS, 32'h2, '1, "after three rejections with no read between them");
++    reg_expect(REG_REJECT_ZONE, 32'h0000_0202, '1, "after three rejections with no read between them");
++    reject_zone_expect("after three rejections with no read between them");
+     reg_write(REG_STATUS, 32'h2);
    endtask
  
-   // ALIGNED TRIALS
-@@ -1409,7 +1420,8 @@
+@@ -1411,7 +1444,8 @@
    // status event in the cycle of its bit's clearing write leaves the bit set. Both registers take the
    // rejection in the same cycle, so both sweeps must change from kept to cleared at the same step. With a
    // step below one core period, a step between the first (kept) and the last (cleared) puts the write into
@@ -134,6 +153,25 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
    localparam int SWEEP_DEPTH = 18;
    localparam int SWEEP_STEPS = 12;
    localparam realtime SWEEP_FIRST = 36.5;
+@@ -1502,7 +1536,8 @@
+   // frame timing. The write carries the value already held, so it changes nothing but the cycle it lands in.
+   // The clearing sweep's last kept step put its write into the rejection's own cycle and at most three steps
+   // share a cycle, so the steps from HELD_STEPS_BEFORE below the first cleared step up to it run from the
+-  // cycle before B's to the cycle after. Revision 2 records every rejection, so B must be read at each step.
++  // cycle before B's to the cycle after. Revision 3 keeps the first rejection since a clear, so A must be read
++  // at each step.
+   localparam int HELD_STEPS_BEFORE = 4;
+ 
+   task automatic run_reject_held_sweep(input int phase, input int clear_step);
+@@ -1519,7 +1554,7 @@
+     reg_write(REG_ZONES, 2);
+     held = {22'h0, 2'(CAUSE_CODE), 8'd1};
+     rejection = {22'h0, 2'(CAUSE_WINDOW), 8'd1};
+-    expected = rejection;
++    expected = held;
+     first_step = (clear_step > HELD_STEPS_BEFORE) ? clear_step - HELD_STEPS_BEFORE : 0;
+     last_step = (clear_step < SWEEP_STEPS) ? clear_step : SWEEP_STEPS - 1;
+ 
 diff -ruN a/tb/unit/tb_reg_bank_clear.sv b/tb/unit/tb_reg_bank_clear.sv
 --- a/tb/unit/tb_reg_bank_clear.sv
 +++ b/tb/unit/tb_reg_bank_clear.sv
