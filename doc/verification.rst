@@ -69,8 +69,9 @@ views were written, in Verilator with the zero-delay cell models of the scan shi
 Runs
 ----
 
-Simulated times are those of the current runs. All seven runs together take 1.5 s of wall time in the sign-off
-Verilator build (11 s unoptimized), against the 40 s budget.
+Simulated times are those of the current runs. The eight runs of revision 1 took 1.5 s of wall time in the sign-off
+Verilator build before ``access`` was added (11 s unoptimized), against the 40 s budget; the nine runs of the 2.0 copy
+take 53 s unoptimized, side by side in one batch.
 
 .. list-table::
    :header-rows: 1
@@ -137,17 +138,31 @@ Verilator build (11 s unoptimized), against the 40 s budget.
        whose bits from the 128th on form a second write command, which must be ignored.
      - R7
      - 342 us
+   * - ``access``
+     - Distinct words at the same eight addresses of the schedule and both coefficient memories and in the six
+       writable registers, read back with the region changing at every frame and a register read between the
+       memories. Then each kind of access right after each other kind, with 50 ns between frames. While the
+       datapath soft reset is set, memory reads return 0, memory writes are dropped and registers are read and
+       written. A malformed second pair followed at once by an event start, which must be admitted, and an event
+       start whose second pair is a group start. ``rst_n`` in mid-event with ``clk`` slowed to 400 ns, so that the
+       FIFO is full and both pointers are away from zero, held for nine slow cycles and released while ``clk`` is
+       still slow, then an event that must pass whole.
+     - none
+     - 635 us
    * - ``shift``
      - A short event, then ``test_mode`` and ``scan_en`` at 1 with ``clk`` at 40 ns for 1,100 cycles of alternating
        data on ``in_data[7:0]`` and ``spi_cs_n`` high, entered and left with ``rst_n`` low across ``test_mode`` and
        the clock stopped low for ``scan_en``. Then capture: ``scan_en`` at 0, ``rst_n`` pulsed to clear what the
-       chains left, and 64 cycles at 40 ns. The test mode checks above apply to both. Afterwards every configured
-       memory word is read back and an event runs again. Prints ``shift_start_ns`` and ``shift_end_ns`` for the
-       shift power window.
+       chains left, and 64 cycles at 40 ns. The test mode checks above apply to both. Then shifts of no cycles:
+       SPI read frames clocked by hand in capture (in test mode the SPI port runs on ``clk``, one bit per edge,
+       and its frame starts at ``rst_n``), of both coefficient memories, the schedule and ``ID``, each once
+       plainly and once with one to four ``scan_en`` pulses in every stopped low phase of ``clk``. Every output
+       after every edge must be the same in both. Afterwards every configured memory word is read back and an
+       event runs again. Prints ``shift_start_ns`` and ``shift_end_ns`` for the shift power window.
      - R6
-     - 132 us
+     - 263 us
    * - spare
-     - Five slots remain.
+     - Three slots remain (the revision 2 and 3 copies add ``schedule``).
      -
      -
 
