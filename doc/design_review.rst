@@ -443,8 +443,10 @@ findings and what became of them:
        none, though they use the same kind of synchronized reset.
      - The plan and verification plan now say what was seen: the bench read wrong reset values of ``ZONES`` and
        ``IDLE_FLUSH`` without the term, and the other units' gated registers load before their values reach a pin.
-       A bench run from random power-up values on the 2.0 copy is listed as not run.
-     - bench on the 2.0 copy (CI ``lp-function``, run 021)
+       ``make powerup-random`` runs the bench's ``powerup`` run on the 2.0 copy from random start values; 8 of 16
+       seeds fail, where the simulator's edge-only reset or the RTL's assertions meet random values (verification
+       plan, section Power-up from random values). Listed as a miss.
+     - bench on the 2.0 copy (CI ``lp-function``, run 021); ``make powerup-random``, open
    * - P9
      - low
      - Margins eroded against release 1.3: insertion at slow 3.13 ns (2.70), output port setup at slow 1.55 ns
@@ -458,3 +460,22 @@ findings and what became of them:
      - ``make power-equiv`` runs a second job with ``test_mode`` at 1 and ``scan_en`` at 0; both pass. A capture
        job on a netlist with one MAC gate's enable tied high ended with no answer after 1,205 s.
      - CI ``power-equiv``
+   * - P11
+     - high
+     - The mutant score of the 2.0 copy's draw is 83.3% against 85%. Besides the three survivors that earlier draws
+       also had (the FIFO read-side reset select, the abort mark's data, the read pointer synchronizer's first
+       stage), group 1's shift clock inverted (14) and the read data multiplexer's coefficient condition stuck at 1
+       (19) survive, and in the control draw the register bank's response load against the execute state (94).
+     - The ``shift`` run clocks SPI read frames in capture with and without ``scan_en`` pulses while ``clk`` is
+       stopped, which catches 14. The ``access`` run reads back every region after every other, each access kind
+       after each other, a write abort with an event start behind it and ``rst_n`` with both FIFO pointers away
+       from zero. 19 is exactly equivalent, and 0, 5, 17 and 94 change nothing that a pin can show (verification
+       plan, section Mutants of release 2.0).
+     - sign-off ``mutants``, run 023; ``make bench-bad``
+   * - P12
+     - medium
+     - The chip bench passes a held rejection that is overwritten in the cycle of a write to another register, and
+       revision 3's sequence lost revision 2's case of rejections with no read between them.
+     - The ``zones`` run of revisions 2 and 3 sweeps a write to ``START_PHASE3`` across a rejection's cycle while
+       another rejection is held, and revision 3 repeats three rejections with no read between them.
+     - ``make metal-bench-held-bad``, ``make metal-bench-unread-bad`` (CI)

@@ -555,9 +555,10 @@ Release 2.0
 -----------
 
 Release 2.0 implements revision 3, so its function is checked by the locked model and bench of revision 3, run on
-the 2.0 copy under ``build/lp/src`` (the revision 3 copy with ``eco/rtl_power.patch`` on top). CI runs the bench on it
-(``make lp-function``), and the whole sign-off runs the bench, coverage and mutants on it. The bench was not changed
-for 2.0, and no run was added: the gates change no value at the pins.
+the 2.0 copy under ``build/lp/src`` (the revision 3 copy with ``eco/rtl_power.patch`` on top). CI runs the bench,
+coverage and mutants on it (``make lp-function``), as does the whole sign-off. The gates change no value at the pins,
+so the first sign-off of 2.0 ran the bench of revision 3 unchanged. Its mutant score fell short (see Mutants of
+release 2.0), and the bench then gained the ``access`` run and the shifts of no cycles in ``shift``.
 
 The patch is held to revision 3 by equivalence rather than by the bench alone:
 
@@ -597,6 +598,106 @@ Known weaknesses of the release 2.0 checks:
   no answer rather than a difference.
 * The proofs cover functional and capture mode. In shift every gate is open by ``SCE``, which the own check and the
   scan shift run cover; capture with gates is not simulated.
+
+Mutants of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The draw follows the RTL, so the 2.0 copy draws other mutants than revision 3. With the bench of revision 3, runs
+021 and 022 caught 25 of 30 (83.3%, against 85%), with one more replaced as proved equivalent, and 19 of 20 of the
+control draw. The survivors, and what became of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 48 20
+
+   * - Mutant
+     - Place and change
+     - Reason or test
+     - Result
+   * - 14
+     - ``u_group_mux1``, shift clock input inverted
+     - Only the shift clock of group 1 changes. On the RTL there are no chains, and in shift the functional logic
+       runs as in capture, so no earlier run saw it. The specification clocks every flop on rising ``clk`` edges in
+       test mode and lets ``scan_en`` change only while ``clk`` is low and stopped, so a ``scan_en`` pulse there
+       must change no flop. The ``shift`` run now compares SPI read frames clocked in capture with and without such
+       pulses. With the mutant, group 1 takes an edge at each pulse, the coefficient port answers early, and the
+       frames differ.
+     - caught by ``shift`` (sign-off's own mutated model, and ``make bench-bad``)
+   * - 19
+     - ``datapath``, read data multiplexer, condition ``coef_done`` stuck at 1
+     - Exactly equivalent. The register bank takes ``mem_rdata`` only when ``mem_done`` is high, and ``mem_done`` is
+       ``schedule_done`` or ``coef_done``. With ``schedule_done`` the schedule's word is taken first either way,
+       and otherwise ``coef_done`` is high, so both choose the coefficient word. The ``access`` run reads every
+       region after every other, which a fault in the region decode does not pass (``make bench-bad``).
+     - survives; sign-off's proof ends undecided at its frame limit
+   * - 0
+     - ``reset_mux``, select of the FIFO read-side reset synchronizer stuck at 1
+     - See Mutants above. The ``access`` run now releases ``rst_n`` with ``clk`` at 400 ns and the FIFO full, and
+       passes with the mutant, since the input queue is empty then.
+     - survives
+   * - 5
+     - ``in_capture``, one bit of the abort mark's data inverted
+     - See Mutants above. The ``access`` run writes an abort mark in place of a second pair with an event start
+       right behind it and passes with the mutant: the read side drops the orphan first pair and reads no data from
+       the mark.
+     - survives
+   * - 17
+     - ``sync_2ff``, first stage of the read pointer synchronizer never reset
+     - See Mutants above. The ``access`` run resets with both FIFO pointers away from zero and passes with the
+       mutant, since the stage takes the read pointer (0 in reset) at each ``in_clk`` edge.
+     - survives
+   * - 94 (control)
+     - ``reg_bank``, ``ACCESS_EXECUTE`` in the ``response_load`` condition, bit 0 inverted (compared with
+       ``ACCESS_IDLE``)
+     - The response then also loads in the execute state when ``mem_done`` is high, with 0 for a memory region. A
+       memory request is raised only on leaving the execute state and ends with its answer, so ``mem_done`` is
+       never high there. The ``access`` run puts each kind of access behind each other kind and passes with it.
+     - survives; the control draw passes with 19 of 20
+
+The survivor of release 1.3's draw, bit 7 of the Q product in ``output_stage``, is drawn on the 2.0 copy too and
+proved equivalent by sign-off. Each new check was seen failing on a 2.0 copy with the fault it aims at, and ``make
+bench-bad`` (in CI) repeats that: the ``access`` run fails when the abort mark is put off by a pair
+(``tests/cases/abort_write_deferred.sed``) and when the coefficient memories also answer schedule accesses
+(``tests/cases/coefficient_port_takes_schedule.sed``), and the ``shift`` run fails with group 1's shift clock inverted
+(``tests/cases/group1_shift_clock_inverted.sed``). ``errors`` passes on the first copy, and ``spi``, ``zones`` and
+``workload`` pass on the second; the other runs were not tried on them. A copy whose register bank serves memory
+accesses while the datapath soft reset is set fails ``access`` and ``resets`` alike.
+
+Weaknesses of the new checks:
+
+* The shifts of no cycles see a wrong shift clock only where an extra edge changes an SPI read frame in capture. That
+  holds for group 1, whose coefficient port answers the frame, and was seen for it alone; the same fault on groups 0,
+  2 and 3 was not tried.
+* The ``access`` run's region read-back cannot see mutant 19 or any other change that only acts when no memory
+  answers.
+* Mutants 0, 5, 17 and 94 are left to the reasoning above; no proof of our own backs it.
+
+The scan pattern through every chain, each bit checked at the cycle the stagger gives it, is not a bench run: the
+RTL has no chains. The scan shift simulation of the final netlist (``make scan-shift``, below) makes that check.
+
+Power-up from random values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``powerup`` run takes ``rst_n`` low from the start, checks the outputs at its end and every register's reset
+value, and runs an event. ``make powerup-random`` runs it on the 2.0 copy from random start values for every flop,
+memory word and bench variable, once for each of 16 seeds. It is a listed miss and is not in the bench list or CI:
+8 of the 16 seeds fail, all for reasons of the simulator rather than the design.
+
+* Seeds 6, 10 and 13: an assertion of the datapath's latency or of the coefficient reads fails at the first
+  ``clk`` edge, 5 ns in. The assertions take the random values of the cycle before the reset has acted.
+* Seeds 11, 14 and 15: ``out_valid`` and ``out_data`` are not 0 at the end of the 150 ns reset. The simulator takes
+  an asynchronous reset only where its signal falls. The framer's reset is synchronized from ``rst_n``, and when
+  it starts low it never falls.
+* Seeds 1 and 16 (2.0 copy alone; release 1.0's RTL passes them): ``STATUS.abort`` and ``ABORT_COUNT`` are set after
+  reset, or an event loses its rows. The likely cause, not traced further, is the FIFO read pointer. It sits behind a
+  clock gate whose enable holds no reset term, so when its synchronized reset starts low, the pointer keeps its
+  random value and the FIFO appears to hold entries.
+
+In silicon these resets are levels and clear every flop. An earlier form of the run, with ``rst_n`` high at the
+start for 2 us of random input and then the shortest ``rst_n``, also failed on some seeds, with the same assertions
+and the SPI frame logic's random start values. The SPI frame logic needs an empty frame after
+reset for the same reason, so the run sends one, where silicon needs none. Gate-level runs from three random starts
+and from all ones are sign-off's ``gatesim`` check, on the synthesized and the final netlist.
 
 Own checks
 ----------
