@@ -263,6 +263,17 @@ extraction; the others are the sign-off's.
      - 648,973
      - 72 clock gates over 2,805 flops, 1,022 spare cells, 38,028 placed
      - 022-low-power-signoff
+   * - 023
+     - 3c20d44
+     - make signoff's targets of release 2.0 in a clean clone with the new bench tests, SIGNOFF PASS (mutants 86.7%); power 73.18 mW; make releases 1.0 to 2.0 equal to their checksums
+     - 0.627
+     - 0
+     - 0.100
+     - 0
+     - 0
+     - 648,973
+     - layout of run 022 (DEF checksum equal)
+     - 023-low-power-signoff
 
 ``release_defs.sha256`` holds the checksums of the releases' final DEFs, written by ``make release-defs`` and
 compared by ``make check-release-defs``.

@@ -36,8 +36,8 @@ kleve-eco,synth_cells,34825
 kleve-eco,timed_endpoints,32905
 kleve-eco,wire_length_um,2.1477e+06
 kleve-low-power,bench_line_msps,25
-kleve-low-power,bench_shift_end_ns,81019
-kleve-low-power,bench_shift_start_ns,36979
+kleve-low-power,bench_shift_end_ns,89985.4
+kleve-low-power,bench_shift_start_ns,45945.4
 kleve-low-power,bench_workload_end_ns,87413.1
 kleve-low-power,bench_workload_start_ns,39413.1
 kleve-low-power,cell_area_um2,648973
