@@ -69,9 +69,9 @@ views were written, in Verilator with the zero-delay cell models of the scan shi
 Runs
 ----
 
-Simulated times are those of the current runs. The eight runs of revision 1 took 1.5 s of wall time in the sign-off
-Verilator build before ``access`` was added (11 s unoptimized), against the 40 s budget; the nine runs of the 2.0 copy
-take 53 s unoptimized, side by side in one batch.
+Simulated times are those of the current runs. The seven runs of revision 1 took 1.5 s of wall time in the sign-off
+Verilator build before ``access`` was added (11 s unoptimized), against the 40 s budget. The nine runs of the 2.0
+copy take 10.1 s in sign-off's build (run 023).
 
 .. list-table::
    :header-rows: 1
