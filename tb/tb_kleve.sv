@@ -1806,7 +1806,6 @@ module tb_kleve;
     int writable [6];
     logic [31:0] values [6];
     int phase;
-    realtime released;
 
     power_up();
 
@@ -1921,7 +1920,6 @@ module tb_kleve;
     // clock does
     #3599.0;
     rst_n = 1'b1;
-    released = $realtime;
     clear_input_queue();
     #2000.0;
     clk_period = period_ns;
@@ -1947,10 +1945,10 @@ module tb_kleve;
   endtask
 
   // RUN: POWER-UP
-  // The run is given random start values for every flop, memory word and bench variable (its entry in
-  // the design file asks the simulator for them). rst_n is low from the start, as at power-up, and the
-  // outputs must be at 0 at its end; every register must then read its reset value, and an event must
-  // pass whole.
+  // Meant to start from random values of every flop, memory word and bench variable, which make
+  // powerup-random asks the simulator for; it is not in the design file's run list. rst_n is low from the
+  // start, as at power-up, and the outputs must be at 0 at its end; every register must then read its
+  // reset value, and an event must pass whole.
   task automatic run_powerup();
     expected_event record;
     int phase;
@@ -2032,15 +2030,18 @@ module tb_kleve;
     int regions [4];
     int addresses [4];
     int mismatches;
+    int frames;
     regions = '{REGION_COEF0, REGION_COEF1, REGION_SCHEDULE, REGION_REGISTERS};
     addresses = '{4 * 9 + 1, 17, 255, REG_ID};
     mismatches = 0;
+    frames = 0;
     foreach (regions[k]) begin
       test_mode_session(regions[k], addresses[k], 0, reference);
       if ($isunknown(reference))
         fail($sformatf("test mode: an output is unknown in a read frame of region %0d", regions[k]));
       for (int pulses = 1; pulses <= 4; pulses++) begin
         test_mode_session(regions[k], addresses[k], pulses, pulsed);
+        frames++;
         for (int c = 0; c < TEST_FRAME_CYCLES; c++)
           if (pulsed[19 * c +: 19] !== reference[19 * c +: 19]) begin
             mismatches++;
@@ -2050,7 +2051,7 @@ module tb_kleve;
           end
       end
     end
-    $display("test mode: %0d read frames with scan_en pulses, %0d cycles differ", 16, mismatches);
+    $display("test mode: %0d read frames with scan_en pulses, %0d cycles differ", frames, mismatches);
   endtask
 
   // RUN: SHIFT

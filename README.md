@@ -39,6 +39,10 @@ draw at 19 of 20. The shift power variant, the IR maps, the power breakdown, eve
 metal fill passed again. `signoff run --release` was started on the same build from the working checkout, beside the lock, and had passed its first seven checks (lock and `frozen` among them) but not finished when this status was written, so no release run is recorded. `make releases` in a clean
 clone of 32a758e rebuilt the DEFs of releases 1.0, 1.1, 1.2, 1.3 and 2.0, each equal to its checksum (698 s). Every
 figure below is from run 023 unless the table says otherwise; the layout figures equal run 022's.
+The commits after 3c20d44 change documents, records and `tools/README.rst`, and one removes an unused
+variable from the bench, corrects a comment and a printed count, and renumbers the bench patches' hunks; the
+`access` and `shift` runs passed after it on release 1.0's RTL and the 2.0 copy, and `zones`, `shift` and `access`
+on the revision 3 copy (Verilator, unoptimized).
 
 Mutants before and after (the draw of the 2.0 copy, the same in CI and in sign-off):
 
