@@ -2186,6 +2186,9 @@ module tb_kleve;
   endtask
 
   // MAIN
+  bit test_started;
+  bit run_matched;
+
   initial begin
     string test;
     int seed;
@@ -2208,23 +2211,104 @@ module tb_kleve;
         finish_run();
       end
     join_none
-    case (test)
-      "workload": run_workload();
-      "zones": run_zones();
-      "events": run_events();
-      "errors": run_errors();
-      "access": run_access();
-      "powerup": run_powerup();
-      "resets": run_resets();
-      "spi": run_spi();
-      "shift": run_shift();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    // Each run waits in an initial block of its own (below) for this flag.
+    test_started = 1'b1;
+    #1;
+    if (!run_matched) begin
+      fail($sformatf("unknown test %s", test));
+      finish_run();
+    end
+  end
+
+  task automatic end_run();
     if (out_state != 0 && out_state != 4)
       fail("a burst is still on the port at the end of the run");
-    $display("run %s: %0d bursts checked, %0d events, simulated %0.1f us", test, bursts_seen, all_events.size(),
+    $display("run %s: %0d bursts checked, %0d events, simulated %0.1f us", run_name, bursts_seen, all_events.size(),
              $realtime / 1000.0);
     finish_run();
+  endtask
+
+  // One initial block for each run. Verilator inlines every task into its caller, and one block
+  // that held all runs became a single C++ function that took most of a bench build's time.
+  initial begin
+    wait (test_started);
+    if (run_name == "workload") begin
+      run_matched = 1'b1;
+      run_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (run_name == "zones") begin
+      run_matched = 1'b1;
+      run_zones();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (run_name == "events") begin
+      run_matched = 1'b1;
+      run_events();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (run_name == "errors") begin
+      run_matched = 1'b1;
+      run_errors();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (run_name == "access") begin
+      run_matched = 1'b1;
+      run_access();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (run_name == "powerup") begin
+      run_matched = 1'b1;
+      run_powerup();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (run_name == "resets") begin
+      run_matched = 1'b1;
+      run_resets();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (run_name == "spi") begin
+      run_matched = 1'b1;
+      run_spi();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (run_name == "shift") begin
+      run_matched = 1'b1;
+      run_shift();
+      end_run();
+    end
   end
 
 endmodule
