@@ -471,7 +471,7 @@ findings and what became of them:
        after each other, a write abort with an event start behind it and ``rst_n`` with both FIFO pointers away
        from zero. 19 is exactly equivalent, and 0, 5, 17 and 94 change nothing that a pin can show (verification
        plan, section Mutants of release 2.0).
-     - sign-off ``mutants``, run 023; ``make bench-bad``
+     - sign-off ``mutants``, runs 023, 024 and 025; ``make bench-bad``
    * - P12
      - medium
      - The chip bench passes a held rejection that is overwritten in the cycle of a write to another register, and

@@ -413,11 +413,12 @@ Note these limits of the views:
 Sign-off status
 ---------------
 
-Release 2.0 is signed off. Its whole sign-off, run 023, ended SIGNOFF PASS with 29 checks passed (``frozen``
-against release 1.0 and the power goal of 76.4 mW included) and nothing pending, on the layout of run 022 (the same
-DEF by its checksum). Run 022 had left the mutant score open (83.3% against 85%); the bench then gained the tests
-that raised it to 86.7%. The project's own checks, the shift power and IR variant and the timing with the metal fill
-passed on the same layout. A release run, with the release bars, is not recorded yet.
+Release 2.0 is signed off at commit 45f9465. Its whole sign-off, run 025, ended SIGNOFF PASS with 29 checks passed
+(``frozen`` against release 1.0 and the power goal of 76.4 mW included) and nothing pending, on the layout of run
+022 (the same DEF by its checksum). Run 022 had left the mutant score open (83.3% against 85%); the bench then gained
+the tests that raised it to 86.7% (run 023, at 3c20d44). The project's own checks, the shift power and IR variant and
+the timing with the metal fill passed on the same layout. The release run (run 024) applied the release bars to the
+same layout and ended SIGNOFF PASS with 31 checks passed, the lock and the recorded figures included.
 
 Release 1.3 is signed off. The whole sign-off of its layout, run 019, ended SIGNOFF PASS with 29 checks passed
 (``frozen`` against release 1.2 included, with the base layers, Cont and the top metals kept) and nothing pending,

@@ -66,12 +66,20 @@ The ``shift`` and ``resets`` runs also pass on the synthesized netlist and on th
 views were written, in Verilator with the zero-delay cell models of the scan shift check below. On the final netlist
 ``out_clk`` changes 660 times in shift, and at every edge from cycle 607 on.
 
+The main initial block reads the plusargs, starts the watchdog and raises a flag; each run waits for it in an
+initial block of its own, which ends the run. An unknown run name fails. Verilator inlines every task into the
+block that calls it, so when one block held all runs it became a single C++ function of about 186,000 lines, and its
+compile took most of every bench, coverage and mutant build that sign-off makes. Built as sign-off builds it (-O1),
+on one core, the 2.0 copy's bench compiled in 2,159 s with one block and in 487 s with a block for each run
+(commit 45f9465, with verilation at 18 and 7 s). Built unoptimized, every run of the 2.0 copy printed the same
+lines as in run 023's sign-off build, and every run of release 1.0's RTL and of the revision 2 and 3 copies passed.
+
 Runs
 ----
 
 Simulated times are those of the current runs. The seven runs of revision 1 took 1.5 s of wall time in the sign-off
 Verilator build before ``access`` was added (11 s unoptimized), against the 40 s budget. The nine runs of the 2.0
-copy take 10.1 s in sign-off's build (run 023).
+copy take 10.1 s in sign-off's build in run 023 and 10.6 s in run 025.
 
 .. list-table::
    :header-rows: 1

@@ -274,6 +274,28 @@ extraction; the others are the sign-off's.
      - 648,973
      - layout of run 022 (DEF checksum equal)
      - 023-low-power-signoff
+   * - 024
+     - 45f9465
+     - release run of release 2.0 (signoff run --release), lock and 20 recorded figures compared, SIGNOFF PASS; mutant check 1,682 s; CI 1,277 s
+     - 0.627
+     - 0
+     - 0.100
+     - 0
+     - 0
+     - 648,973
+     - layout of run 022 (DEF checksum equal)
+     - 024-release-run
+   * - 025
+     - 45f9465
+     - make signoff's targets of release 2.0 in a clean clone at the release run's commit, SIGNOFF PASS, record unchanged; make releases 1.0 to 2.0 equal to their checksums
+     - 0.627
+     - 0
+     - 0.100
+     - 0
+     - 0
+     - 648,973
+     - layout of run 022 (DEF checksum equal)
+     - 025-low-power-signoff
 
 ``release_defs.sha256`` holds the checksums of the releases' final DEFs, written by ``make release-defs`` and
 compared by ``make check-release-defs``.
