@@ -60,4 +60,6 @@ CI
 
 ``.ci/run`` in a clean clone of 45f9465 with an empty home folder, pinned to cores 0 to 6 beside this run: "ci: 21
 passed, 0 failed" in 1,277 s (7,578 s at 32a758e). Its mutant check of the 2.0 copy (``make lp-function``) passed at
-964 s from the check's start, with the same verdicts.
+964 s from the check's start, with the same verdicts. At 933b24a, which adds the records of runs 024 and 025 and
+changes documents only, CI in a clean clone with an empty home folder, alone on the machine and unpinned: "ci: 21
+passed, 0 failed" in 1,100 s.

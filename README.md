@@ -45,7 +45,8 @@ every run prints the same lines. At 45f9465:
   power breakdown, every own check and the timing with the metal fill, with every figure equal to run 023's;
 - `make releases` in another clean clone rebuilt the DEFs of releases 1.0, 1.1, 1.2, 1.3 and 2.0, each equal to its
   checksum (615 s);
-- CI in a clean clone: "ci: 21 passed, 0 failed" in 1,277 s (7,578 s at 32a758e).
+- CI in a clean clone: "ci: 21 passed, 0 failed" in 1,277 s on seven cores beside run 024 (7,578 s at 32a758e);
+  at 933b24a, whose changes are documents and records only, in 1,100 s alone on the machine.
 
 Every figure below is from runs 024 and 025 unless the table says otherwise; the layout figures equal run 022's.
 
@@ -135,8 +136,6 @@ Open and not covered:
   runs from random starts pass.
 - The scan pattern through every chain is checked on the final netlist by the own scan shift check, not by a bench
   run, since the RTL has no chains.
-- CI took 1,277 s (21.3 minutes) at 45f9465, pinned to seven cores beside the release run, against the 20 minutes
-  aimed at; it was not timed alone on the machine.
 - Review findings P1 (gated subtrees resized to buf_16, about 1 mW), P5 (five gates open most of the time, 0.15 to
   0.2 mW), P6 (the MAC gates 314 to 374 um from their flops) and P7 (chain order across gated subtrees, which
   doubles the hold buffers to 3.3%) are not acted on in 2.0.
@@ -159,9 +158,9 @@ coverage and mutant checks of the 2.0 copy (`make lp-function`); the lock, desig
 of release 1.0's RTL and of the revision 2 and revision 3 copies (`make function`, `make
 eco-function`, `make metal-function`); the unit bench of the revision 2 and revision 3 register
 banks, also on their bad inputs; the chip bench on the revision 3 bad inputs; and the new bench
-checks on their bad copies of the 2.0 RTL (`make bench-bad`). From a clean clone of 45f9465 with an
-empty home folder, pinned to seven cores beside a sign-off run on the others, it took 1,277 s (21
-steps passed); the mutant check of the 2.0 copy is the longest step.
+checks on their bad copies of the 2.0 RTL (`make bench-bad`). From a clean clone of 933b24a with an
+empty home folder, alone on the machine's 15 cores, it took 1,100 s (21 steps passed; 1,277 s at
+45f9465 on seven cores beside a sign-off run); the mutant check of the 2.0 copy is the longest step.
 
 `make` builds the hand-off views of release 2.0 under `build/views/`: the netlists, the GDS with
 seal ring and fill, the LEF, the SDC of each mode, and Liberty and SPEF for each corner. `make
