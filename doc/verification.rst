@@ -701,6 +701,10 @@ memory word and bench variable, once for each of 16 seeds. It is a listed miss a
   clock gate whose enable holds no reset term, so when its synchronized reset starts low, the pointer keeps its
   random value and the FIFO appears to hold entries.
 
+A trial at 45f9465 in the four-state simulator, with its random two-state start on every ``kleve_core`` instance
+(seed 1), failed too: ``spi_miso`` was 1 at the end of the reset. The likely cause is the same edge-only reset; it was
+not traced, and the trial is not a make target.
+
 In silicon these resets are levels and clear every flop. An earlier form of the run, with ``rst_n`` high at the
 start for 2 us of random input and then the shortest ``rst_n``, also failed on some seeds, with the same assertions
 and the SPI frame logic's random start values. The SPI frame logic needs an empty frame after
