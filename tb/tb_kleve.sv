@@ -2230,85 +2230,26 @@ module tb_kleve;
 
   // One initial block for each run. Verilator inlines every task into its caller, and one block
   // that held all runs became a single C++ function that took most of a bench build's time.
-  initial begin
-    wait (test_started);
-    if (run_name == "workload") begin
-      run_matched = 1'b1;
-      run_workload();
-      end_run();
-    end
+`define RUN_PROCESS(NAME, TASK) \
+  initial begin \
+    wait (test_started); \
+    if (run_name == NAME) begin \
+      run_matched = 1'b1; \
+      TASK(); \
+      end_run(); \
+    end \
   end
 
-  initial begin
-    wait (test_started);
-    if (run_name == "zones") begin
-      run_matched = 1'b1;
-      run_zones();
-      end_run();
-    end
-  end
+  `RUN_PROCESS("workload", run_workload)
+  `RUN_PROCESS("zones", run_zones)
+  `RUN_PROCESS("events", run_events)
+  `RUN_PROCESS("errors", run_errors)
+  `RUN_PROCESS("access", run_access)
+  `RUN_PROCESS("powerup", run_powerup)
+  `RUN_PROCESS("resets", run_resets)
+  `RUN_PROCESS("spi", run_spi)
+  `RUN_PROCESS("shift", run_shift)
 
-  initial begin
-    wait (test_started);
-    if (run_name == "events") begin
-      run_matched = 1'b1;
-      run_events();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (run_name == "errors") begin
-      run_matched = 1'b1;
-      run_errors();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (run_name == "access") begin
-      run_matched = 1'b1;
-      run_access();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (run_name == "powerup") begin
-      run_matched = 1'b1;
-      run_powerup();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (run_name == "resets") begin
-      run_matched = 1'b1;
-      run_resets();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (run_name == "spi") begin
-      run_matched = 1'b1;
-      run_spi();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (run_name == "shift") begin
-      run_matched = 1'b1;
-      run_shift();
-      end_run();
-    end
-  end
+`undef RUN_PROCESS
 
 endmodule
