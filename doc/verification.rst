@@ -70,8 +70,10 @@ The main initial block reads the plusargs, starts the watchdog and raises a flag
 initial block of its own, which ends the run. An unknown run name fails. Verilator inlines every task into the
 block that calls it, so when one block held all runs it became a single C++ function of about 186,000 lines, and its
 compile took most of every bench, coverage and mutant build that sign-off makes. Built as sign-off builds it (-O1),
-on one core, the 2.0 copy's bench compiled in 2,159 s with one block and in 487 s with a block for each run
-(commit 45f9465, with verilation at 18 and 7 s). Built unoptimized, every run of the 2.0 copy printed the same
+on one core, the 2.0 copy's bench compiled in 2,159 s with one block (the bench of e222f78) and in 487 s with a
+block for each run (45f9465), with verilation at 18 and 7 s. At the following commit the nine blocks are one macro
+with one line a run; Verilator's C++ for the 2.0 copy is the same as at 45f9465 but for the source line numbers of
+those blocks. Built unoptimized, every run of the 2.0 copy printed the same
 lines as in run 023's sign-off build, and every run of release 1.0's RTL and of the revision 2 and 3 copies passed.
 
 Runs

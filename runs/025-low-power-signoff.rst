@@ -26,7 +26,8 @@ The record that ``--record`` wrote to ``runs/signoff.csv`` is byte for byte the 
 recorded figure (the bench's windows, cells, areas, wire length, power, slack, endpoints and exceptions) is equal.
 The shift power variant (49.939 mW), the IR maps (0.451% VDD and 0.400% VSS for the workload, 0.232% and 0.201% in
 shift), the power breakdown, every own check and the timing with the metal fill (func setup at slow +0.199 ns with
-fill) give run 023's figures; only the extraction times and the order of the excerpt's lines differ.
+fill) give run 023's figures; only the extraction and check times differ, and the excerpt holds two lines that run
+023's left out (the known-outputs count and the SRAM clock gates).
 
 Mutants
 -------
