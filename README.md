@@ -35,7 +35,7 @@ nothing else changed: not the RTL, the power patch, the constraints, the flow or
 3c20d44) signed off with the mutant score at 26 of 30 (86.7%). Commit 45f9465 then gave each bench run an initial
 block of its own, since one block that held all runs became a single C++ function whose compile took most of every
 bench, coverage and mutant build; on one core the 2.0 copy's bench now compiles in 487 s instead of 2,159 s, and
-every run prints the same lines. The commit after the runs below writes those blocks as one macro; the C++ that
+every run prints the same lines. A later commit, b62d5c3, writes those blocks as one macro; the C++ that
 Verilator makes of the 2.0 bench is then the same but for source line numbers. At 45f9465:
 
 - a clean clone with an empty home folder rebuilt release 1.0's DEF (the frozen start) and release 2.0's views, both
