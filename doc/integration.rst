@@ -157,12 +157,12 @@ At power-up the host does this:
 1. Hold ``test_mode`` and ``scan_en`` at 0. They stay at 0 in functional mode.
 2. Hold ``rst_n`` low for at least 100 ns. ``out_data``, ``out_valid``, ``out_clk`` and ``spi_miso`` go to 0
    asynchronously and stay there while it is low.
-3. Release ``rst_n`` with ``clk`` and ``in_clk`` running, because each domain leaves reset through its own
-   synchronizer.
+3. Release ``rst_n`` with ``clk`` running; ``in_clk`` may be stopped, and its edges are then counted from the first one
+   after the release (interface specification, Resets).
 4. Raise ``spi_cs_n`` (or keep it high) after ``rst_n`` has risen, and start the first frame no earlier than 50 ns after
    the release. A frame whose ``spi_cs_n`` was low across the release is ignored.
 5. Write the registers and memories. A schedule, ``ZONES`` or ``START_PHASE`` write applies to a whole event when it
-   completes at least 2 us before the event-start group.
+   completes at least 2 µs before the rising ``in_clk`` edge that starts the event-start group.
 6. Launch the first event-start group after the third rising ``in_clk`` edge that follows the release.
 
 The order in which the core and I/O supplies come up is not specified.

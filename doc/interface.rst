@@ -61,7 +61,8 @@ second     line 2, tag 01     line 3, tag 01
 
 Tag 11 marks the first group of a receive event (depth 0); tag 10 marks every later group. Between groups the source
 sends whole idle cycles, with tag 00 on both words. Idle cycles may appear anywhere between groups, inside an event
-too. There is no end-of-event mark: an event ends when the next event starts, or when it is aborted.
+too. ``in_clk`` may also stop between groups after at least four idle cycles, with idle words on ``in_data`` until it
+runs again. There is no end-of-event mark: an event ends when the next event starts, or when it is aborted.
 
 A group is malformed when a word in it does not have the tag that the table gives, when a rising word has tag 01, or
 when a falling word carries a non-idle tag after an idle rising word (a group that starts on a falling edge).
@@ -75,7 +76,8 @@ never reaches the datapath.
 
 Capture starts in drop mode after every reset and drops all words until an event-start group arrives. While an event
 is running, a malformed group, or a group that finds no room for both pairs, aborts the event: capture drops the group
-and every following word until the next event-start group, and passes an abort mark through the FIFO behind the last
+and every following word until the next event-start group, which may start in the ``in_clk`` cycle after the one that
+broke the rule, and passes an abort mark through the FIFO behind the last
 admitted group. When the datapath reads the abort mark, it drops the windows of that event that are still open, ends
 the event (see Bursts), sets ``STATUS.abort`` and counts the abort in ``ABORT_COUNT``. A malformed or dropped group
 while capture is already in drop mode is not counted. The event start that follows an abort is admitted normally.
@@ -112,8 +114,8 @@ is rejected there if not.
 
 A rejected candidate sets ``STATUS.zone_reject``, and zone z runs to the end of the event; no later entry is used in
 that event. If entry 0 has an invalid code, no window opens in the event and ``STATUS.zone_reject`` is
-set. A candidate whose read is under way when its event ends by the input soft reset is still checked when it
-arrives, and a rejection then sets ``STATUS.zone_reject`` as well. (An abort mark is taken only after the read is
+set. A candidate whose read is under way when its event ends (by the next event start, an abort or the input soft
+reset) is still checked when it arrives, and a rejection then sets ``STATUS.zone_reject`` as well. (An abort mark is taken only after the read is
 back.) From revision 2, ``REJECT_ZONE`` also records
 which entry was rejected and why (see Registers). The zone change takes effect exactly on the boundary sample, for all four lines.
 
@@ -177,8 +179,9 @@ Word    Content
 H0      bits 15:12 = 1010; bit 11 first (holds row 0 of the event); bit 10 last (the event's final burst);
         bit 9 aborted (the event ended by an abort or an input reset; only with last); bits 8:6 = 0;
         bits 5:0 row count, 0 to 32
-H1      event number, counted from 0 after a datapath reset, modulo 65,536
-H2      index of the burst's first row within the event, modulo 65,536
+H1      event number: the value of ``EVENT_COUNT`` before the event started (an event without rows counts too)
+H2      index of the burst's first row within the event, modulo 65,536; in a header-only burst, the number of rows
+        sent before it
 ======  ===========================================================================================
 
 Bursts of one event never carry rows of another. The framer starts a burst
@@ -191,8 +194,10 @@ Bursts of one event never carry rows of another. The framer starts a burst
   is a header alone with a row count of 0.
 
 Every burst carries 32 rows except an idle-flush burst and the final burst of an event. Bursts leave in event order,
-and a row enters the frame buffers within 0.5 µs of the input cycle that carries the last word of its window. An event
-that produces no row sends no burst. The frame buffers hold 256 rows, more than the port ever lets wait at the
+and a row enters the frame buffers within 0.5 µs of the ``in_clk`` edge that captures the last word of its window.
+An event's end reaches the framer within 0.5 µs of the group, the malformed group or the completed ``CONTROL`` write
+that ends it, and a burst starts within 40 core cycles once its condition holds and the previous burst has ended. An
+event that produces no row sends no burst. The frame buffers hold 256 rows, more than the port ever lets wait at the
 rated input; if they do fill, new rows are dropped and ``STATUS.frame_overflow`` is set. Up to eight ended events can
 wait to be sent; a ninth sets ``STATUS.close_overflow``, and its rows are then sent with those of the next event.
 
@@ -213,7 +218,7 @@ Byte       Content
 1          address: register number or memory word address
 2 to 9     write: data bits 63 to 0
 2          read: dummy byte, ignored
-3 to 10    read: data bits 63 to 0 on ``spi_miso``
+3 to 10    read: data bits 63 to 0 on ``spi_miso``; ``spi_mosi`` is ignored after the address byte of a read
 =========  ==========================================================================================
 
 Regions are 0 registers, 1 schedule, 2 coefficient set 0 and 3 coefficient set 1. Registers are 32 bits: a write takes
@@ -309,8 +314,9 @@ Shared resources
 ~~~~~~~~~~~~~~~~
 
 * Schedule write against a running event: a write to the schedule, ``ZONES`` or a ``START_PHASE`` register completed
-  at least 2 µs before an event-start group enters the input port applies to that whole event. A write during an event may apply from any later zone of that event on; the order
-  is free, and the host writes the schedule between events.
+  at least 2 µs before the rising ``in_clk`` edge that starts an event-start group applies to that whole event. A
+  write completed less than 2 µs before it, or during the event, may apply from any zone of that event on, or only
+  from the next event; the order is free, and the host writes the schedule between events.
 * Coefficient write against open windows: a tap read after the write completes gets the new value and a tap read
   before it the old one; which taps of open windows are read before is free. The host writes the filter set that the
   running event does not use, or writes between events.
