@@ -68,7 +68,9 @@
       "+test=errors",
       "+test=resets",
       "+test=spi",
-      "+test=shift"
+      "+test=shift",
+      "+test=rate",
+      "+test=long"
     ]
   },
   "spec": "doc/interface.rst",

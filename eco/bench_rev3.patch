@@ -46,7 +46,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
  
    localparam int REGION_REGISTERS = 0;
    localparam int REGION_SCHEDULE = 1;
-@@ -1011,6 +1010,7 @@
+@@ -1025,6 +1024,7 @@
      wait_input_idle();
      #2000.0;
      reg_expect(REG_STATUS, 32'h2, '1, "after an invalid code");
@@ -54,7 +54,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
      reject_zone_expect("after an invalid code that followed an off-grid entry");
      reg_write(REG_STATUS, 32'h2);
      reg_write(REG_REJECT_ZONE, 32'hFFFF_FFFF);
-@@ -1066,6 +1066,7 @@
+@@ -1080,6 +1080,7 @@
      reg_expect(REG_STATUS, 32'h2, '1, "after an invalid entry that starts before the running zone");
      reject_zone_expect("after an invalid entry that starts before the running zone");
      reg_write(REG_STATUS, 32'h2);
@@ -62,7 +62,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
  
      // Entry 0 with an invalid code: no window opens
      mem_write(REGION_SCHEDULE, 0, schedule_entry(0, increment_a, 6, phase_a, 0, 8));
-@@ -1235,6 +1236,7 @@
+@@ -1249,6 +1250,7 @@
      wait_input_idle();
      drain_outputs();
      reg_expect(REG_STATUS, 32'h2, '1, "after the rounding event");
@@ -70,7 +70,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
      reject_zone_expect("after the rounding event, over an invalid entry 0");
      reg_write(REG_STATUS, 32'h2);
    endtask
-@@ -1274,33 +1276,64 @@
+@@ -1288,33 +1290,64 @@
      drain_outputs();
    endtask
  
@@ -143,7 +143,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
      reg_write(REG_STATUS, 32'h2);
    endtask
  
-@@ -1411,7 +1444,8 @@
+@@ -1425,7 +1458,8 @@
    // status event in the cycle of its bit's clearing write leaves the bit set. Both registers take the
    // rejection in the same cycle, so both sweeps must change from kept to cleared at the same step. With a
    // step below one core period, a step between the first (kept) and the last (cleared) puts the write into
@@ -153,7 +153,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
    localparam int SWEEP_DEPTH = 18;
    localparam int SWEEP_STEPS = 12;
    localparam realtime SWEEP_FIRST = 36.5;
-@@ -1502,7 +1536,8 @@
+@@ -1516,7 +1550,8 @@
    // frame timing. The write carries the value already held, so it changes nothing but the cycle it lands in.
    // The clearing sweep's last kept step put its write into the rejection's own cycle and at most three steps
    // share a cycle, so the steps from HELD_STEPS_BEFORE below the first cleared step up to it run from the
@@ -163,7 +163,7 @@ diff -ruN a/tb/tb_kleve.sv b/tb/tb_kleve.sv
    localparam int HELD_STEPS_BEFORE = 4;
  
    task automatic run_reject_held_sweep(input int phase, input int clear_step);
-@@ -1519,7 +1554,7 @@
+@@ -1533,7 +1568,7 @@
      reg_write(REG_ZONES, 2);
      held = {22'h0, 2'(CAUSE_CODE), 8'd1};
      rejection = {22'h0, 2'(CAUSE_WINDOW), 8'd1};

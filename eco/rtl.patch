@@ -107,7 +107,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
  
    logic          register_write;
    logic [31:0]   register_value;
-@@ -222,6 +235,42 @@
+@@ -230,6 +243,42 @@
      end
    end
  
@@ -150,7 +150,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
    // REGISTER READ
    always_comb begin
      case (op_address)
-@@ -236,6 +285,7 @@
+@@ -244,6 +293,7 @@
        ADDR_STATUS: register_value = {28'd0, status};
        ADDR_ABORT_COUNT: register_value = {16'd0, abort_count};
        ADDR_EVENT_COUNT: register_value = {16'd0, event_count};
@@ -170,7 +170,7 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
  
    // SPI access to the schedule memory
    input  logic        mem_req,
-@@ -465,6 +467,9 @@
+@@ -474,6 +476,9 @@
      read_data <= ram_dout;
    end
  

@@ -58,15 +58,13 @@ diff -ruN a/rtl/coef_fetch.sv b/rtl/coef_fetch.sv
        fetch_tap[continue_slot] <= fetch_tap[continue_slot] + 4'd1;
      end
    end
-@@ -145,7 +167,6 @@
+@@ -147,17 +169,11 @@
        ram_men <= 2'd0;
        ram_wen <= 2'd0;
        ram_ren <= 2'd0;
 -      ram_addr <= '0;
-       tap_valid <= 3'd0;
-       spi_valid <= 3'd0;
-       access_state <= ACCESS_IDLE;
-@@ -155,11 +176,6 @@
+     end else begin
+       for (int m = 0; m < 2; m++) begin
          ram_men[m] <= datapath_use[m] || (issue_spi && (spi_set_wanted == m[0]));
          ram_wen[m] <= issue_spi && (spi_set_wanted == m[0]) && mem_write;
          ram_ren[m] <= datapath_use[m] || (issue_spi && (spi_set_wanted == m[0]) && !mem_write);
@@ -76,9 +74,9 @@ diff -ruN a/rtl/coef_fetch.sv b/rtl/coef_fetch.sv
 -          ram_addr[m] <= mem_addr;
 -        end
        end
- 
-       tap_valid <= {tap_valid[1:0], opening_read || continue_read};
-@@ -194,6 +210,28 @@
+     end
+   end
+@@ -201,6 +217,28 @@
  
    assign memory_hold = wait_count >= 3'd4;
  
@@ -88,12 +86,12 @@ diff -ruN a/rtl/coef_fetch.sv b/rtl/coef_fetch.sv
 +
 +    register_clock_gate u_clock_gate (
 +      .clk         (clk),
-+      .enable      (datapath_use[m] || (issue_spi && (spi_set_wanted == 1'(m)))),
++      .enable      (!rst_n || datapath_use[m] || (issue_spi && (spi_set_wanted == 1'(m)))),
 +      .scan_enable (scan_enable),
 +      .gated_clk   (address_clk)
 +    );
 +
-+    always_ff @(posedge address_clk or negedge rst_n) begin
++    always_ff @(posedge address_clk) begin
 +      if (!rst_n) begin
 +        ram_addr[m] <= 8'd0;
 +      end else if (datapath_use[m]) begin
@@ -107,7 +105,7 @@ diff -ruN a/rtl/coef_fetch.sv b/rtl/coef_fetch.sv
    always_ff @(posedge clk) begin
      tap_set <= {tap_set[1:0], read_set};
      tap_slot <= {tap_slot[1:0], read_slot};
-@@ -215,9 +253,22 @@
+@@ -222,9 +260,22 @@
  
    assign tap_word = read_data[tap_set[2]];
  
@@ -187,7 +185,7 @@ diff -ruN a/rtl/framer.sv b/rtl/framer.sv
    input  logic        datapath_rst_n,    // datapath reset: buffers, events and bursts
    input  logic        test_mode,
    input  logic [15:0] idle_flush,
-@@ -88,6 +89,17 @@
+@@ -89,6 +90,17 @@
    logic        queue_full;
    logic        queue_empty;
    logic        idle_due;
@@ -205,7 +203,7 @@ diff -ruN a/rtl/framer.sv b/rtl/framer.sv
  
    assign occupancy = write_row - free_row;
    assign buffers_full = (occupancy == 9'd256);
-@@ -99,13 +111,18 @@
+@@ -100,6 +112,12 @@
    assign queue_full = ((queue_tail - queue_head) == 4'(QUEUE_DEPTH));
    assign queue_empty = (queue_tail == queue_head);
    assign idle_due = (idle_flush != 16'd0) && (idle_timer >= idle_flush);
@@ -218,22 +216,20 @@ diff -ruN a/rtl/framer.sv b/rtl/framer.sv
  
    // FRAME BUFFER WRITE
    // Room for a row is judged at its line 0, and a full buffer drops the whole row. Space freed
-   // later in the row would otherwise take its last lines without the first.
+@@ -122,12 +140,10 @@
+ 
    always_ff @(posedge clk or negedge datapath_rst_n) begin
      if (!datapath_rst_n) begin
 -      write_row <= '0;
        row_open <= 1'b0;
        row_drop <= 1'b0;
-       ram_write_enable <= '0;
-@@ -119,7 +136,6 @@
-       end
-       ram_write_addr <= write_row[7:0];
-       ram_write_data <= row_data;
+       frame_overflow_pulse <= 1'b0;
+     end else begin
 -      write_row <= write_row_next;
        frame_overflow_pulse <= line3 && row_open && row_drop;
  
        if (line0) begin
-@@ -131,45 +147,42 @@
+@@ -139,38 +155,38 @@
      end
    end
  
@@ -277,15 +273,8 @@ diff -ruN a/rtl/framer.sv b/rtl/framer.sv
 -        idle_timer <= idle_timer + 16'd1;
 -      end
 -
-       if (event_start) begin
-         open_active <= 1'b1;
-         event_seen <= 1'b1;
--        if (event_seen) begin
--          open_number <= open_number + 16'd1;
--        end
-       end
- 
-       // A ninth ended event is not queued, and its rows stay with the open event.
+       // An event's end and the next one's start may come in the same cycle; the end is taken
+       // first. A ninth ended event is not queued, and its rows stay with the open event.
        if (event_end) begin
          open_active <= 1'b0;
          if (event_rows && !queue_full) begin
@@ -295,10 +284,17 @@ diff -ruN a/rtl/framer.sv b/rtl/framer.sv
            queue_tail <= queue_tail + 4'd1;
            open_has_rows <= 1'b0;
          end else begin
-@@ -182,6 +195,64 @@
-     end
-   end
- 
+@@ -184,9 +200,64 @@
+       if (event_start) begin
+         open_active <= 1'b1;
+         event_seen <= 1'b1;
+-        if (event_seen) begin
+-          open_number <= open_number + 16'd1;
+-        end
++      end
++    end
++  end
++
 +  // IDLE TIMER
 +  register_clock_gate u_idle_timer_clock_gate (
 +    .clk         (clk),
@@ -353,18 +349,15 @@ diff -ruN a/rtl/framer.sv b/rtl/framer.sv
 +        queue_end_row[k] <= write_row_next;
 +        queue_number[k] <= open_number;
 +        queue_aborted[k] <= event_aborted;
-+      end
-+    end
-+  end
-+
-   // BURST DECISION
-   logic [8:0]  head_remaining;
-   logic [8:0]  waiting;
-@@ -243,41 +314,23 @@
+       end
+     end
+   end
+@@ -252,36 +323,17 @@
    always_ff @(posedge clk or negedge datapath_rst_n) begin
      if (!datapath_rst_n) begin
        send_state <= SEND_IDLE;
 -      send_index <= '0;
+-      send_first <= 1'b1;
 -      burst_rows <= '0;
 -      burst_header <= '0;
 -      burst_number <= '0;
@@ -375,19 +368,12 @@ diff -ruN a/rtl/framer.sv b/rtl/framer.sv
        valid_next <= 1'b0;
        queue_head <= '0;
 -      free_row <= '0;
-       ram_read_enable <= '0;
--      ram_read_addr <= '0;
      end else begin
-       ram_read_enable <= '0;
        if (strobe) begin
-         if (fetch) begin
-           ram_read_enable[fetch_line] <= 1'b1;
--          ram_read_addr <= free_row[7:0];
--          if (fetch_line == 2'd3) begin
--            free_row <= free_row + 9'd1;
--          end
-         end
- 
+-        if (fetch && (fetch_line == 2'd3)) begin
+-          free_row <= free_row + 9'd1;
+-        end
+-
          case (send_state)
            SEND_IDLE: begin
              valid_next <= 1'b0;
@@ -395,14 +381,15 @@ diff -ruN a/rtl/framer.sv b/rtl/framer.sv
              if (start_burst) begin
                send_state <= SEND_HEADER0;
 -              burst_rows <= start_rows;
--              burst_header <= {HEADER_CODE, (send_index == 16'd0), start_last, start_aborted, 3'b000, start_rows};
+-              burst_header <= {HEADER_CODE, send_first, start_last, start_aborted, 3'b000, start_rows};
 -              burst_number <= start_number;
 -              burst_index <= send_index;
 -              send_index <= start_last ? 16'd0 : (send_index + {10'd0, start_rows});
+-              send_first <= start_last;
                if (start_last) begin
                  queue_head <= queue_head + 4'd1;
                end
-@@ -286,24 +339,20 @@
+@@ -290,24 +342,20 @@
  
            SEND_HEADER0: begin
              valid_next <= 1'b1;
@@ -427,7 +414,7 @@ diff -ruN a/rtl/framer.sv b/rtl/framer.sv
              data_word <= data_word + 3'd1;
              if (data_word == 3'd7) begin
                rows_left <= rows_left - 6'd1;
-@@ -317,6 +366,83 @@
+@@ -321,20 +369,97 @@
      end
    end
  
@@ -442,16 +429,18 @@ diff -ruN a/rtl/framer.sv b/rtl/framer.sv
 +  always_ff @(posedge burst_clk or negedge datapath_rst_n) begin
 +    if (!datapath_rst_n) begin
 +      send_index <= '0;
++      send_first <= 1'b1;
 +      burst_rows <= '0;
 +      burst_header <= '0;
 +      burst_number <= '0;
 +      burst_index <= '0;
 +    end else begin
 +      burst_rows <= start_rows;
-+      burst_header <= {HEADER_CODE, (send_index == 16'd0), start_last, start_aborted, 3'b000, start_rows};
++      burst_header <= {HEADER_CODE, send_first, start_last, start_aborted, 3'b000, start_rows};
 +      burst_number <= start_number;
 +      burst_index <= send_index;
 +      send_index <= start_last ? 16'd0 : (send_index + {10'd0, start_rows});
++      send_first <= start_last;
 +    end
 +  end
 +
@@ -478,6 +467,20 @@ diff -ruN a/rtl/framer.sv b/rtl/framer.sv
 +  end
 +
 +  // READ POINTERS
+   // The macros' read inputs are cleared at clock edges, never by the reset itself.
+   always_ff @(posedge clk) begin
+     if (!datapath_rst_n) begin
+       ram_read_enable <= '0;
+-      ram_read_addr <= '0;
+     end else begin
+       ram_read_enable <= '0;
+       if (strobe && fetch) begin
+         ram_read_enable[fetch_line] <= 1'b1;
+-        ram_read_addr <= free_row[7:0];
+       end
+     end
+   end
+ 
 +  register_clock_gate u_ram_read_addr_clock_gate (
 +    .clk         (clk),
 +    .enable      (reset_active || (strobe && fetch)),
@@ -485,7 +488,7 @@ diff -ruN a/rtl/framer.sv b/rtl/framer.sv
 +    .gated_clk   (ram_read_addr_clk)
 +  );
 +
-+  always_ff @(posedge ram_read_addr_clk or negedge datapath_rst_n) begin
++  always_ff @(posedge ram_read_addr_clk) begin
 +    if (!datapath_rst_n) begin
 +      ram_read_addr <= '0;
 +    end else begin
@@ -728,7 +731,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
  
    // REQUEST CROSSING
    // The holding registers of the SPI port are stable from before the toggle flips until the
-@@ -101,44 +119,30 @@
+@@ -101,40 +119,30 @@
      .q     (request_seen)
    );
  
@@ -747,8 +750,6 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
        acknowledge_toggle <= 1'b0;
 -      op_write <= 1'b0;
 -      op_region <= '0;
--      op_address <= '0;
--      op_data <= '0;
        mem_req <= 1'b0;
 -      response_data <= '0;
      end else begin
@@ -758,8 +759,6 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
 -            request_taken <= request_seen;
 -            op_write <= request_write;
 -            op_region <= request_region;
--            op_address <= request_address;
--            op_data <= request_data;
 +          if (request_load) begin
              access_state <= ACCESS_EXECUTE;
            end
@@ -783,7 +782,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
              acknowledge_toggle <= request_taken;
              access_state <= ACCESS_IDLE;
            end else begin
-@@ -150,9 +154,6 @@
+@@ -146,9 +154,6 @@
          default: begin
            if (mem_done) begin
              mem_req <= 1'b0;
@@ -793,7 +792,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
              acknowledge_toggle <= request_taken;
              access_state <= ACCESS_IDLE;
            end
-@@ -161,6 +162,59 @@
+@@ -157,18 +162,67 @@
      end
    end
  
@@ -810,17 +809,28 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
 +      request_taken <= 1'b0;
 +      op_write <= 1'b0;
 +      op_region <= '0;
-+      op_address <= '0;
-+      op_data <= '0;
 +    end else begin
 +      request_taken <= request_seen;
 +      op_write <= request_write;
 +      op_region <= request_region;
-+      op_address <= request_address;
-+      op_data <= request_data;
 +    end
 +  end
 +
+   // The address and write data drive the memories' inputs, so they are cleared at clock edges,
+-  // never by the reset itself, and change only when a request is taken.
+-  always_ff @(posedge clk) begin
++  // never by the reset itself.
++  always_ff @(posedge op_clk) begin
+     if (!rst_n) begin
+       op_address <= '0;
+       op_data <= '0;
+-    end else if ((access_state == ACCESS_IDLE) && (request_seen != request_taken)) begin
++    end else begin
+       op_address <= request_address;
+       op_data <= request_data;
+     end
+   end
+ 
 +  // RESPONSE
 +  // A memory read that is completed while the datapath is held in reset returns 0.
 +  assign response_load = !op_write
@@ -853,7 +863,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
    assign mem_write = op_write;
    assign mem_region = op_region;
    assign mem_addr = op_address;
-@@ -172,22 +226,57 @@
+@@ -180,22 +234,57 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        control <= '0;
@@ -923,7 +933,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
      end
    end
  
-@@ -215,24 +304,51 @@
+@@ -223,24 +312,51 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        status <= '0;
@@ -987,7 +997,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
      end
    end
  
-@@ -258,18 +374,26 @@
+@@ -266,18 +382,26 @@
    // The first rejection since the last clear is kept: a cause of 0 means that none is held. A
    // rejection in the same cycle as a clearing write is recorded, as a status event is.
    assign reject_clear = register_write && (op_address == ADDR_REJECT_ZONE);
@@ -1048,7 +1058,7 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
    input  logic        test_mode,
  
    // input FIFO read side
-@@ -185,6 +186,7 @@
+@@ -187,6 +188,7 @@
    logic [15:0] depth_next;
    logic        code_valid_cache;
    logic        code_valid_candidate;
@@ -1056,7 +1066,7 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
    logic        candidate_hit;
    logic        candidate_fits;
    logic        zone_change;
-@@ -201,12 +203,19 @@
+@@ -203,12 +205,19 @@
    logic [3:0][3:0] slot_tap_next;
    logic [3:0][5:0] slot_gain_next;
  
@@ -1077,7 +1087,7 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
      candidate_fits = code_valid_candidate && (candidate_start > zone_start) && (open_count == 3'd0);
      zone_change = candidate_hit && candidate_fits;
      zone_reject = (candidate_hit && !candidate_fits) || (head_event && !code_valid_cache);
-@@ -323,65 +332,100 @@
+@@ -325,65 +334,100 @@
    // ZONE AND SLOT STATE
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -1217,15 +1227,12 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
    // GROUP OUTPUTS
    // The stage after the read takes these, and they hold until the next group step, so every
    // sample of a group sees the state of its own depth.
-@@ -421,7 +465,6 @@
+@@ -425,18 +469,10 @@
        ram_men <= 1'b0;
        ram_wen <= 1'b0;
        ram_ren <= 1'b0;
 -      ram_addr <= 8'd0;
-       read_valid <= 3'd0;
-       read_owner <= '0;
-       access_state <= ACCESS_IDLE;
-@@ -429,13 +472,6 @@
+     end else begin
        ram_men <= issue_fetch || issue_refresh || issue_spi;
        ram_wen <= issue_spi && mem_write;
        ram_ren <= issue_fetch || issue_refresh || (issue_spi && !mem_write);
@@ -1236,10 +1243,10 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
 -      end else if (issue_spi) begin
 -        ram_addr <= mem_addr;
 -      end
+     end
+   end
  
-       read_valid <= {read_valid[1:0], issue_fetch || issue_refresh || issue_spi};
-       read_owner[0] <= issue_fetch ? OWNER_CANDIDATE : (issue_refresh ? OWNER_CACHE : OWNER_SPI);
-@@ -462,6 +498,28 @@
+@@ -471,6 +507,28 @@
      end
    end
  
@@ -1248,12 +1255,12 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
 +
 +  register_clock_gate u_ram_addr_clock_gate (
 +    .clk         (clk),
-+    .enable      (issue_fetch || issue_refresh || issue_spi),
++    .enable      (!rst_n || issue_fetch || issue_refresh || issue_spi),
 +    .scan_enable (scan_enable),
 +    .gated_clk   (address_clk)
 +  );
 +
-+  always_ff @(posedge address_clk or negedge rst_n) begin
++  always_ff @(posedge address_clk) begin
 +    if (!rst_n) begin
 +      ram_addr <= 8'd0;
 +    end else if (issue_fetch) begin
@@ -1268,7 +1275,7 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
    // Registered next to the macro with nothing in front, since its output comes late in the cycle.
    always_ff @(posedge clk) begin
      read_data <= ram_dout;
-@@ -490,7 +548,6 @@
+@@ -499,7 +557,6 @@
        candidate_valid <= 1'b0;
        fetch_request <= 1'b0;
        fetch_busy <= 1'b0;
@@ -1276,7 +1283,7 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
        cache_valid <= 1'b0;
        refresh_pending <= 1'b1;
      end else begin
-@@ -498,7 +555,6 @@
+@@ -507,7 +564,6 @@
          candidate_valid <= 1'b0;
          fetch_request <= candidate_exists && window_opens;
          fetch_busy <= candidate_exists && window_opens;
@@ -1284,7 +1291,7 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
        end else if (group_start && zone_reject) begin
          candidate_valid <= 1'b0;
        end else begin
-@@ -522,24 +578,49 @@
+@@ -531,24 +587,49 @@
      end
    end
  

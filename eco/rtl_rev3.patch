@@ -18,7 +18,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
  
    logic          register_write;
    logic [31:0]   register_value;
-@@ -254,7 +255,10 @@
+@@ -262,7 +263,10 @@
      end
    end
  
@@ -30,7 +30,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        reject_entry <= '0;
-@@ -262,10 +266,10 @@
+@@ -270,10 +274,10 @@
      end else if (datapath_reset) begin
        reject_entry <= '0;
        reject_cause <= '0;

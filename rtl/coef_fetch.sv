@@ -140,16 +140,14 @@ module coef_fetch (
     spi_done = spi_valid[2];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The macros' inputs are cleared at clock edges, never by the reset itself, so that a reset
+  // that falls during a write can't change them before the macro's clock edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_men <= 2'd0;
       ram_wen <= 2'd0;
       ram_ren <= 2'd0;
       ram_addr <= '0;
-      tap_valid <= 3'd0;
-      spi_valid <= 3'd0;
-      access_state <= ACCESS_IDLE;
-      wait_count <= 3'd0;
     end else begin
       for (int m = 0; m < 2; m++) begin
         ram_men[m] <= datapath_use[m] || (issue_spi && (spi_set_wanted == m[0]));
@@ -161,7 +159,16 @@ module coef_fetch (
           ram_addr[m] <= mem_addr;
         end
       end
+    end
+  end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_valid <= 3'd0;
+      spi_valid <= 3'd0;
+      access_state <= ACCESS_IDLE;
+      wait_count <= 3'd0;
+    end else begin
       tap_valid <= {tap_valid[1:0], opening_read || continue_read};
       spi_valid <= {spi_valid[1:0], issue_spi};
 

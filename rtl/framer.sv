@@ -58,7 +58,8 @@ module framer (
 
   // SENDER STATE
   send_state_t send_state;
-  logic [15:0] send_index;               // index of the next row within the event
+  logic [15:0] send_index;               // index of the next row within the event, modulo 65,536
+  logic        send_first;               // the next burst is the first of its event
   logic [5:0]  burst_rows;
   logic [15:0] burst_header;
   logic [15:0] burst_number;
@@ -103,15 +104,12 @@ module framer (
   // FRAME BUFFER WRITE
   // Room for a row is judged at its line 0, and a full buffer drops the whole row. Space freed
   // later in the row would otherwise take its last lines without the first.
-  always_ff @(posedge clk or negedge datapath_rst_n) begin
+  // The macros' inputs are cleared at clock edges, never by the reset itself.
+  always_ff @(posedge clk) begin
     if (!datapath_rst_n) begin
-      write_row <= '0;
-      row_open <= 1'b0;
-      row_drop <= 1'b0;
       ram_write_enable <= '0;
       ram_write_addr <= '0;
       ram_write_data <= '0;
-      frame_overflow_pulse <= 1'b0;
     end else begin
       ram_write_enable[0] <= line0 && !buffers_full;
       for (int line = 1; line < 4; line++) begin
@@ -119,6 +117,16 @@ module framer (
       end
       ram_write_addr <= write_row[7:0];
       ram_write_data <= row_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      write_row <= '0;
+      row_open <= 1'b0;
+      row_drop <= 1'b0;
+      frame_overflow_pulse <= 1'b0;
+    end else begin
       write_row <= write_row_next;
       frame_overflow_pulse <= line3 && row_open && row_drop;
 
@@ -155,15 +163,8 @@ module framer (
         idle_timer <= idle_timer + 16'd1;
       end
 
-      if (event_start) begin
-        open_active <= 1'b1;
-        event_seen <= 1'b1;
-        if (event_seen) begin
-          open_number <= open_number + 16'd1;
-        end
-      end
-
-      // A ninth ended event is not queued, and its rows stay with the open event.
+      // An event's end and the next one's start may come in the same cycle; the end is taken
+      // first. A ninth ended event is not queued, and its rows stay with the open event.
       if (event_end) begin
         open_active <= 1'b0;
         if (event_rows && !queue_full) begin
@@ -178,6 +179,14 @@ module framer (
         end
       end else if (commit) begin
         open_has_rows <= 1'b1;
+      end
+
+      if (event_start) begin
+        open_active <= 1'b1;
+        event_seen <= 1'b1;
+        if (event_seen) begin
+          open_number <= open_number + 16'd1;
+        end
       end
     end
   end
@@ -244,6 +253,7 @@ module framer (
     if (!datapath_rst_n) begin
       send_state <= SEND_IDLE;
       send_index <= '0;
+      send_first <= 1'b1;
       burst_rows <= '0;
       burst_header <= '0;
       burst_number <= '0;
@@ -254,17 +264,10 @@ module framer (
       valid_next <= 1'b0;
       queue_head <= '0;
       free_row <= '0;
-      ram_read_enable <= '0;
-      ram_read_addr <= '0;
     end else begin
-      ram_read_enable <= '0;
       if (strobe) begin
-        if (fetch) begin
-          ram_read_enable[fetch_line] <= 1'b1;
-          ram_read_addr <= free_row[7:0];
-          if (fetch_line == 2'd3) begin
-            free_row <= free_row + 9'd1;
-          end
+        if (fetch && (fetch_line == 2'd3)) begin
+          free_row <= free_row + 9'd1;
         end
 
         case (send_state)
@@ -274,10 +277,11 @@ module framer (
             if (start_burst) begin
               send_state <= SEND_HEADER0;
               burst_rows <= start_rows;
-              burst_header <= {HEADER_CODE, (send_index == 16'd0), start_last, start_aborted, 3'b000, start_rows};
+              burst_header <= {HEADER_CODE, send_first, start_last, start_aborted, 3'b000, start_rows};
               burst_number <= start_number;
               burst_index <= send_index;
               send_index <= start_last ? 16'd0 : (send_index + {10'd0, start_rows});
+              send_first <= start_last;
               if (start_last) begin
                 queue_head <= queue_head + 4'd1;
               end
@@ -313,6 +317,20 @@ module framer (
             end
           end
         endcase
+      end
+    end
+  end
+
+  // The macros' read inputs are cleared at clock edges, never by the reset itself.
+  always_ff @(posedge clk) begin
+    if (!datapath_rst_n) begin
+      ram_read_enable <= '0;
+      ram_read_addr <= '0;
+    end else begin
+      ram_read_enable <= '0;
+      if (strobe && fetch) begin
+        ram_read_enable[fetch_line] <= 1'b1;
+        ram_read_addr <= free_row[7:0];
       end
     end
   end

@@ -95,8 +95,6 @@ module reg_bank (
       acknowledge_toggle <= 1'b0;
       op_write <= 1'b0;
       op_region <= '0;
-      op_address <= '0;
-      op_data <= '0;
       mem_req <= 1'b0;
       response_data <= '0;
     end else begin
@@ -106,8 +104,6 @@ module reg_bank (
             request_taken <= request_seen;
             op_write <= request_write;
             op_region <= request_region;
-            op_address <= request_address;
-            op_data <= request_data;
             access_state <= ACCESS_EXECUTE;
           end
         end
@@ -144,6 +140,18 @@ module reg_bank (
           end
         end
       endcase
+    end
+  end
+
+  // The address and write data drive the memories' inputs, so they are cleared at clock edges,
+  // never by the reset itself, and change only when a request is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_address <= '0;
+      op_data <= '0;
+    end else if ((access_state == ACCESS_IDLE) && (request_seen != request_taken)) begin
+      op_address <= request_address;
+      op_data <= request_data;
     end
   end
 

@@ -141,11 +141,13 @@ module zone_scheduler #(
   logic [1:0]  access_state;
 
   // READ DECISION
-  // A token is a cycle without a sample that carries the end of the running event down the
-  // pipeline, so that the output stage gives event_end after the event's last row and never
-  // in the same cycle as an event_start. A new group waits while the next candidate zone is on
-  // its way from memory (one cycle at most, and only with eight columns) and while an SPI
-  // access to a coefficient memory has waited too long.
+  // A token carries the end of the running event down the pipeline, so that the output stage
+  // gives event_end after the event's last row. The end before an event-start group rides on
+  // that group's first sample, so an event of one group costs no cycle more than its four
+  // samples; an abort or the input soft reset ends the event in a cycle without a sample. A
+  // new group waits while the next candidate zone is on its way from memory (one cycle at
+  // most, and only with eight columns) and while an SPI access to a coefficient memory has
+  // waited too long.
   logic can_issue;
   logic head_group;
   logic head_event;
@@ -153,8 +155,8 @@ module zone_scheduler #(
   logic start_blocked;
   logic reset_end;
   logic abort_read;
-  logic close_before_start;
   logic group_start;
+  logic close_at_start;
   logic word_read;
   logic token;
 
@@ -166,10 +168,10 @@ module zone_scheduler #(
     start_blocked = fetch_busy || !cache_valid || memory_hold;
     reset_end = active && input_reset && event_running;
     abort_read = active && !input_reset && !in_group && head_abort;
-    close_before_start = active && !input_reset && !in_group && head_event && event_running;
-    group_start = active && !input_reset && !in_group && head_group && !close_before_start && can_issue && !start_blocked;
+    group_start = active && !input_reset && !in_group && head_group && can_issue && !start_blocked;
+    close_at_start = group_start && head_event && event_running;
     word_read = active && !input_reset && in_group && can_issue;
-    token = reset_end || close_before_start || (abort_read && event_running);
+    token = reset_end || close_at_start || (abort_read && event_running);
   end
 
   assign reading_enabled = active;
@@ -270,10 +272,10 @@ module zone_scheduler #(
         word_index <= word_index + 2'd1;
       end
 
-      if (token) begin
-        event_running <= 1'b0;
-      end else if (group_start && head_event) begin
+      if (group_start && head_event) begin
         event_running <= 1'b1;
+      end else if (token) begin
+        event_running <= 1'b0;
       end
     end
   end
@@ -294,7 +296,7 @@ module zone_scheduler #(
       sample_depth_zero <= group_start ? head_event : (word_read && group_is_start);
       sample_issue_select <= issue_select;
       sample_end <= token;
-      sample_aborted <= token && !close_before_start;
+      sample_aborted <= token && !close_at_start;
       sample_start <= group_start && head_event;
     end
   end
@@ -414,15 +416,14 @@ module zone_scheduler #(
     spi_done = read_valid[2] && (read_owner[2] == OWNER_SPI);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The macro's inputs are cleared at clock edges, never by the reset itself, so that a reset
+  // that falls during a write can't change them before the macro's clock edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_men <= 1'b0;
       ram_wen <= 1'b0;
       ram_ren <= 1'b0;
       ram_addr <= 8'd0;
-      read_valid <= 3'd0;
-      read_owner <= '0;
-      access_state <= ACCESS_IDLE;
     end else begin
       ram_men <= issue_fetch || issue_refresh || issue_spi;
       ram_wen <= issue_spi && mem_write;
@@ -434,7 +435,15 @@ module zone_scheduler #(
       end else if (issue_spi) begin
         ram_addr <= mem_addr;
       end
+    end
+  end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 3'd0;
+      read_owner <= '0;
+      access_state <= ACCESS_IDLE;
+    end else begin
       read_valid <= {read_valid[1:0], issue_fetch || issue_refresh || issue_spi};
       read_owner[0] <= issue_fetch ? OWNER_CANDIDATE : (issue_refresh ? OWNER_CACHE : OWNER_SPI);
       read_owner[1] <= read_owner[0];

@@ -105,11 +105,17 @@ name = ["u_core.u_reg_bank.start_phase_value[0][0]$*",
 reason = "scan chain heads in shift group 0 and tails in group 3, clocked apart by the shift clock stagger"
 
 # MACROS
+# Simulation takes the kit's behavioural SRAM cores inside models of the bench's own, which fail a run
+# when a macro input changes away from a rising clk edge outside test mode.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_check_pkg.sv", "tb/sram_1p_model.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_2p_model.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # CROSSINGS
 [[crossing]]

@@ -646,10 +646,14 @@ module tb_kleve;
     burst_word = 0;
     burst_event = match_event(int'(burst_h1));
     if (burst_event != null) begin
+      // Rows are counted from the rows delivered, since H2 wraps at 65,536
+      burst_index = burst_event.delivered;
       if (index != burst_event.delivered % 65536)
         fail($sformatf("event %0d: H2 is %0d, expected %0d", burst_event.number, index, burst_event.delivered));
-      if (first != (index == 0))
-        fail($sformatf("event %0d: first bit %0d on a burst from row %0d", burst_event.number, first, index));
+      // H2 counts modulo 65,536, so first follows the rows delivered, not H2
+      if (first != (burst_event.delivered == 0))
+        fail($sformatf("event %0d: first bit %0d on a burst from row %0d (H2 %0d)", burst_event.number, first,
+                       burst_event.delivered, index));
       if (aborted && !burst_last)
         fail($sformatf("event %0d: aborted bit without last", burst_event.number));
       if (burst_last) begin
@@ -658,9 +662,9 @@ module tb_kleve;
         if (aborted != burst_event.aborted)
           fail($sformatf("event %0d: aborted bit %0d, expected %0d", burst_event.number, aborted,
                          burst_event.aborted));
-        if (burst_event.exact_rows >= 0 && index + burst_rows != burst_event.exact_rows)
+        if (burst_event.exact_rows >= 0 && burst_index + burst_rows != burst_event.exact_rows)
           fail($sformatf("event %0d: final burst ends at row %0d, the event has %0d rows", burst_event.number,
-                         index + burst_rows, burst_event.exact_rows));
+                         burst_index + burst_rows, burst_event.exact_rows));
         if (burst_rows == 0 && burst_event.delivered == 0)
           fail($sformatf("event %0d: header-only final burst for an event without rows", burst_event.number));
       end
@@ -668,7 +672,7 @@ module tb_kleve;
         fail($sformatf("event %0d: non-final burst without rows", burst_event.number));
       end
       else if (burst_rows != BURST_ROWS) begin
-        check_flush_burst(burst_event, index, burst_rows);
+        check_flush_burst(burst_event, burst_index, burst_rows);
       end
     end
     if (burst_rows == 0)
@@ -800,6 +804,16 @@ module tb_kleve;
 
   always @(posedge clk)
     last_clk_rise = $realtime;
+
+  // The SRAM macro models check that their inputs change only at rising clk edges outside test mode.
+  always @(posedge clk)
+    sram_check_pkg::clk_rise = $realtime;
+
+  initial
+    sram_check_pkg::check_on = !test_mode;
+
+  always @(test_mode)
+    sram_check_pkg::check_on = !test_mode;
 
   always @(out_clk) begin
     if (test_check_on) begin
@@ -1686,6 +1700,118 @@ module tb_kleve;
     wait_input_idle();
     drain_outputs();
     reg_expect(REG_EVENT_COUNT, 32'd2, '1, "after all resets");
+    reset_during_memory_writes();
+  endtask
+
+  // rst_n falls at a random point between two clk edges while an SPI write to the schedule or a
+  // coefficient memory completes in the core. The macro models check that no macro input changes away
+  // from a rising clk edge; the read-back checks that the written word holds its old or its new value
+  // and that word 0 of the region, written before, is unchanged.
+  task automatic reset_during_memory_writes();
+    for (int trial = 0; trial < 24; trial++) begin
+      int region;
+      int address;
+      logic [63:0] old_word;
+      logic [63:0] new_word;
+      logic [63:0] sentinel;
+      logic [63:0] data;
+      realtime delay;
+      region = REGION_SCHEDULE + trial % 3;
+      address = 1 + int'($urandom_range(254));
+      old_word = {$urandom, $urandom};
+      new_word = {$urandom, $urandom};
+      sentinel = {$urandom, $urandom};
+      mem_write(region, 0, sentinel);
+      mem_write(region, address, old_word);
+      delay = 8.0 * real'(trial) + 0.2 * clk_period + 0.6 * clk_period * real'($urandom_range(1000)) / 1000.0;
+      fork
+        spi_write(region, address, new_word);
+        begin
+          @(spi_last_bit);
+          @(posedge clk);
+          #(delay);
+          pulse_rst_n(120.0);
+        end
+      join
+      #200.0;
+      spi_read(region, address, data);
+      if (data !== old_word && data !== new_word)
+        fail($sformatf("memory region %0d word 0x%02h after rst_n %0.1f ns into its write: %h, expected %h or %h",
+                       region, address, delay, data, old_word, new_word));
+      else if (region == REGION_SCHEDULE)
+        model.schedule[address] = data;
+      else if (region == REGION_COEF0)
+        model.coefficients[0][address] = data;
+      else
+        model.coefficients[1][address] = data;
+      mem_expect(region, 0, $sformatf("after rst_n %0.1f ns into a write of word 0x%02h", delay, address));
+    end
+  endtask
+
+  // RUN: RATE
+  // Events of one group back to back at the port's full rate, then events of one and two groups in turn,
+  // each series followed by an event of 40 groups: no abort, every event counted, and the 7 rows of each
+  // 40-group event in its final burst.
+  task automatic run_rate();
+    expected_event record;
+    expected_event first_long;
+    expected_event second_long;
+    int phase;
+
+    power_up();
+    phase = 9;
+    configure_phase(0, phase, 6000);
+    mem_write(REGION_SCHEDULE, 0, schedule_entry(0, 32'h1357_9BDF, 0, phase, 0, 8));
+    reg_write(REG_IDLE_FLUSH, 0);
+    settle_configuration();
+
+    for (int e = 0; e < 30; e++)
+      queue_event(1, 8191, 0, record);
+    queue_event(40, 8191, 0, first_long);
+    for (int e = 0; e < 60; e++)
+      queue_event(1 + e % 2, 8191, 0, record);
+    queue_event(40, 8191, 0, second_long);
+    queue_event(1, 8191, 0, record);
+    wait_input_idle();
+    drain_outputs();
+    if (first_long.exact_rows != 7 || first_long.delivered != 7 || first_long.bursts != 1)
+      fail($sformatf("40-group event after one-group events: %0d of %0d rows in %0d bursts, expected 7 in 1",
+                     first_long.delivered, first_long.exact_rows, first_long.bursts));
+    if (second_long.delivered != 7 || second_long.bursts != 1)
+      fail($sformatf("40-group event after one- and two-group events: %0d rows in %0d bursts, expected 7 in 1",
+                     second_long.delivered, second_long.bursts));
+    reg_expect(REG_STATUS, 32'h0, '1, "after back-to-back short events");
+    reg_expect(REG_ABORT_COUNT, 32'h0, '1, "after back-to-back short events");
+    reg_expect(REG_EVENT_COUNT, events_started, '1, "after back-to-back short events");
+  endtask
+
+  // RUN: LONG
+  // One event of 65,540 rows at the port's full rate: H2 wraps to 0 at row 65,536, and only the burst that
+  // holds row 0 has first (checked on every burst by the output checker).
+  localparam int LONG_ROWS = 65540;
+
+  task automatic run_long();
+    expected_event record;
+    expected_event long_event;
+    int phase;
+
+    power_up();
+    phase = 21;
+    configure_phase(0, phase, 6000);
+    mem_write(REGION_SCHEDULE, 0, schedule_entry(0, 32'h0246_8ACE, 0, phase, 0, 8));
+    reg_write(REG_IDLE_FLUSH, 0);
+    settle_configuration();
+
+    // D = 4: a window every four groups, the first closing with group 15
+    queue_event(4 * LONG_ROWS + 12, 8191, 0, long_event);
+    queue_event(1, 8191, 0, record);
+    wait_input_idle();
+    drain_outputs();
+    if (long_event.exact_rows != LONG_ROWS || long_event.delivered != LONG_ROWS ||
+        long_event.bursts != (LONG_ROWS + BURST_ROWS - 1) / BURST_ROWS)
+      fail($sformatf("long event: %0d of %0d rows in %0d bursts, expected %0d in %0d", long_event.delivered,
+                     long_event.exact_rows, long_event.bursts, LONG_ROWS, (LONG_ROWS + BURST_ROWS - 1) / BURST_ROWS));
+    reg_expect(REG_STATUS, 32'h0, '1, "after the long event");
   endtask
 
   // RUN: SPI
@@ -2203,7 +2329,7 @@ module tb_kleve;
       seed = seed * 31 + int'(test[i]);
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    watchdog = 1500000.0;
+    watchdog = (test == "long") ? 15000000.0 : 1500000.0;
     fork
       begin
         #(watchdog);
@@ -2249,6 +2375,8 @@ module tb_kleve;
   `RUN_PROCESS("resets", run_resets)
   `RUN_PROCESS("spi", run_spi)
   `RUN_PROCESS("shift", run_shift)
+  `RUN_PROCESS("rate", run_rate)
+  `RUN_PROCESS("long", run_long)
 
 `undef RUN_PROCESS
 

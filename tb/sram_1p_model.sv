@@ -1,0 +1,59 @@
+// Bench model of the single-port 256 x 64 SRAM macro: the kit's behavioural core, with a check that
+// the macro's inputs change only at rising edges of the chip's clk. Outside test mode every flop that
+// drives a macro input is clocked by clk, so a change at any other time (a reset clearing such a flop,
+// for example) could reach the macro inside the setup and hold window of its clock edge.
+module RM_IHPSG13_1P_256x64_c2_bm_bist (
+  input         A_CLK,
+  input         A_MEN,
+  input         A_WEN,
+  input         A_REN,
+  input  [7:0]  A_ADDR,
+  input  [63:0] A_DIN,
+  input         A_DLY,
+  output [63:0] A_DOUT,
+  input  [63:0] A_BM,
+  input         A_BIST_CLK,
+  input         A_BIST_EN,
+  input         A_BIST_MEN,
+  input         A_BIST_WEN,
+  input         A_BIST_REN,
+  input  [7:0]  A_BIST_ADDR,
+  input  [63:0] A_BIST_DIN,
+  input  [63:0] A_BIST_BM
+);
+
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (64),
+    .P_ADDR_WIDTH (8)
+  ) u_core (
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_DLY       (A_DLY),
+    .A_DIN       (A_DIN),
+    .A_DOUT      (A_DOUT),
+    .A_BM        (A_BM),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_BM   (A_BIST_BM)
+  );
+
+  // INPUT CHANGE CHECK
+  // The bench keeps the time of the last rising clk edge in the shared package, and turns the check
+  // off in test mode, where the macro clocks are stopped.
+  always @(A_MEN or A_WEN or A_REN or A_ADDR or A_DIN) begin
+    if (sram_check_pkg::check_on && sram_check_pkg::clk_rise >= 0.0 && $realtime != sram_check_pkg::clk_rise) begin
+      $display("MISMATCH macro %m: an input changed at %0.3f ns, %0.3f ns after the last rising clk edge",
+               $realtime, $realtime - sram_check_pkg::clk_rise);
+      $error("macro input changed away from a rising clk edge");
+    end
+  end
+
+endmodule
