@@ -1,4 +1,4 @@
-# SRAM_MODELS, CELL_MODELS and TIMED_ENV come from sim.mk and the Makefile.
+# KIT_SRAM_MODELS, CELL_MODELS and TIMED_ENV come from sim.mk and the Makefile.
 
 # zero-delay cell models from the typical Liberty functions: output file
 define make_cell_models
@@ -11,7 +11,7 @@ endef
 define run_scan_fourstate
 	mkdir -p $3
 	$(MEASURE) $3/run.time $(PIN) poppy sim --threads 4 -nospecify --timescale 1ns/1ps +define+FUNCTIONAL \
-	  --top tb_scan_shift $(SRAM_MODELS) $(CELL_MODELS) tb/scan/bondpad_model.v $1 tb/scan/tb_scan_shift.sv +chains=$2 \
+	  --top tb_scan_shift $(KIT_SRAM_MODELS) $(CELL_MODELS) tb/scan/bondpad_model.v $1 tb/scan/tb_scan_shift.sv +chains=$2 \
 	  > $3/run.log 2>&1; status=$$?; grep -E '^(SCAN|MISMATCH)' $3/run.log | sed 's/^/four-state /'; \
 	  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $3/run.log || { tail -3 $3/run.log; exit 1; }
 endef
@@ -20,7 +20,7 @@ endef
 define run_known_outputs
 	mkdir -p $2
 	$(MEASURE) $2/run.time $(PIN) poppy sim --threads 4 -nospecify --timescale 1ns/1ps +define+FUNCTIONAL \
-	  --top tb_reset_outputs $(SRAM_MODELS) $(CELL_MODELS) tb/scan/bondpad_model.v $1 tb/scan/tb_reset_outputs.sv \
+	  --top tb_reset_outputs $(KIT_SRAM_MODELS) $(CELL_MODELS) tb/scan/bondpad_model.v $1 tb/scan/tb_reset_outputs.sv \
 	  > $2/run.log 2>&1; status=$$?; grep -E '^(UNKNOWN|KNOWN)' $2/run.log; \
 	  [ $$status -eq 0 ] && grep -qx 'KNOWN PASS' $2/run.log || { tail -3 $2/run.log; exit 1; }
 endef

@@ -2,8 +2,12 @@
 # pad and cell models; Verilator takes zero-delay models, since it rejects the pads' inout pins.
 
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_MODELS := $(addprefix $(KIT_LIBS)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+KIT_SRAM_MODELS := $(addprefix $(KIT_LIBS)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
+# In the chip bench the SRAM macros are the bench's own models around the kit's behavioural cores; they check that no
+# macro input changes away from a rising clk edge.
+SRAM_MODELS := tb/sram_check_pkg.sv tb/sram_1p_model.sv tb/sram_2p_model.sv $(addprefix $(KIT_LIBS)/sg13g2_sram/verilog/, \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 CELL_MODELS := $(KIT_LIBS)/sg13g2_io/verilog/sg13g2_io.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 BENCH_TESTS := $(shell python3 -c "import json;print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
