@@ -402,21 +402,34 @@ for {set round 0} {$round < 8} {incr round} {
 # The tree builder leaves the clock pins of a few sinks on the root of a tree. Behind the input
 # FIFO's gates the input clock's root came to 11 loads with the inversions and muxes moved onto it
 # above, over the fanout limit, so where a tree net's loads pass the limit its clock pins are
-# moved under buffers of their own, from west to east.
+# moved under buffers of their own, from west to east. Where the clock pins alone don't bring the
+# root within the limit, the tree's own buffers move with them, one level lower; the inversions
+# and muxes hung on the root above stay where they were put.
 set split_master [expr {[llength $tree_buffers] ? [lindex $tree_buffers end] : $trunk_buffer}]
 foreach name [concat $tree_nets $gated_nets] {
   set net [$block findNet $name]
   set all [loads $net]
   if {[llength $all] <= $tree_cluster_size} { continue }
   set sinks {}
+  set branches {}
   foreach iterm $all {
+    set item [list $iterm [lindex [[$iterm getInst] getLocation] 0]]
     if {[[$iterm getMTerm] getName] == "CLK"} {
-      lappend sinks [list $iterm [lindex [[$iterm getInst] getLocation] 0]]
+      lappend sinks $item
+    } elseif {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      lappend branches $item
     }
   }
   set others [expr {[llength $all] - [llength $sinks]}]
   set parts [expr {max(1, ([llength $sinks] + $tree_cluster_size - 1) / $tree_cluster_size)}]
-  if {$others + $parts > $tree_cluster_size} { error "cts: $name keeps $others loads besides its clock pins" }
+  set moved_branches 0
+  if {$others + $parts > $tree_cluster_size} {
+    set sinks [concat $sinks $branches]
+    set moved_branches [llength $branches]
+    set others [expr {$others - $moved_branches}]
+    set parts [expr {max(1, ([llength $sinks] + $tree_cluster_size - 1) / $tree_cluster_size)}]
+  }
+  if {$others + $parts > $tree_cluster_size} { error "cts: $name keeps $others loads besides its clock pins and tree buffers" }
   set sinks [lsort -integer -index 1 $sinks]
   set size [expr {([llength $sinks] + $parts - 1) / $parts}]
   for {set part 0} {$part < $parts} {incr part} {
@@ -425,7 +438,7 @@ foreach name [concat $tree_nets $gated_nets] {
     insert_buffer -buffer_cell $split_master -load_pins [lmap item $group { pin_of [lindex $item 0] }] \
       -buffer_name $label -net_name ${label}_net
   }
-  puts "CTS $name: [llength $sinks] clock pins moved under $parts $split_master, $others other loads kept"
+  puts "CTS $name: [expr {[llength $sinks] - $moved_branches}] clock pins and $moved_branches tree buffers moved under $parts $split_master, $others other loads kept"
 }
 estimate_parasitics -placement
 detailed_placement
