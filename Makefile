@@ -98,7 +98,7 @@ $(FLOW)/final/$(TOP).gds: $(FLOW)/final/$(TOP).odb flow/gds.py flow/metal_fill.p
 
 # CHECKS AND PICTURES
 # The placement checks, equivalence and early sign-off run on the flow of the current release,
-# 2.0, whose placed netlist is compared with its own RTL.
+# 2.1, whose placed netlist is compared with its own RTL.
 CHECK_FLOW := $(LP)
 CHECK_DESIGN := $(LP_SRC)/design.json
 CHECK_CONFIG := signoff/kleve_low_power.toml
@@ -141,7 +141,7 @@ early: $(CHECK_FLOW)/stitch/$(TOP).odb $(CONSTRAINTS)
 	mkdir -p $(CHECK_FLOW)/signoff
 	$(call run_early_signoff,$(CHECK_FLOW)/stitch/$(TOP).def,$(CHECK_FLOW)/signoff/kleve-low-power.early,$(CHECK_CONFIG))
 
-# The power patch against revision 3: the 2.0 netlist from synthesis equals the revision 3 RTL,
+# The power patch against revision 3: the 2.1 netlist from synthesis equals the revision 3 RTL,
 # each clock gate standing for the enable of its registers. power-equiv-bad passes only when the
 # same method fails on the MAC array with one gate's enable short of a term.
 power-equiv: $(LP)/synth/$(TOP).v $(POWER_EQUIV_SCRIPTS) | $(METAL_SRC)/design.json
@@ -176,22 +176,16 @@ function: $(BENCH_FILES) design.json signoff/kleve.toml signoff/kleve_common.tom
 	  > $(FLOW)/signoff/function.log 2>&1 || { tail -30 $(FLOW)/signoff/function.log; exit 1; }
 	tail -1 $(FLOW)/signoff/function.log
 
-# REVISION 2 BY ECO
-# Release 1.1 is release 1.0's final database with the revision 2 change made by ECO. Its RTL,
-# model and bench are release 1.0's with the patches of eco/ applied to a copy, and that RTL
-# synthesized on its own is the reference netlist for equivalence.
+# REVISION 2
+# The revision 2 copy is the RTL, model and bench with the patches of eco/ applied. Release 1.1 laid
+# it out by ECO on release 1.0's final database; that stage and the ones of releases 1.2 and 1.3 stay
+# in flow/ and are built at the commit that EARLIER RELEASES names.
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_ESTIMATE := 70
 
-.PHONY: eco-src eco-synth eco-edit eco eco-gds eco-function eco-picture
-eco-picture: $(ECO)/$(TOP)_eco_cells.png
+.PHONY: eco-src eco-function
 eco-src: $(ECO_SRC)/design.json
-eco-synth: $(ECO)/synth/$(TOP).v
-eco-edit: $(ECO)/edit/$(TOP).odb
-eco: $(ECO)/final/$(TOP).odb
-eco-gds: $(ECO)/final/$(TOP).gds
 
 $(ECO_SRC)/design.json: $(ECO_PATCHES) $(BENCH_FILES) tb/kit_cell_models.v design.json
 	rm -rf $(ECO_SRC)
@@ -199,37 +193,6 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) $(BENCH_FILES) tb/kit_cell_models.v desig
 	cp -r rtl model tb design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	sed -i -e 's#"\(rtl\|model\|tb\)/#"$(ECO_SRC)/\1/#' $@
-
-# The reference netlist follows the RTL patch alone, not the bench's.
-$(ECO)/synth/$(TOP).v: eco/rtl.patch $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl | $(ECO_SRC)/design.json
-	mkdir -p $(@D)
-	$(call run_synthesis,$@,$(FUNC_SDC),$(TOP),$$(ls $(ECO_SRC)/rtl/*.sv | sort))
-
-# Gates, placement, clock, scan and resets of the change, on release 1.0's final database
-# The stitch stage writes its chain list with its database.
-$(ECO)/edit/$(TOP).odb: $(FLOW)/final/$(TOP).odb $(FLOW)/stitch/$(TOP).odb $(ECO)/synth/$(TOP).v flow/eco_edit.tcl $(TIMED_SCRIPTS)
-	mkdir -p $(@D)
-	export FLOW_IN=$(FLOW)/final FLOW_OUT=$(@D) ECO_CHAINS=$(FLOW)/stitch/chains.txt ECO_REFERENCE=$(ECO)/synth/$(TOP).v \
-	  ECO_ESTIMATE=$(ECO_ESTIMATE) $(TIMED_ENV); $(call run_layout,flow/eco_edit.tcl,$(@D))
-	grep '^ECO' $(@D)/run.log
-
-# Repair of the touched paths, routing of the touched nets, fill
-$(ECO)/final/$(TOP).odb $(ECO)/final/chains.txt &: $(ECO)/edit/$(TOP).odb flow/eco_route.tcl $(TIMED_SCRIPTS)
-	mkdir -p $(ECO)/final
-	cp $(ECO)/edit/chains.txt $(ECO)/final/chains.txt
-	export FLOW_IN=$(ECO)/edit FLOW_OUT=$(ECO)/final ECO_ESTIMATE=$(ECO_ESTIMATE) $(TIMED_ENV); $(call run_layout,flow/eco_route.tcl,$(ECO)/final)
-	grep '^ECO' $(ECO)/final/run.log
-
-$(ECO)/final/$(TOP).v $(ECO)/final/$(TOP)_pg.v $(ECO)/final/$(TOP).def: $(ECO)/final/$(TOP).odb ;
-
-$(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).odb flow/gds.py flow/metal_fill.py
-	$(call run_gds,$(ECO)/final)
-
-# Cells that the ECO added, in red, in the 200 um around them
-ECO_PICTURE_LEF := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-$(ECO)/$(TOP)_eco_cells.png: $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def scripts/eco_picture.py
-	python3 scripts/eco_picture.py $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def $@ --lef $(ECO_PICTURE_LEF) --window 100
 
 # The patched copy's lock, design and bench, as CI runs them
 eco-function: $(ECO_SRC)/design.json signoff/kleve_eco.toml
@@ -264,15 +227,14 @@ eco-unit-bad: $(ECO_SRC)/design.json tests/cases/reject_clear_wins.patch
 	    && grep "^$$simulator UNIT FAIL" $(ECO)/unit_bad/run.log || exit 1; \
 	done
 
-# REVISION 3 BY METAL ECO
-# Release 1.3 is release 1.2's final database with the revision 3 change wired from its spare cells
-# in the metal and via layers alone. Its RTL, model and bench are revision 2's with the revision 3
-# patches applied on top, and that RTL synthesized on its own is the reference for equivalence.
+# REVISION 3
+# The revision 3 copy is revision 2's with the revision 3 patches applied on top; it is the reference
+# for the power patch's equivalence. Release 1.3 wired the change from release 1.2's spare cells in
+# the metal and via layers alone.
 METAL_PATCHES := $(ECO_PATCHES) eco/rtl_rev3.patch eco/bench_rev3.patch
 
-.PHONY: metal-src metal-synth metal-function metal-unit metal-unit-bad
+.PHONY: metal-src metal-function metal-unit metal-unit-bad
 metal-src: $(METAL_SRC)/design.json
-metal-synth: $(METAL)/synth/$(TOP).v
 
 $(METAL_SRC)/design.json: $(METAL_PATCHES) $(BENCH_FILES) tb/kit_cell_models.v design.json
 	rm -rf $(METAL_SRC)
@@ -280,10 +242,6 @@ $(METAL_SRC)/design.json: $(METAL_PATCHES) $(BENCH_FILES) tb/kit_cell_models.v d
 	cp -r rtl model tb design.json $(METAL_SRC)/
 	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch || exit 1; done
 	sed -i -e 's#"\(rtl\|model\|tb\)/#"$(METAL_SRC)/\1/#' $@
-
-$(METAL)/synth/$(TOP).v: eco/rtl.patch eco/rtl_rev3.patch $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl | $(METAL_SRC)/design.json
-	mkdir -p $(@D)
-	$(call run_synthesis,$@,$(FUNC_SDC),$(TOP),$$(ls $(METAL_SRC)/rtl/*.sv | sort))
 
 # The revision 3 copy's lock, design and bench, as CI runs them
 metal-function: $(METAL_SRC)/design.json signoff/kleve_metal.toml
@@ -363,31 +321,9 @@ metal-bench-unread-bad: $(METAL_SRC)/design.json tests/cases/reject_kept_until_r
 	grep '^BENCH FAIL zones' $(METAL)/bench_unread_bad/run.log
 
 # SPARE CELLS
-# Release 1.2 is release 1.1's final database with spare cells in the base layers. Its function
-# is revision 2, so it shares release 1.1's RTL, bench and reference netlist.
 SPARE := build/spare
 
-.PHONY: spare spare-gds spare-picture spare-find
-spare: $(SPARE)/final/$(TOP).odb
-spare-gds: $(SPARE)/final/$(TOP).gds
-spare-picture: $(SPARE)/$(TOP)_spare_cells.png
-
-$(SPARE)/final/$(TOP).odb $(SPARE)/final/chains.txt &: $(ECO)/final/$(TOP).odb flow/spare.tcl $(TIMED_SCRIPTS)
-	mkdir -p $(SPARE)/final
-	cp $(ECO)/final/chains.txt $(SPARE)/final/chains.txt
-	export FLOW_IN=$(ECO)/final FLOW_OUT=$(SPARE)/final $(TIMED_ENV); $(call run_layout,flow/spare.tcl,$(SPARE)/final)
-	grep -E '^SPARE (cells|legalized|farthest|reach|router|antenna|start nets|access for|[0-9]+ (clusters|tie|macros|spare))' \
-	  $(SPARE)/final/run.log
-
-$(SPARE)/final/$(TOP).v $(SPARE)/final/$(TOP)_pg.v $(SPARE)/final/$(TOP).def $(SPARE)/final/spare_clusters.txt: $(SPARE)/final/$(TOP).odb ;
-
-$(SPARE)/final/$(TOP).gds: $(SPARE)/final/$(TOP).odb flow/gds.py flow/metal_fill.py
-	$(call run_gds,$(SPARE)/final)
-
-# Spare clusters over the layout
-$(SPARE)/$(TOP)_spare_cells.png: $(SPARE)/final/$(TOP).def $(SPARE)/final/spare_clusters.txt scripts/spare_picture.py
-	python3 scripts/spare_picture.py $(SPARE)/final/$(TOP).def $(SPARE)/final/spare_clusters.txt $@ \
-	  --lef $(ECO_PICTURE_LEF) $(KIT_LIBS)/sg13g2_io/lef/sg13g2_io.lef
+.PHONY: spare-find
 
 # Free spare cells of one type nearest a register or a point, for a metal-only change:
 # make spare-find SPARE_TYPE=nand2 SPARE_NEAR=u_core.u_reg_bank.* (or SPARE_NEAR="1000 1500")
@@ -400,34 +336,10 @@ spare-find: $(SPARE_DEF) scripts/spare_find.tcl scripts/spare_cells.tcl
 	  $(call run_query,scripts/spare_find.tcl,$(SPARE)/spare_find.log)
 	grep '^SPARE' $(SPARE)/spare_find.log
 
-# REVISION 3 STAGE
-# The change on release 1.2's final database, in the metal and via layers alone
-.PHONY: metal metal-gds
-metal: $(METAL)/final/$(TOP).odb
-metal-gds: $(METAL)/final/$(TOP).gds
-
-$(METAL)/final/$(TOP).odb $(METAL)/final/chains.txt &: $(SPARE)/final/$(TOP).odb flow/metal.tcl scripts/spare_cells.tcl $(TIMED_SCRIPTS)
-	mkdir -p $(METAL)/final
-	cp $(SPARE)/final/chains.txt $(METAL)/final/chains.txt
-	export FLOW_IN=$(SPARE)/final FLOW_OUT=$(METAL)/final $(TIMED_ENV); $(call run_layout,flow/metal.tcl,$(METAL)/final)
-	grep -E '^METAL' $(METAL)/final/run.log
-
-$(METAL)/final/$(TOP).v $(METAL)/final/$(TOP)_pg.v $(METAL)/final/$(TOP).def $(METAL)/final/nets_rerouted.txt: $(METAL)/final/$(TOP).odb ;
-
-$(METAL)/final/$(TOP).gds: $(METAL)/final/$(TOP).odb flow/gds.py flow/metal_fill.py
-	$(call run_gds,$(METAL)/final)
-
-# Nets that the change routed again, by layer, over the cells around them; the used spares in red
-.PHONY: metal-picture
-metal-picture: $(METAL)/$(TOP)_metal_nets.png
-$(METAL)/$(TOP)_metal_nets.png: $(METAL)/final/$(TOP).def scripts/metal_picture.py
-	python3 scripts/metal_picture.py $(METAL)/final/$(TOP).def $(METAL)/final/nets_rerouted.txt $@ \
-	  --lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-
-# RELEASE 2.0: REVISION 3 AT LOWER POWER
-# Release 2.0 is a new implementation of revision 3, in the same pad ring, with clock gates on
+# RELEASE 2.1: REVISION 3 AT LOWER POWER
+# Release 2.1 is an implementation of revision 3, in release 1.3's pad ring, with clock gates on
 # the registers that seldom load. Its RTL is the revision 3 copy with the power patch on top,
-# and the flow is release 1.0's, with the settings of 2.0 selected by FLOW_RELEASE.
+# and the flow is release 1.0's, with the settings of release 2.0 selected by FLOW_RELEASE.
 LP_PATCHES := $(METAL_PATCHES) eco/rtl_power.patch
 LP_ENV := FLOW_RELEASE=2.0
 
@@ -451,11 +363,15 @@ $(LP_SRC)/design.json: $(LP_PATCHES) $(BENCH_FILES) tb/kit_cell_models.v design.
 	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < $$patch || exit 1; done
 	sed -i -e 's#"\(rtl\|model\|tb\)/#"$(LP_SRC)/\1/#' $@
 
-# Each new bench check fails on a copy of the 2.0 RTL with the fault that it aims at: the access run on
-# an abort mark put off by a pair and on coefficient memories that answer schedule accesses, and the
-# shift run on group 1's shift clock inverted.
+# Each new bench check fails on a copy of the 2.1 RTL with the fault that it aims at: the access run on
+# an abort mark put off by a pair and on coefficient memories that answer schedule accesses, the
+# shift run on group 1's shift clock inverted, the long run on H0's first bit taken from the row
+# index, the rate run on an event end in a cycle of its own before each event start, and the resets
+# run (through the SRAM models' input check) on the schedule address register cleared by the reset
+# between clock edges.
 BENCH_BAD_CASES := abort_write_deferred:in_capture:access coefficient_port_takes_schedule:coef_fetch:access \
-  group1_shift_clock_inverted:kleve_core:shift
+  group1_shift_clock_inverted:kleve_core:shift first_bit_from_row_index:framer:long \
+  end_token_before_start:zone_scheduler:rate schedule_address_reset_async:zone_scheduler:resets
 .PHONY: bench-bad
 ci: bench-bad
 bench-bad: $(LP_SRC)/design.json $(foreach case,$(BENCH_BAD_CASES),tests/cases/$(word 1,$(subst :, ,$(case))).sed)
@@ -471,7 +387,8 @@ bench-bad: $(LP_SRC)/design.json $(foreach case,$(BENCH_BAD_CASES),tests/cases/$
 	  name=$${case%%:*}; test=$${case##*:}; \
 	  ( ! $(MAKE) --no-print-directory bench-copy BENCH_COPY_SRC=$(LP)/bench_bad/$$name/src \
 	      BENCH_COPY_OUT=$(LP)/bench_bad/$$name/out BENCH_COPY_TESTS=$$test > $(LP)/bench_bad/$$name/run.log 2>&1 \
-	    && grep -q "^BENCH FAIL $$test" $(LP)/bench_bad/$$name/run.log && echo "$$name: $$test failed as it should" \
+	    && grep -qE "^(BENCH FAIL $$test|MISMATCH macro )" $(LP)/bench_bad/$$name/run.log \
+	    && echo "$$name: $$test failed as it should" \
 	    || { echo "$$name: $$test did not fail"; exit 1; } ) & \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
@@ -480,7 +397,7 @@ bench-bad: $(LP_SRC)/design.json $(foreach case,$(BENCH_BAD_CASES),tests/cases/$
 bench-copy:
 	$(call run_bench_copy,$(BENCH_COPY_SRC),$(BENCH_COPY_OUT),$(BENCH_COPY_TESTS))
 
-# The power-up run of the 2.0 copy from random start values, one run for each seed. It is a listed miss,
+# The power-up run of the 2.1 copy from random start values, one run for each seed. It is a listed miss,
 # not in CI: the simulator applies an asynchronous reset only where its signal falls, and a reset that the
 # start values hold low from time 0 never falls, so some flops keep their start values through rst_n.
 POWERUP_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
@@ -488,7 +405,7 @@ POWERUP_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 powerup-random: $(LP_SRC)/design.json
 	$(call run_bench_seeds,$(LP_SRC),$(LP)/powerup_random,powerup,$(POWERUP_SEEDS))
 
-# The 2.0 copy's lock, design, bench, coverage and mutants, as CI runs them; the mutant check runs on
+# The 2.1 copy's lock, design, bench, coverage and mutants, as CI runs them; the mutant check runs on
 # the current release
 .PHONY: lp-function
 ci: lp-function
@@ -563,7 +480,7 @@ $(LP)/spare/$(TOP).v $(LP)/spare/$(TOP)_pg.v $(LP)/spare/$(TOP).def $(LP)/spare/
 $(LP)/spare/$(TOP).gds: $(LP)/spare/$(TOP).odb flow/gds.py flow/metal_fill.py
 	$(call run_gds,$(LP)/spare)
 
-# Pictures of release 2.0: routed layout and clock nets
+# Pictures of release 2.1: routed layout and clock nets
 .PHONY: lp-pictures
 lp-pictures: $(LP)/$(TOP)_routed.png $(LP)/$(TOP)_clock.png
 
@@ -571,58 +488,15 @@ $(LP)/$(TOP)_routed.png: $(LP)/spare/$(TOP).odb flow/picture.tcl
 	export FLOW_DEF=$(LP)/spare/$(TOP).def FLOW_PICTURE=$@ FLOW_VIEW=routing; $(call run_viewer,flow/picture.tcl,$(LP)/picture_routed.log)
 
 # The README's picture, at 640 pixels a side
-doc/images/kleve_routed_2_0.png: $(LP)/$(TOP)_routed.png
+doc/images/kleve_routed_2_1.png: $(LP)/$(TOP)_routed.png
 	convert $< -resize 640x640 -colors 64 PNG8:$@
 
 $(LP)/$(TOP)_clock.png: $(LP)/spare/$(TOP).odb flow/picture.tcl
 	export FLOW_DEF=$(LP)/spare/$(TOP).def FLOW_PICTURE=$@ FLOW_VIEW=clock; $(call run_viewer,flow/picture.tcl,$(LP)/picture_clock.log)
 
-# RELEASES
-# Views, sign-off and own checks are made for release 2.0 unless RELEASE=1.0, 1.1, 1.2 or 1.3 is
-# given; the targets ending in -1.0 to -1.3 do that. A rebuild of an earlier release is held to the
-# checksum of its signed-off DEF in runs/ instead of being signed off again.
-RELEASE ?= 2.0
-ifeq ($(RELEASE),1.0)
-FINAL := $(FLOW)/final
-SYNTH_NETLIST := $(FLOW)/synth/$(TOP).v
-CHAINS := $(FLOW)/stitch/chains.txt
-VIEWS := build/views-1.0
-SIGNOFF_CONFIG := signoff/kleve.toml
-SIGNOFF_DESIGN := design.json
-SIGNOFF_NAME := kleve
-OWN_EXTRA :=
-EARLIER_DEFS :=
-else ifeq ($(RELEASE),1.1)
-FINAL := $(ECO)/final
-SYNTH_NETLIST := $(ECO)/synth/$(TOP).v
-CHAINS := $(ECO)/final/chains.txt
-VIEWS := build/views-1.1
-SIGNOFF_CONFIG := signoff/kleve_eco.toml
-SIGNOFF_DESIGN := $(ECO_SRC)/design.json
-SIGNOFF_NAME := kleve-eco
-OWN_EXTRA :=
-EARLIER_DEFS :=
-else ifeq ($(RELEASE),1.2)
-FINAL := $(SPARE)/final
-SYNTH_NETLIST := $(ECO)/synth/$(TOP).v
-CHAINS := $(SPARE)/final/chains.txt
-VIEWS := build/views-1.2
-SIGNOFF_CONFIG := signoff/kleve_spare.toml
-SIGNOFF_DESIGN := $(ECO_SRC)/design.json
-SIGNOFF_NAME := kleve-spare
-OWN_EXTRA := floorplan-final
-EARLIER_DEFS := $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def
-else ifeq ($(RELEASE),1.3)
-FINAL := $(METAL)/final
-SYNTH_NETLIST := $(METAL)/synth/$(TOP).v
-CHAINS := $(METAL)/final/chains.txt
-VIEWS := build/views-1.3
-SIGNOFF_CONFIG := signoff/kleve_metal.toml
-SIGNOFF_DESIGN := $(METAL_SRC)/design.json
-SIGNOFF_NAME := kleve-metal
-OWN_EXTRA := floorplan-final gds-diff
-EARLIER_DEFS := $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def $(SPARE)/final/$(TOP).def
-else
+# RELEASE 2.1
+# Views, sign-off and own checks are made for release 2.1.
+RELEASE := 2.1
 FINAL := $(LP)/spare
 SYNTH_NETLIST := $(LP)/synth/$(TOP).v
 CHAINS := $(LP)/spare/chains.txt
@@ -631,52 +505,44 @@ SIGNOFF_CONFIG := signoff/kleve_low_power.toml
 SIGNOFF_DESIGN := $(LP_SRC)/design.json
 SIGNOFF_NAME := kleve-low-power
 OWN_EXTRA := floorplan-final clock-gates
-EARLIER_DEFS := $(FLOW)/final/$(TOP).def $(LP)/spare/$(TOP).def
-endif
 
-.PHONY: views-1.0 signoff-1.0 views-1.1 signoff-1.1 views-1.2 signoff-1.2 views-1.3 signoff-1.3 check-release-defs releases
-views-1.0:
-	$(MAKE) --no-print-directory views RELEASE=1.0
+# EARLIER RELEASES
+# Releases 1.0 to 2.0 were built from the RTL as it was before release 2.1's repairs. Their ECO,
+# spare and metal stages, sign-off configurations and bad cases stay in the tree, outside the build,
+# and are built in a copy of commit RELEASES_COMMIT: `make releases` rebuilds their DEFs there, each
+# held to its checksum in that commit's runs/release_defs.sha256. Release 1.0's DEF, which holds the
+# pad ring, pins and outline that sign-off keeps frozen, is rebuilt and checked the same way.
+RELEASES_COMMIT := 5fa878c
+RELEASES_TREE := build/releases-tree
+RELEASE_1_0_DEF := $(RELEASES_TREE)/build/flow/final/$(TOP).def
 
-signoff-1.0:
-	$(MAKE) --no-print-directory signoff RELEASE=1.0
+$(RELEASES_TREE)/Makefile:
+	rm -rf $(RELEASES_TREE)
+	mkdir -p $(RELEASES_TREE)
+	git archive $(RELEASES_COMMIT) | tar -x -C $(RELEASES_TREE)
 
-views-1.1:
-	$(MAKE) --no-print-directory views RELEASE=1.1
+$(RELEASE_1_0_DEF): | $(RELEASES_TREE)/Makefile
+	$(MAKE) -C $(RELEASES_TREE) --no-print-directory build/flow/final/$(TOP).def
+	$(MAKE) -C $(RELEASES_TREE) --no-print-directory check-release-defs EARLIER_DEFS=build/flow/final/$(TOP).def
 
-signoff-1.1:
-	$(MAKE) --no-print-directory signoff RELEASE=1.1
+.PHONY: releases
+releases: | $(RELEASES_TREE)/Makefile
+	$(MAKE) -C $(RELEASES_TREE) --no-print-directory releases
 
-views-1.2:
-	$(MAKE) --no-print-directory views RELEASE=1.2
-
-signoff-1.2:
-	$(MAKE) --no-print-directory signoff RELEASE=1.2
-
-views-1.3:
-	$(MAKE) --no-print-directory views RELEASE=1.3
-
-signoff-1.3:
-	$(MAKE) --no-print-directory signoff RELEASE=1.3
-
-# Releases 1.0 to 2.0 rebuilt from their sources and held to their signed-off DEFs
-RELEASE_DEF_FILES := $(FLOW)/final/$(TOP).def $(ECO)/final/$(TOP).def $(SPARE)/final/$(TOP).def $(METAL)/final/$(TOP).def \
-  $(LP)/spare/$(TOP).def
-releases: $(RELEASE_DEF_FILES)
-	$(MAKE) --no-print-directory check-release-defs EARLIER_DEFS="$(RELEASE_DEF_FILES)"
-
+# Release 2.1's final DEF is held to its checksum as signed off, written by make release-defs.
 RELEASE_DEFS := runs/release_defs.sha256
-check-release-defs: $(EARLIER_DEFS)
-	test -n "$(EARLIER_DEFS)"
+EARLIER_DEFS := $(LP)/spare/$(TOP).def
+
+.PHONY: check-release-defs release-defs
+check-release-defs: $(RELEASE_1_0_DEF) $(EARLIER_DEFS)
 	for def in $(EARLIER_DEFS); do \
 	  test $$(grep -c " $$def$$" $(RELEASE_DEFS)) -eq 1 || { echo "no checksum for $$def"; exit 1; }; \
 	  grep " $$def$$" $(RELEASE_DEFS) | sha256sum --check --strict - || exit 1; \
 	done
 
-# The checksum file is written from the DEFs as built, at a release's sign-off.
-.PHONY: release-defs
-release-defs: $(RELEASE_DEF_FILES)
-	{ echo "# sha256sum of each release's final DEF (1.0, 1.1, 1.2, 1.3, 2.0) as signed off; written by make release-defs"; \
+release-defs: $(EARLIER_DEFS)
+	{ echo "# sha256sum of release 2.1's final DEF as signed off; written by make release-defs. The checksums of"; \
+	  echo "# releases 1.0 to 2.0 are in this file at commit $(RELEASES_COMMIT)."; \
 	  sha256sum $^; } > $(RELEASE_DEFS)
 
 # HAND-OFF VIEWS AND SIGN-OFF
@@ -804,7 +670,7 @@ layout-figures:
 # The floorplan check on the final layout. Flops that joined the chains after the stitch are
 # counted against the stitch's chain list.
 OWN_DEF ?= $(FINAL)/$(TOP).def
-STITCH_CHAINS := $(if $(filter 2.0,$(RELEASE)),$(LP),$(FLOW))/stitch/chains.txt
+STITCH_CHAINS := $(LP)/stitch/chains.txt
 floorplan-final:
 	mkdir -p $(OWN_OUT)
 	export FLOW_DEF=$(OWN_DEF) FLOW_STITCH_CHAINS=$(STITCH_CHAINS); \
@@ -854,7 +720,6 @@ own-checks-bad:
 	for figure in 'insertion func_fast' 'skew func_fast' 'shift groups' 'stagger shift_slow' 'stagger shift_fast' 'hold buffers' 'pad ring'; do \
 	  grep "^CHECK FAIL $$figure:" $(OWN)/bad/layout_figures.log || exit 1; done
 	$(if $(filter floorplan-final,$(OWN_EXTRA)),$(MAKE) --no-print-directory spare-checks-bad)
-	$(if $(filter gds-diff,$(OWN_EXTRA)),$(MAKE) --no-print-directory gds-diff-bad)
 	$(if $(filter clock-gates,$(OWN_EXTRA)),$(MAKE) --no-print-directory clock-gates-bad)
 
 # Held spares: a functional flop taken out of its chain fails the floorplan check and the scan
@@ -941,37 +806,6 @@ fill-timing-bad: $(FILL_TIMING_OUT)/fill.spef
 	  FILL_TIMING_STEP=time FILL_TIMING_CORNER=slow FILL_TIMING_MODE=func FILL_TIMING_NAME=fill \
 	  FILL_TIMING_SDC=$(abspath $(FILL_TIMING_OUT))/bad/func.sdc $(FILL_TIMING_RUN) > $(FILL_TIMING_OUT)/bad/period.log 2>&1
 	grep '^FILL_TIMING FAIL: negative setup slack with fill in func at slow' $(FILL_TIMING_OUT)/bad/period.log
-
-# GDS LAYER COMPARE
-# A metal-only release may differ from release 1.2 on the layers of GDS_DIFF_ALLOW alone, every
-# datatype of each, fill included. Release 1.2's GDS is made from its DEF, which the release
-# checksums hold.
-# gds-diff-bad passes only when the check fails on a copy of it with one logic cell moved one site.
-GDS_DIFF_A ?= $(SPARE)/final/$(TOP).gds
-GDS_DIFF_B ?= $(FINAL)/$(TOP).gds
-GDS_DIFF_ALLOW ?= Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
-GDS_DIFF_OUT ?= $(dir $(GDS_DIFF_B))gds_diff
-GDS_DIFF_RUN = $(PIN) $(FILL_PYTHON) scripts/gds_layer_diff.py --threads $(FLOW_THREADS)
-
-.PHONY: gds-diff gds-diff-bad
-gds-diff: scripts/gds_layer_diff.py $(GDS_DIFF_A) $(GDS_DIFF_B)
-	mkdir -p $(GDS_DIFF_OUT)
-	$(MEASURE) $(GDS_DIFF_OUT)/gds_diff.time $(GDS_DIFF_RUN) $(GDS_DIFF_A) $(GDS_DIFF_B) --allow $(GDS_DIFF_ALLOW) \
-	  --report $(GDS_DIFF_OUT)/gds_diff.rpt > $(GDS_DIFF_OUT)/gds_diff.log 2>&1 || { tail -30 $(GDS_DIFF_OUT)/gds_diff.log; exit 1; }
-	grep '^GDSDIFF PASS' $(GDS_DIFF_OUT)/gds_diff.log
-
-gds-diff-bad: scripts/gds_layer_diff.py tests/cases/gds_cell_moved.py
-	mkdir -p $(GDS_DIFF_OUT)/bad
-	$(PIN) $(FILL_PYTHON) tests/cases/gds_cell_moved.py $(GDS_DIFF_A) $(GDS_DIFF_OUT)/bad/$(TOP).gds > $(GDS_DIFF_OUT)/bad/damage.log 2>&1 \
-	  || { cat $(GDS_DIFF_OUT)/bad/damage.log; exit 1; }
-	grep '^DAMAGE moved' $(GDS_DIFF_OUT)/bad/damage.log
-	! $(GDS_DIFF_RUN) $(GDS_DIFF_A) $(GDS_DIFF_OUT)/bad/$(TOP).gds --allow $(GDS_DIFF_ALLOW) \
-	  --report $(GDS_DIFF_OUT)/bad/gds_diff.rpt > $(GDS_DIFF_OUT)/bad/gds_diff.log 2>&1
-	rm -f $(GDS_DIFF_OUT)/bad/$(TOP).gds
-	for layer in Activ.drawing GatPoly.drawing Cont.drawing; do \
-	  grep -qE "^GDSDIFF FAIL: .*outside the allowed list:.* $$layer( |$$)" $(GDS_DIFF_OUT)/bad/gds_diff.log \
-	    || { echo "gds-diff-bad: $$layer not named"; exit 1; }; done
-	grep '^GDSDIFF FAIL' $(GDS_DIFF_OUT)/bad/gds_diff.log
 
 # LANDING SUMMARY
 # Reached only when every step of ci has passed, since make stops at the first failure.

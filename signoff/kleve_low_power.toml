@@ -1,4 +1,4 @@
-# Release 2.0: revision 3 with register clock gates, in release 1.3's pad ring
+# Release 2.1: revision 3 with register clock gates, in release 1.3's pad ring
 name = "kleve-low-power"
 include = ["signoff/kleve.limits.toml", "signoff/power_$variant.toml", "signoff/kleve_common.toml"]
 design = "build/lp/src/design.json"
@@ -14,9 +14,10 @@ def = "build/lp/spare/kleve_chip.def"
 gds = "build/lp/spare/kleve_chip.gds"
 
 # SAME SOCKET
-# Releases 1.1 to 1.3 kept release 1.0's ring, pins and outline by their own frozen checks.
+# Releases 1.1 to 1.3 kept release 1.0's ring, pins and outline by their own frozen checks. Release
+# 1.0's DEF is rebuilt in a copy of the commit that the Makefile names under EARLIER RELEASES.
 [frozen]
-start = "build/flow/final/kleve_chip.def"
+start = "build/releases-tree/build/flow/final/kleve_chip.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # POWER TARGET
