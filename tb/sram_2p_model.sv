@@ -77,14 +77,14 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     .B_BIST_BM   (B_BIST_BM)
   );
 
-  // INPUT CHANGE CHECK
+  // PIN CHANGE CHECK
   // The bench keeps the time of the last rising clk edge in the shared package, and turns the check
   // off in test mode, where the macro clocks are stopped.
   always @(A_MEN or A_WEN or A_REN or A_ADDR or A_DIN or B_MEN or B_REN or B_ADDR) begin
     if (sram_check_pkg::check_on && sram_check_pkg::clk_rise >= 0.0 && $realtime != sram_check_pkg::clk_rise) begin
-      $display("MISMATCH macro %m: an input changed at %0.3f ns, %0.3f ns after the last rising clk edge",
+      $display("MISMATCH macro %m: a pin changed at %0.3f ns, %0.3f ns after the last rising clk edge",
                $realtime, $realtime - sram_check_pkg::clk_rise);
-      $error("macro input changed away from a rising clk edge");
+      $error("macro pin changed away from a rising clk edge");
     end
   end
 
