@@ -1751,7 +1751,8 @@ module tb_kleve;
   // RUN: RATE
   // Events of one group back to back at the port's full rate, then events of one and two groups in turn,
   // each series followed by an event of 40 groups: no abort, every event counted, and the 7 rows of each
-  // 40-group event in its final burst.
+  // 40-group event in its final burst. The second series runs with two zones, so that every event start
+  // also fetches a candidate zone from the schedule memory.
   task automatic run_rate();
     expected_event record;
     expected_event first_long;
@@ -1768,6 +1769,11 @@ module tb_kleve;
     for (int e = 0; e < 30; e++)
       queue_event(1, 8191, 0, record);
     queue_event(40, 8191, 0, first_long);
+    wait_input_idle();
+    drain_outputs();
+    mem_write(REGION_SCHEDULE, 1, schedule_entry(20, 32'h1357_9BDF, 0, phase, 0, 9));
+    reg_write(REG_ZONES, 2);
+    settle_configuration();
     for (int e = 0; e < 60; e++)
       queue_event(1 + e % 2, 8191, 0, record);
     queue_event(40, 8191, 0, second_long);
