@@ -535,6 +535,7 @@ EARLIER_DEFS := $(LP)/spare/$(TOP).def
 
 .PHONY: check-release-defs release-defs
 check-release-defs: $(RELEASE_1_0_DEF) $(EARLIER_DEFS)
+	$(MAKE) -C $(RELEASES_TREE) --no-print-directory check-release-defs EARLIER_DEFS=build/flow/final/$(TOP).def
 	for def in $(EARLIER_DEFS); do \
 	  test $$(grep -c " $$def$$" $(RELEASE_DEFS)) -eq 1 || { echo "no checksum for $$def"; exit 1; }; \
 	  grep " $$def$$" $(RELEASE_DEFS) | sha256sum --check --strict - || exit 1; \
