@@ -36,3 +36,10 @@ define run_power_unit_equivalence
 	  || { tail -20 $3/run.log; exit 1; }
 	grep '^EQUIV' $3/run.log
 endef
+
+# one unit against a changed copy of itself, registers paired: top, unit RTL, changed RTL, work folder
+UNIT_EQUIV_SCRIPTS := tools/eqcheck_unit.sh
+define run_unit_equivalence
+	mkdir -p $4; $(MEASURE) $4/run.time $(PIN) tools/eqcheck_unit.sh $1 $2 $3 $4 $(EQUIV_THREADS) > $4/run.log 2>&1; \
+	  status=$$?; grep '^\(Verdict\|EQUIV\)' $4/run.log || tail -20 $4/run.log; exit $$status
+endef
