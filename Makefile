@@ -158,6 +158,29 @@ power-equiv-bad: $(POWER_UNIT_EQUIV_SCRIPTS) tests/cases/accumulator_enable_shor
 power-equiv-unit-bad:
 	$(call run_power_unit_equivalence,$(METAL_SRC),$(LP_SRC),$(LP)/power_equiv_unit/bad,$(LP)/power_equiv_unit/mac_array_bad.sv)
 
+# MUTANT 1 OF THE DRAW
+# Sign-off's proof of its mutant 1 (bit 7 of the Q product inverted ahead of the rounding in
+# output_stage) stops undecided at its frame limit, so the mutant counts as a survivor (the row in
+# signoff/pending). mutant-equiv proves the unit with that change equal to the 2.1 copy's, registers
+# paired; mutant-equiv-bad passes only when the same proof fails with bit 20 inverted, which reaches
+# the scaled Q.
+MUTANT_EQUIV := $(LP)/mutant_equiv
+.PHONY: mutant-equiv mutant-equiv-bad
+ci: mutant-equiv mutant-equiv-bad
+mutant-equiv: $(UNIT_EQUIV_SCRIPTS) tests/cases/output_stage_q_product_bit7.sed | $(LP_SRC)/design.json
+	mkdir -p $(MUTANT_EQUIV)
+	sed -f tests/cases/output_stage_q_product_bit7.sed $(LP_SRC)/rtl/output_stage.sv > $(MUTANT_EQUIV)/output_stage_bit7.sv
+	! cmp -s $(LP_SRC)/rtl/output_stage.sv $(MUTANT_EQUIV)/output_stage_bit7.sv
+	$(call run_unit_equivalence,output_stage,$(LP_SRC)/rtl/output_stage.sv,$(MUTANT_EQUIV)/output_stage_bit7.sv,$(MUTANT_EQUIV)/bit7)
+	grep '^EQUIV output_stage exit 0' $(MUTANT_EQUIV)/bit7/run.log
+
+mutant-equiv-bad: $(UNIT_EQUIV_SCRIPTS) tests/cases/output_stage_q_product_bit20.sed | $(LP_SRC)/design.json
+	mkdir -p $(MUTANT_EQUIV)
+	sed -f tests/cases/output_stage_q_product_bit20.sed $(LP_SRC)/rtl/output_stage.sv > $(MUTANT_EQUIV)/output_stage_bit20.sv
+	! cmp -s $(LP_SRC)/rtl/output_stage.sv $(MUTANT_EQUIV)/output_stage_bit20.sv
+	! ( $(call run_unit_equivalence,output_stage,$(LP_SRC)/rtl/output_stage.sv,$(MUTANT_EQUIV)/output_stage_bit20.sv,$(MUTANT_EQUIV)/bit20) )
+	grep '^EQUIV output_stage exit 1' $(MUTANT_EQUIV)/bit20/run.log
+
 # BENCH AND SIGN-OFF OF THE FUNCTION
 include tools/sim.mk
 
@@ -810,7 +833,8 @@ fill-timing-bad: $(FILL_TIMING_OUT)/fill.spef
 
 # LANDING SUMMARY
 # Reached only when every step of ci has passed, since make stops at the first failure.
-CI_STEPS := lp-stitch check-floorplan check-chain-ends check-pin-table equiv early power-equiv power-equiv-bad function bench-fourstate eco-function \
+CI_STEPS := lp-stitch check-floorplan check-chain-ends check-pin-table equiv early power-equiv power-equiv-bad mutant-equiv mutant-equiv-bad \
+  function bench-fourstate eco-function \
   eco-unit eco-unit-bad metal-function metal-unit metal-unit-bad metal-bench-bad metal-bench-held-bad metal-bench-unread-bad lp-function bench-bad
 ci:
 	@echo "ci steps: $(CI_STEPS)"
