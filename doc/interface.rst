@@ -291,9 +291,14 @@ Revision  Release  ``ID``      Changes
           1.2                  other registers (release 1.2 adds spare cells only)
 3         1.3      0x4B4C4D33  ``REJECT_ZONE`` keeps the first rejection since it was last cleared instead of the
           2.0                  latest; nothing else changes (release 2.0 is a new implementation at lower power)
+3         2.1      0x4B4C4D33  release 2.0 with three repairs: H0's first bit is set only on the burst that holds
+                               row 0, also in events of more than 65,536 rows; events of one group back to back
+                               at the port's full rate are taken without an abort; a macro input never changes
+                               between clock edges, so an ``rst_n`` that falls during an SPI memory write changes
+                               no other word
 ========  =======  ==========  ===============================================================================
 
-The host tells the revisions apart by ``ID``. Releases 1.3 and 2.0 implement the same revision, so no register
+The host tells the revisions apart by ``ID``. Releases 1.3, 2.0 and 2.1 implement the same revision, so no register
 tells them apart.
 
 Memories

@@ -68,7 +68,9 @@ N_COLUMNS    samples per cycle   aggregate rate    per line
 ===========  ==================  ================  ===============
 
 The port carries 100 M words/s (one word on each edge of 50 MHz), which is 25 MS/s per line, so six columns leave 3.1%
-of margin. Five columns would give 21.5 MS/s per line, and they would also spread one sample's products over three
+of margin. The margin holds for events of any length: the end of an event rides on the first sample of the next
+event-start group rather than on a cycle of its own, so an event of one group takes its four samples' issue cycles
+and no more (an abort mark or the input soft reset still ends an event in a cycle without a sample). Five columns would give 21.5 MS/s per line, and they would also spread one sample's products over three
 issue cycles and break the eight-cycle latency, so the parameter is checked to lie between 6 and 8 at elaboration.
 
 The first estimate of the size was about 31,000 cells. The frozen RTL with six columns, the least that carries the
@@ -202,7 +204,11 @@ Resets
 domains. The SPI frame logic is reset while ``spi_cs_n`` is high and enabled only once ``spi_cs_n`` has been high after
 ``rst_n`` rose; its request toggle and holding registers are reset by ``rst_n`` alone. The input and datapath soft
 resets are register bits; each puts capture in drop mode and flushes both FIFO sides, and the datapath reset also
-clears the datapath and the framer. While a domain is in reset its SRAM enables are low.
+clears the datapath and the framer. The registers that drive the SRAM macros' inputs (enables, address and write
+data, in the zone scheduler, the coefficient fetch, the framer and the register bank) have no asynchronous reset: they
+are cleared at the ``clk`` edges while their domain is in reset, so no reset moves a macro input between clock edges.
+A write registered toward a macro when a reset falls is made at the next edge with its own address and data, and from
+the edge after that the enables stay low while the domain is in reset.
 
 Pads
 ----
@@ -878,8 +884,8 @@ Layout
 
 The flow is release 1.0's stage scripts under the settings of 2.0, from synthesis of the patched copy to the final
 database, then the spare stage of release 1.2. Each stage writes its database. Where a stage script is shared with
-releases 1.0 to 1.3, it changes only where a gate is present or 2.0's settings select it, and ``make releases``
-rebuilds 1.0 to 1.3 equal to their recorded DEF checksums.
+releases 1.0 to 1.3, it changes only where a gate is present or 2.0's settings select it; ``make releases``, in a
+copy of commit 5fa878c, rebuilds 1.0 to 2.0 equal to their recorded DEF checksums.
 
 Spare cells take about 2% of the cell area in 46 clusters, as in release 1.2. The two control clusters nearest the
 register centroids of the register bank and the zone scheduler are moved to those centroids by query, and then to the
@@ -896,3 +902,41 @@ is the 2.0 copy, and its reference netlist is the patched RTL synthesized on its
 pins, pin order and outline. Its goal is ``power_mw`` at most 76.4. The equivalence of the patched RTL with revision
 3's is a check of the project's own (``make power-equiv``): the revision 3 RTL against the netlist that synthesis makes
 from the patched RTL, with each clock gate standing for the enable of its flops, in functional and capture mode.
+
+Release 2.1: three repairs
+--------------------------
+
+Release 2.1 is release 2.0 with three faults of the RTL mended, in the RTL and, where it holds the same logic, in the
+power patch. All three were in every earlier release. ``ID`` stays 0x4B4C4D33, since the function is revision 3's.
+
+================================  ==========================================  =======================================
+Fault                             Cause                                       Repair
+================================  ==========================================  =======================================
+H0's first bit set again on the   the framer took first from the 16-bit row   a flag of its own, set by the datapath
+burst from row 65,536             index, which wraps                          reset and by an event's final burst,
+                                                                              cleared when any other burst starts
+one-group events back to back     the end before each event-start group took  the end rides on the group's first
+at the full port rate overfill    a cycle without a sample, which also reset  sample; the framer takes an end and a
+the input FIFO                    the issue phase: 6 cycles for 4 samples     start in one cycle, the end first
+an ``rst_n`` during an SPI        the registers in front of the macros were   those registers are cleared at clock
+memory write could write another  cleared by the reset itself, between clock  edges while their domain is in reset
+word                              edges
+================================  ==========================================  =======================================
+
+The bench has a run for each of the first two (``long``: an event of 65,540 rows; ``rate``: 30 one-group events and
+60 events of one and two groups in turn, each series followed by a 40-group event), and for the third the SRAM macro
+models fail a run when a macro input changes away from a rising ``clk`` edge, with ``rst_n`` falling at random points
+between clock edges during SPI writes at the end of the ``resets`` run. The verification plan lists the runs and
+their bad cases.
+
+Release 2.1 is laid out by a new run of release 2.0's flow and settings on the repaired RTL, in release 1.3's die,
+pad ring, pin order and ports: a new mask set. The repairs touch the flops in front of all seven macros and the
+zone scheduler's issue decision across the datapath, which is more than the spare cells of one cluster hold, so no
+ECO on the 2.0 database was tried. The clock tree stage moves a root's own tree buffers one level lower with its clock
+pins when the clock pins alone don't bring it within the fanout limit; the new run's input clock root needed that.
+
+Sign-off is release 2.0's configuration, ``kleve-low-power``. Its ``[frozen]`` start is release 1.0's final DEF,
+rebuilt in a copy of commit 5fa878c and held to that commit's checksum, since the RTL of the tree is no longer
+release 1.0's. The ECO and metal stages of releases 1.1 and 1.3 (``flow/eco_edit.tcl``, ``flow/eco_route.tcl``,
+``flow/metal.tcl``), the configurations of releases 1.0 to 1.3 and the bad cases that only they use stay in the tree,
+outside the build; ``make releases`` runs them in that copy. The spare stage is release 2.1's as well.

@@ -43,13 +43,20 @@ These checks are active in every run:
   bursts,
 * no last bit on an open event, the aborted bit exactly on events that ended by an abort or an input reset, no burst
   for an event without rows, and a header-only final burst only after rows were sent,
+* the first bit exactly on the burst that starts at row 0 of its event, judged by the rows already delivered, since
+  H2 counts modulo 65,536; H2 equal to those rows modulo 65,536,
 * a short non-final burst only with ``IDLE_FLUSH`` set, no earlier than ``IDLE_FLUSH`` core cycles after its last row
   could have entered, and no later than that plus 600 ns when the port was free,
 * ``out_data`` and ``out_valid`` stable from 6.0 ns before to 1.0 ns after each rising ``out_clk`` edge, and
   ``out_clk`` at half the core clock,
 * ``spi_miso`` changing only at rising ``spi_sclk`` edges and at 0 outside the data phase of a read frame and while
   ``spi_cs_n`` is high,
-* ``out_valid``, ``out_data``, ``out_clk`` and ``spi_miso`` at 0 while ``rst_n`` is low, and known after reset.
+* ``out_valid``, ``out_data``, ``out_clk`` and ``spi_miso`` at 0 while ``rst_n`` is low, and known after reset,
+* every input of the seven SRAM macros (enables, address, write data) changing only at a rising ``clk`` edge outside
+  test mode. The macros are the bench's own models (``tb/sram_1p_model.sv``, ``tb/sram_2p_model.sv``) around the
+  kit's behavioural cores; they take the time of the last rising edge from the bench through ``tb/sram_check_pkg.sv``
+  and fail the run with a ``MISMATCH macro`` line. Sign-off takes them as the macros' models, so its bench,
+  gate-level, coverage and mutant runs carry the check too.
 
 In test mode the bench checks only what holds with and without chains. On the RTL and the synthesized netlist
 the functional logic runs from ``clk`` in shift as in capture, while on the final netlist ``out_clk``, ``out_valid``
@@ -81,7 +88,8 @@ Runs
 
 Simulated times are those of the current runs. The seven runs of revision 1 took 1.5 s of wall time in the sign-off
 Verilator build before ``access`` was added (11 s unoptimized), against the 40 s budget. The nine runs of the 2.0
-copy take 10.1 s in sign-off's build in run 023 and 10.6 s in run 025.
+copy take 10.1 s in sign-off's build in run 023 and 10.6 s in run 025. The eleven runs of the 2.1 copy take 48.8 s in
+run 026, over the 40 s budget, since ``long`` simulates 10.5 ms (about 20 s of it).
 
 .. list-table::
    :header-rows: 1
@@ -138,9 +146,11 @@ copy take 10.1 s in sign-off's build in run 023 and 10.6 s in run 025.
        short frame, a long frame, ``spi_cs_n`` rising 25 ns after the last bit of a write, ``rst_n`` inside a
        frame whose tail is a whole write frame, ``rst_n`` at eight offsets from 3 to 411 ns after the last bit of
        a memory write, and all resets together with the event start after the second edge that follows
-       ``rst_n``.
-     - R4, R5, S2, S4, S6
-     - 494 us
+       ``rst_n``. Last, 24 SPI writes to the schedule and both coefficient memories in turn, each with ``rst_n``
+       falling at a random point between two ``clk`` edges up to 200 ns after the frame's last bit: the written word
+       must read back with its old or its new value, and word 0 of the region, written before, unchanged.
+     - R4, R5, S2, S4, S6, release 2.1
+     - 1,045 us
    * - ``spi``
      - Reset values of every register and of unmapped addresses, read and write of every RW register with unused
        bits set, ``ZONES`` 300 read back, writes to read-only registers, RW1C of ``STATUS``, clear of
@@ -171,8 +181,21 @@ copy take 10.1 s in sign-off's build in run 023 and 10.6 s in run 025.
        event runs again. Prints ``shift_start_ns`` and ``shift_end_ns`` for the shift power window.
      - R6
      - 263 us
+   * - ``rate``
+     - The port at its full rate with D = 4 and ``IDLE_FLUSH`` 0: 30 events of one group back to back, an event of
+       40 groups, 60 events of one and two groups in turn, another event of 40 groups and an event start. Each
+       40-group event must send its 7 rows in one final burst; ``STATUS`` and ``ABORT_COUNT`` must be 0 and
+       ``EVENT_COUNT`` must count every event.
+     - release 2.1
+     - 53 us
+   * - ``long``
+     - One event of 262,172 groups (65,540 rows) at the full port rate with D = 4 and ``IDLE_FLUSH`` 0, ended by an
+       event start: 2,049 bursts, H2 wrapping to 0 at row 65,536, and the first bit only on the burst from row 0.
+       Its watchdog is 15 ms.
+     - release 2.1
+     - 10.5 ms
    * - spare
-     - Three slots remain (the revision 2 and 3 copies add ``schedule``).
+     - One slot remains (the revision 2 and 3 copies add ``schedule``).
      -
      -
 
@@ -216,8 +239,13 @@ Not covered
 
 * ``STATUS.frame_overflow`` and ``STATUS.close_overflow`` cannot be reached from the pins: the datapath accepts at most
   103 MS/s, and the output port drains rows and final bursts faster than the datapath can make them.
-* ``ABORT_COUNT`` saturation, and the wrap of depth, event numbers and row indices at 65,536, take too long to reach.
-  So does an event that walks through all 256 schedule entries, which needs 256 SPI writes (1 ms).
+* ``ABORT_COUNT`` saturation and the wrap of event numbers at 65,536 take too long to reach. The ``long`` run wraps
+  the row index, and depth with it, but in a single zone, so no zone boundary lies beyond the wrap. An event that
+  walks through all 256 schedule entries needs 256 SPI writes (1 ms) and is not run.
+* The SRAM models' input check sees the cause of a write to a wrong word (a macro input that moves between clock
+  edges), not the corruption, which zero-delay simulation can't show. A reset that falls inside the setup window of
+  the clock edge at which a write is issued is as close to that edge as any asynchronous input, and no run or check
+  here covers that case.
 * On the RTL the scan chains are not stitched, so the ``shift`` run checks no scan data; the scan shift simulation
   on the final netlist does.
 
@@ -712,6 +740,86 @@ start for 2 us of random input and then the shortest ``rst_n``, also failed on s
 and the SPI frame logic's random start values. The SPI frame logic needs an empty frame after
 reset for the same reason, so the run sends one, where silicon needs none. Gate-level runs from three random starts
 and from all ones are sign-off's ``gatesim`` check, on the synthesized and the final netlist.
+
+Release 2.1
+-----------
+
+Release 2.1 mends three faults of the RTL (plan, section Release 2.1), each with a check that failed on the RTL
+before the mend and passes after it. All three checks run on every copy: release 1.0's repaired RTL, the revision 2
+and 3 copies and the 2.1 copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Fault
+     - Check
+     - On the RTL of 5fa878c (1.0 and 2.0), Verilator
+   * - first bit on the burst from row 65,536
+     - ``long``, and the output checker's rule for the first bit, taken from the rows delivered
+     - ``long`` fails: "first bit 1 on a burst from row 65536 (H2 0)"
+   * - one-group events at the full port rate
+     - ``rate``
+     - ``rate`` fails: the 40-group event's rows go to the wrong event after an abort
+   * - a macro input moved by a reset between clock edges
+     - the SRAM models' pin check, and the memory writes with ``rst_n`` at the end of ``resets``
+     - ``access``, ``resets`` and ``shift`` fail in the pin check (the schedule memory's pins change 398.688, 7.264
+       and 3.636 ns after a rising ``clk`` edge, at an ``rst_n`` fall)
+
+The other runs pass there. ``make bench-bad`` (in CI) repeats each failure on a copy of the 2.1 RTL with the fault
+put back: ``long`` with the first bit taken from the row index (``tests/cases/first_bit_from_row_index.sed``),
+``rate`` with the end before each event start in a cycle of its own (``tests/cases/end_token_before_start.sed``), and
+``resets`` with the schedule memory's address register cleared by the reset itself
+(``tests/cases/schedule_address_reset_async.sed``).
+
+Mutants of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 2.1 copy draws mostly the mutants of 2.0, since the draw follows each expression's own text. Sign-off's check
+of the 2.1 copy (its ``--only mutants`` run at 2d80c67, run 026 and run 027) caught 25 of 30
+(83.3%, against 85%) and 18 of 20 of the control draw. The survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 48 20
+
+   * - Mutant
+     - Place and change
+     - Reason
+     - Result
+   * - 0, 5, 17, 19
+     - those of release 2.0
+     - See Mutants of release 2.0.
+     - survive
+   * - 1
+     - ``output_stage``, bit 7 of the Q product inverted ahead of the rounding
+     - Exactly equivalent: the rounding adds 2^19, whose bits below 19 are 0, so the inverted bit makes no carry,
+       and the shift by 20 drops it. Sign-off proved it and drew another in its place in runs 021 to 025; on the
+       2.1 copy its proof stops at the frame limit ("No output failed in 7 frames"), undecided. ``make
+       mutant-equiv`` proves the unit with this change equal to the 2.1 copy's (exit 0), and ``make
+       mutant-equiv-bad`` sees the same proof fail with bit 20 inverted (exit 1); both run in CI.
+     - survives at sign-off; open as a tool row in ``signoff/pending``
+   * - 94 (control)
+     - ``reg_bank``, ``ACCESS_EXECUTE`` in the ``response_load`` condition
+     - See Mutants of release 2.0.
+     - survives
+   * - 108 (control)
+     - ``zone_scheduler``, ``event_running`` set instead of cleared by a token
+     - After an abort or the input soft reset ``event_running`` stays set. The scheduler then gives an end token
+       in every cycle of an input soft reset and another on the next event start; but no group of that event
+       comes after its end (capture drops until the next event
+       start), and the extra ends reach the framer with no rows behind them, which queue nothing. They would
+       queue rows only while eight ended events wait, which the port can't reach (Not covered above).
+     - survives; the control draw passes with 18 of 20
+
+Known weaknesses of the release 2.1 checks:
+
+* ``long`` simulates 10.5 ms, which takes the runs of the 2.1 copy past the 40 s budget (48.8 s in sign-off's build in run 026);
+  sign-off notes that this makes its gate-level and mutant runs slower.
+* The pin check sees a change away from a rising edge in zero-delay simulation. It does not see a change that a
+  reset makes at a clock edge in the same cycle as a write, nor a reset that falls inside a flop's setup window.
+* ``rate`` runs with one zone, so the candidate fetch that an event start sets off with ``ZONES`` above 1 is not
+  put against back-to-back one-group events.
 
 Own checks
 ----------
