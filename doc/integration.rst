@@ -230,6 +230,8 @@ static drop limit of 2% per rail at 1.25 times the workload power is 1.6% at the
 =========================  ==========  ===============  ===============  ====
 Workload                   Power       Drop on VDD      Drop on VSS      Run
 =========================  ==========  ===============  ===============  ====
+functional, release 2.1    73.4 mW     0.478% (5.7 mV)  0.448%           026
+shift, release 2.1         49.9 mW     0.229% (2.8 mV)  0.233%           026
 functional, release 2.0    73.2 mW     0.451% (5.4 mV)  0.400%           022
 shift, release 2.0         49.9 mW     0.232% (2.8 mV)  0.201%           022
 functional, release 1.3    85.0 mW     0.545% (6.5 mV)  0.524%           019
@@ -242,28 +244,28 @@ functional, release 1.0    84.9 mW     0.545% (6.5 mV)  0.499%           013
 shift, release 1.0         46.8 mW     0.209% (2.5 mV)  0.198%           013
 =========================  ==========  ===============  ===============  ====
 
-Of these figures, runs 013, 015, 017 and 019 count 25.6 mW (functional) and 22.6 mW (shift) in the pad cells, and run 022 25.6 and 23.8 mW. It gives no split
+Of these figures, runs 013, 015, 017 and 019 count 25.6 mW (functional) and 22.6 mW (shift) in the pad cells, and run 022 25.6 and 23.8 mW, run 026 25.6 mW (functional). It gives no split
 between the core and the I/O supplies.
 
 .. figure:: images/ir_VDD_func.png
    :width: 48%
 
-   Static drop on VDD, functional workload, release 2.0, run 022.
+   Static drop on VDD, functional workload, release 2.1, run 026.
 
 .. figure:: images/ir_VSS_func.png
    :width: 48%
 
-   Static drop on VSS, functional workload, release 2.0, run 022.
+   Static drop on VSS, functional workload, release 2.1, run 026.
 
 .. figure:: images/ir_VDD_shift.png
    :width: 48%
 
-   Static drop on VDD, shift workload, release 2.0, run 022.
+   Static drop on VDD, shift workload, release 2.1, run 026.
 
 .. figure:: images/ir_VSS_shift.png
    :width: 48%
 
-   Static drop on VSS, shift workload, release 2.0, run 022.
+   Static drop on VSS, shift workload, release 2.1, run 026.
 
 ``make ir-maps`` draws these maps again from the results of ``make signoff``.
 
@@ -413,12 +415,19 @@ Note these limits of the views:
 Sign-off status
 ---------------
 
+Release 2.1 is laid out, and its sign-off (run 026, ``make signoff`` at 5968fbe) ended SIGNOFF OPEN: 29 checks
+passed (``frozen`` against release 1.0 and the power goal of 76.4 mW included), and the mutant score is open as a
+tool row, with the project's own proof of the mutant that sign-off left undecided standing in. The shift power and IR
+variant and the own checks passed on the same layout; the timing with the metal fill failed on one scan data hop
+(README, Status). The release run (run 027) applied the release bars to the same layout and failed on the same mutant
+score.
+
 Release 2.0 is signed off at commit 45f9465. Its whole sign-off, run 025, ended SIGNOFF PASS with 29 checks passed
 (``frozen`` against release 1.0 and the power goal of 76.4 mW included) and nothing pending, on the layout of run
-022 (the same DEF by its checksum). Run 022 had left the mutant score open (83.3% against 85%); the bench then gained
-the tests that raised it to 86.7% (run 023, at 3c20d44). The project's own checks, the shift power and IR variant and
-the timing with the metal fill passed on the same layout. The release run (run 024) applied the release bars to the
-same layout and ended SIGNOFF PASS with 31 checks passed, the lock and the recorded figures included.
+022 (the same DEF by its checksum). The project's own checks, the shift power and IR variant and the timing with the
+metal fill passed on the same layout. The release run (run 024) applied the release bars to the same layout and ended
+SIGNOFF PASS with 31 checks passed, the lock and the recorded figures included. Releases 1.0 to 2.0 are built at
+commit 5fa878c (``make releases``).
 
 Release 1.3 is signed off. The whole sign-off of its layout, run 019, ended SIGNOFF PASS with 29 checks passed
 (``frozen`` against release 1.2 included, with the base layers, Cont and the top metals kept) and nothing pending,

@@ -296,9 +296,31 @@ extraction; the others are the sign-off's.
      - 648,973
      - layout of run 022 (DEF checksum equal)
      - 025-low-power-signoff
+   * - 026
+     - 5968fbe
+     - release 2.1 (three RTL repairs) laid out by release 2.0's flow, the DEF rebuilt equal in a clean clone of 2d80c67; make signoff SIGNOFF OPEN, 29 checks passed, mutant score open (tool row, own proof standing in); own checks passed; timing with the fill failed on a scan data hop (-0.286 ns)
+     - 0.109
+     - 0
+     - 0.103
+     - 0
+     - 0
+     - 647,362
+     - 38,104
+     - 026-repair-signoff
+   * - 027
+     - 076c68e
+     - release run of release 2.1 (signoff run --release), lock and 20 recorded figures compared, SIGNOFF FAIL on the mutant score alone (30 passed)
+     - 0.109
+     - 0
+     - 0.103
+     - 0
+     - 0
+     - 647,362
+     - layout of run 026
+     - 027-release-run
 
-``release_defs.sha256`` holds the checksums of the releases' final DEFs, written by ``make release-defs`` and
-compared by ``make check-release-defs``.
+``release_defs.sha256`` holds the checksum of release 2.1's final DEF, written by ``make release-defs`` and
+compared by ``make check-release-defs``; at commit 5fa878c it holds those of releases 1.0 to 2.0.
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and compared by the
 sign-off's record check.
