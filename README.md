@@ -19,9 +19,9 @@ The pictures of releases 1.3 and 1.2 were drawn at commit 5fa878c, where their l
 
 ## Status
 
-**Release 2.1 is laid out and signed off at every level except two items, which stay open: `make signoff` (run
-026, at 5968fbe) ended SIGNOFF OPEN with 29 checks passed and the mutant score open as a tool row, and its own check
-of the timing with the metal fill failed on one scan data hop; the release run (run 027, at 076c68e) ended SIGNOFF
+**Release 2.1 is laid out but not signed off: two items stay open. `make signoff` (run 026, at 5968fbe) ended
+SIGNOFF OPEN with 29 checks passed and the mutant score open as a tool row, and its own check of the timing with the
+metal fill failed on one scan data hop; the release run (run 027, at 076c68e) ended SIGNOFF
 FAIL on the same mutant score alone, with 30 checks passed and the lock and the recorded figures compared.** Release 2.0 stays signed off by runs 024 and 025 at 45f9465.
 
 Release 2.1 is release 2.0 with three faults of the RTL mended, in `rtl/` and, where it holds the same logic, in the
