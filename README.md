@@ -145,8 +145,10 @@ coverage and mutant checks of the 2.1 copy (`make lp-function`, which ends with 
 revision 2 and revision 3 copies (`make function`, `make eco-function`, `make metal-function`); the unit
 bench of the revision 2 and revision 3 register banks, also on their bad inputs; the chip bench on the
 revision 3 bad inputs; and the bench checks on their bad copies of the 2.1 RTL (`make bench-bad`, six
-cases). From a clean clone of 5968fbe with an empty home folder it took 1,308 s ("ci: 23 passed, 0 failed"),
-on cores 8 to 14 beside the view build of run 026; the mutant check of the 2.1 copy is the longest step.
+cases). From a clean clone with an empty home folder it took 1,539 s at 5362536 alone on the machine and 1,308 s
+at 5968fbe on cores 8 to 14 beside the view build of run 026 ("ci: 23 passed, 0 failed" both times), over the 20
+minutes aimed at (1,100 s at 933b24a): the `long` run (10.5 ms simulated) repeats in the four-state bench, in
+every mutant run and in one of the bad cases. The mutant check of the 2.1 copy is the longest step.
 
 `make` builds the hand-off views of release 2.1 under `build/views/`: the netlists, the GDS with
 seal ring and fill, the LEF, the SDC of each mode, and Liberty and SPEF for each corner. `make
