@@ -87,4 +87,5 @@ Open
   (+0.132 ns). Every other mode and corner is positive.
 * ``make powerup-random`` on the 2.1 copy: 8 of 16 seeds fail (1, 6, 10, 11, 13, 14, 15, 16), as on 2.0, a listed miss.
 
-Not done here: ``make releases`` (the DEFs of 1.0 to 2.0 at 5fa878c) was not run again; release 1.0's DEF was.
+After the run, ``make releases`` at e6126bd (seven threads, release 1.0's DEF already built) rebuilt the DEFs of releases
+1.0 to 2.0 in the copy of 5fa878c, each equal to that commit's checksum, in 544 s.

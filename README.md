@@ -171,7 +171,8 @@ the 2.1 layout no longer needs (the ECO stages of release 1.1, `flow/eco_edit.tc
 `flow/eco_route.tcl`; the metal stage of release 1.3, `flow/metal.tcl`), the pictures, GDS comparison
 and slack scripts that only they use, and the sign-off configuration of release 1.2 stay in the tree,
 outside the build and CI. They run at commit 5fa878c: `make releases` copies that commit into
-`build/releases-tree` and runs its own `make releases` there, against its checksums; that commit's
+`build/releases-tree` and runs its own `make releases` there, against its checksums (at e6126bd, with seven
+threads and release 1.0's DEF already built, the DEFs of 1.0, 1.1, 1.2, 1.3 and 2.0 were each OK in 544 s); that commit's
 `make views-1.3`, `make signoff-1.3` and the same for 1.2, 1.1 and 1.0 build and sign off each earlier
 release.
 
