@@ -395,6 +395,9 @@ $(LP_SRC)/design.json: $(LP_PATCHES) $(BENCH_FILES) tb/kit_cell_models.v design.
 BENCH_BAD_CASES := abort_write_deferred:in_capture:access coefficient_port_takes_schedule:coef_fetch:access \
   group1_shift_clock_inverted:kleve_core:shift first_bit_from_row_index:framer:long \
   end_token_before_start:zone_scheduler:rate schedule_address_reset_async:zone_scheduler:resets
+# The schedule address case fails in the SRAM models' pin check, which stops the run at the schedule memory, and
+# the other cases on their run's BENCH FAIL line.
+BENCH_BAD_PIN_CASES := schedule_address_reset_async
 .PHONY: bench-bad
 ci: bench-bad
 bench-bad: $(LP_SRC)/design.json $(foreach case,$(BENCH_BAD_CASES),tests/cases/$(word 1,$(subst :, ,$(case))).sed)
@@ -410,7 +413,8 @@ bench-bad: $(LP_SRC)/design.json $(foreach case,$(BENCH_BAD_CASES),tests/cases/$
 	  name=$${case%%:*}; test=$${case##*:}; \
 	  ( ! $(MAKE) --no-print-directory bench-copy BENCH_COPY_SRC=$(LP)/bench_bad/$$name/src \
 	      BENCH_COPY_OUT=$(LP)/bench_bad/$$name/out BENCH_COPY_TESTS=$$test > $(LP)/bench_bad/$$name/run.log 2>&1 \
-	    && grep -qE "^(BENCH FAIL $$test|MISMATCH macro )" $(LP)/bench_bad/$$name/run.log \
+	    && grep -qE "$$(case " $(BENCH_BAD_PIN_CASES) " in *" $$name "*) echo '^MISMATCH macro .*u_schedule_ram\.u_macro';; \
+	         *) echo "^BENCH FAIL $$test";; esac)" $(LP)/bench_bad/$$name/run.log \
 	    && echo "$$name: $$test failed as it should" \
 	    || { echo "$$name: $$test did not fail"; exit 1; } ) & \
 	done; \
