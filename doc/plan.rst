@@ -924,7 +924,7 @@ word                              edges
 ================================  ==========================================  =======================================
 
 The bench has a run for each of the first two (``long``: an event of 65,540 rows; ``rate``: 30 one-group events and
-60 events of one and two groups in turn, each series followed by a 40-group event), and for the third the SRAM macro
+60 events of one and two groups in turn with two zones, each series followed by a 40-group event), and for the third the SRAM macro
 models fail a run when a macro input changes away from a rising ``clk`` edge, with ``rst_n`` falling at random points
 between clock edges during SPI writes at the end of the ``resets`` run. The verification plan lists the runs and
 their bad cases.

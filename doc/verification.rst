@@ -183,11 +183,11 @@ run 026, over the 40 s budget, since ``long`` simulates 10.5 ms (about 20 s of i
      - 263 us
    * - ``rate``
      - The port at its full rate with D = 4 and ``IDLE_FLUSH`` 0: 30 events of one group back to back, an event of
-       40 groups, 60 events of one and two groups in turn, another event of 40 groups and an event start. Each
-       40-group event must send its 7 rows in one final burst; ``STATUS`` and ``ABORT_COUNT`` must be 0 and
-       ``EVENT_COUNT`` must count every event.
+       40 groups, then, with ``ZONES`` 2 (entry 1 at depth 20, a gain change), 60 events of one and two groups in
+       turn, another event of 40 groups and an event start. Each 40-group event must send its 7 rows in one final
+       burst; ``STATUS`` and ``ABORT_COUNT`` must be 0 and ``EVENT_COUNT`` must count every event.
      - release 2.1
-     - 53 us
+     - 66 us
    * - ``long``
      - One event of 262,172 groups (65,540 rows) at the full port rate with D = 4 and ``IDLE_FLUSH`` 0, ended by an
        event start: 2,049 bursts, H2 wrapping to 0 at row 65,536, and the first bit only on the burst from row 0.
@@ -760,7 +760,8 @@ and 3 copies and the 2.1 copy.
      - ``long`` fails: "first bit 1 on a burst from row 65536 (H2 0)"
    * - one-group events at the full port rate
      - ``rate``
-     - ``rate`` fails: the 40-group event's rows go to the wrong event after an abort
+     - ``rate`` fails after an abort in the one-group series: the 40-group event's burst carries an earlier event's
+       number ("event 28: final burst ends at row 7, the event has 0 rows")
    * - a macro input moved by a reset between clock edges
      - the SRAM models' pin check, and the memory writes with ``rst_n`` at the end of ``resets``
      - ``access``, ``resets`` and ``shift`` fail in the pin check (the schedule memory's pins change 398.688, 7.264
@@ -816,10 +817,14 @@ Known weaknesses of the release 2.1 checks:
 
 * ``long`` simulates 10.5 ms, which takes the runs of the 2.1 copy past the 40 s budget (48.8 s in sign-off's build in run 026);
   sign-off notes that this makes its gate-level and mutant runs slower.
+* On the RTL of 5fa878c and on ``tests/cases/schedule_address_reset_async.sed`` the pin check fails at the first
+  ``rst_n`` of ``resets`` in mid-traffic (36.6 us), before the memory writes at the end of the run; whether those
+  writes alone, with ``rst_n`` up to 200 ns after each frame, put a reset inside a write's own cycle was not
+  measured.
 * The pin check sees a change away from a rising edge in zero-delay simulation. It does not see a change that a
   reset makes at a clock edge in the same cycle as a write, nor a reset that falls inside a flop's setup window.
-* ``rate`` runs with one zone, so the candidate fetch that an event start sets off with ``ZONES`` above 1 is not
-  put against back-to-back one-group events.
+* ``rate`` runs its back-to-back one-group series with one zone; only its series of one- and two-group events runs
+  with two zones, where every event start also fetches a candidate zone.
 
 Own checks
 ----------

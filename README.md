@@ -109,8 +109,8 @@ Margins that became thinner in release 2.1 (runs 024 and 025 for release 2.0, ru
 
 Also open and not covered:
 
-- Mutants 0, 5, 17 and 19 of the draw, and 94 and 108 of the control draw, survive: no test at the pins can tell
-  them from the design (verification plan, sections Mutants of release 2.0 and 2.1).
+- Mutants 94 and 108 of the control draw survive (18 of 20 caught): no test at the pins can tell them from the
+  design (verification plan, sections Mutants of release 2.0 and 2.1).
 - `make powerup-random` runs the `powerup` run on the 2.1 copy from random start values: 8 of 16 seeds fail, as on
   2.0. The simulator applies an asynchronous reset only where its signal falls, and a synchronized reset that starts
   low never does, and the RTL's latency assertions take the random values of the first cycle. In silicon the resets
@@ -118,6 +118,8 @@ Also open and not covered:
   runs from random starts pass.
 - The runs of the 2.1 copy take 49 s in sign-off's build, over the 40 s budget, since `long` simulates 10.5 ms;
   sign-off notes that this slows its gate-level and mutant runs.
+- On the old RTL the pin check fails at the first `rst_n` of `resets` in mid-traffic, before the memory writes at
+  the run's end; whether those writes alone put a reset inside a write's own cycle was not measured.
 - The SRAM models' pin check sees a pin that moves away from a clock edge in zero-delay simulation; a reset that falls
   inside a flop's setup window is as close to its edge as any asynchronous input, and nothing here covers it.
 - The scan pattern through every chain is checked on the final netlist by the own scan shift check, not by a bench
