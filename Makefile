@@ -2,6 +2,7 @@ SHELL := /bin/bash
 TOP := kleve_chip
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC ?= constraints/func.sdc
+FUNC_SIGNOFF_SDC ?= constraints/func_signoff.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 CAPTURE_SDC ?= constraints/capture.sdc
 FLOW := build/flow
@@ -129,7 +130,7 @@ clean-flow:
 
 # CONSTRAINT AND EQUIVALENCE CHECKS
 include tools/checks.mk
-CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(CHECK_CONFIG) signoff/kleve_common.toml
+CONSTRAINTS := $(FUNC_SDC) $(FUNC_SIGNOFF_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(CHECK_CONFIG) signoff/kleve_common.toml
 
 .PHONY: equiv early power-equiv power-equiv-bad
 ci: equiv early power-equiv power-equiv-bad
@@ -796,7 +797,7 @@ FILL_TIMING_LAYERS ?=
 FILL_TIMING_DEF ?= $(FINAL)/$(TOP).def
 FILL_TIMING_ENV = FILL_TIMING_OUT=$(abspath $(FILL_TIMING_OUT)) FILL_TIMING_DEF=$(abspath $(FILL_TIMING_DEF))
 FILL_TIMING_RUN = $(PIN) openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/fill_timing.tcl
-FILL_TIMING_MODES = func:$(abspath $(FUNC_SDC)) shift:$(abspath $(SHIFT_SDC)) capture:$(abspath $(CAPTURE_SDC))
+FILL_TIMING_MODES = func:$(abspath $(FUNC_SDC)),$(abspath $(FUNC_SIGNOFF_SDC)) shift:$(abspath $(SHIFT_SDC)) capture:$(abspath $(CAPTURE_SDC))
 
 .PHONY: fill-timing fill-timing-bad
 fill-timing: scripts/fill_timing.tcl scripts/fill_timing.py $(FILL_TIMING_GDS) $(FILL_TIMING_DEF)

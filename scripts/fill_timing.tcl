@@ -83,7 +83,10 @@ foreach file [dict get $corner_files $::env(FILL_TIMING_CORNER)] {
 # One mode per session. With the three modes as scenes of one session, this timer gave the
 # shift mode a setup slack 1.6 ns above its own single-mode figure, and two scenes of one mode
 # lost the clock reconvergence credit on a clk to clk_half hold path.
-read_sdc $::env(FILL_TIMING_SDC)
+# FILL_TIMING_SDC lists the mode's constraint files, with commas between them, in sign-off's order.
+foreach sdc [split $::env(FILL_TIMING_SDC) ,] {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # The SDCs set variables of their own at the top level, so the run's settings are taken after them
