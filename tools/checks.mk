@@ -13,6 +13,13 @@ define run_equivalence
 	grep '^EQUIV' $2/run.log
 endef
 
+# equivalence that must fail: layout, output folder, design, sed script that damages the layout's netlist
+define run_equivalence_bad
+	mkdir -p $2
+	! $(MEASURE) $2/run.time $(PIN) tools/eqcheck.sh $1 $2 $(EQUIV_THREADS) $3 $4 > $2/run.log 2>&1
+	grep '^EQUIV' $2/run.log
+endef
+
 # early sign-off: layout, output folder
 define run_early_signoff
 	$(PIN) signoff run $3 --early $1 --out $2 > $2.log 2>&1 \

@@ -4,6 +4,7 @@ set -euo pipefail
 database=$1
 threads=${3:-4}
 design=${4:-design.json}
+damage=${5:-}
 root=$(pwd)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libraries=(
@@ -39,6 +40,17 @@ laypnr -threads "$threads" -no_splash -exit "$work/netlist.tcl" > "$work/netlist
 grep -Ev '^ *(bondpad_70x70|sg13g2_Corner|sg13g2_Filler[0-9]+|sg13g2_fill_[0-9]+|sg13g2_decap_[0-9]+) ' \
   "$work/in/layout.v" > "$work/in/net.v"
 rm "$work/in/layout.v"
+
+# BAD CASE
+# A sed script, when given, damages the layout's netlist; it must change it.
+if [ -n "$damage" ]; then
+  sed -f "$damage" "$work/in/net.v" > "$work/in/net_damaged.v"
+  if cmp -s "$work/in/net.v" "$work/in/net_damaged.v"; then
+    echo "EQUIV FAIL: $damage changes nothing in the layout's netlist"
+    exit 3
+  fi
+  mv "$work/in/net_damaged.v" "$work/in/net.v"
+fi
 
 # SYNTHESIS STAGES AS HINTS
 cp -r "$(dirname "$database")/../synth/stages" "$work/in/stages"
