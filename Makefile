@@ -138,6 +138,15 @@ ci: equiv early power-equiv power-equiv-bad
 equiv: $(CHECK_FLOW)/stitch/$(TOP).odb $(EQUIV_SCRIPTS) | $(CHECK_DESIGN)
 	$(call run_equivalence,$<,$(CHECK_FLOW)/equiv,$(CHECK_DESIGN))
 
+# The functional sign-off constraints take the out_clk register's scan data pin as a false path,
+# on the proof of equiv's functional job (scan_en at 0). equiv-bad passes only when that job fails
+# on the same netlist with that register's SCE tied high, so that it loads SCD in functional mode.
+.PHONY: equiv-bad
+ci: equiv-bad
+equiv-bad: $(CHECK_FLOW)/stitch/$(TOP).odb $(EQUIV_SCRIPTS) tests/cases/out_clk_takes_scan_data.sed | $(CHECK_DESIGN)
+	$(call run_equivalence_bad,$<,$(CHECK_FLOW)/equiv_bad,$(CHECK_DESIGN),tests/cases/out_clk_takes_scan_data.sed)
+	grep '^EQUIV functional exit 1' $(CHECK_FLOW)/equiv_bad/run.log
+
 early: $(CHECK_FLOW)/stitch/$(TOP).odb $(CONSTRAINTS)
 	mkdir -p $(CHECK_FLOW)/signoff
 	$(call run_early_signoff,$(CHECK_FLOW)/stitch/$(TOP).def,$(CHECK_FLOW)/signoff/kleve-low-power.early,$(CHECK_CONFIG))
@@ -434,12 +443,12 @@ powerup-random: $(LP_SRC)/design.json
 	$(call run_bench_seeds,$(LP_SRC),$(LP)/powerup_random,powerup,$(POWERUP_SEEDS))
 
 # The 2.1 copy's lock, design, bench, coverage and mutants, as CI runs them; the mutant check runs on
-# the current release
+# the current release. It is CI's longest step, so it takes eight cores.
 .PHONY: lp-function
 ci: lp-function
 lp-function: $(LP_SRC)/design.json signoff/kleve_low_power.toml
 	mkdir -p $(LP)/signoff
-	signoff run signoff/kleve_low_power.toml --only lock,design,bench,coverage,mutants -j 4 --out $(LP)/signoff/function \
+	signoff run signoff/kleve_low_power.toml --only lock,design,bench,coverage,mutants -j 8 --out $(LP)/signoff/function \
 	  > $(LP)/signoff/function.log 2>&1 || { tail -30 $(LP)/signoff/function.log; exit 1; }
 	tail -1 $(LP)/signoff/function.log
 
@@ -838,7 +847,7 @@ fill-timing-bad: $(FILL_TIMING_OUT)/fill.spef
 
 # LANDING SUMMARY
 # Reached only when every step of ci has passed, since make stops at the first failure.
-CI_STEPS := lp-stitch check-floorplan check-chain-ends check-pin-table equiv early power-equiv power-equiv-bad mutant-equiv mutant-equiv-bad \
+CI_STEPS := lp-stitch check-floorplan check-chain-ends check-pin-table equiv equiv-bad early power-equiv power-equiv-bad mutant-equiv mutant-equiv-bad \
   function bench-fourstate eco-function \
   eco-unit eco-unit-bad metal-function metal-unit metal-unit-bad metal-bench-bad metal-bench-held-bad metal-bench-unread-bad lp-function bench-bad
 ci:
