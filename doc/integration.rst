@@ -415,12 +415,13 @@ Note these limits of the views:
 Sign-off status
 ---------------
 
-Release 2.1 is laid out, and its sign-off (run 026, ``make signoff`` at 5968fbe) ended SIGNOFF OPEN: 29 checks
-passed (``frozen`` against release 1.0 and the power goal of 76.4 mW included), and the mutant score is open as a
-tool row, with the project's own proof of the mutant that sign-off left undecided standing in. The shift power and IR
-variant and the own checks passed on the same layout; the timing with the metal fill failed on one scan data hop
-(README, Status). The release run (run 027) applied the release bars to the same layout and failed on the same mutant
-score.
+Release 2.1 is laid out, and its sign-off (run 028, ``make signoff`` started at 9efa016, on the layout of run 026)
+ended SIGNOFF OPEN: 29 checks passed (``frozen`` against release 1.0 and the power goal of 76.4 mW included), and the
+mutant score is open as a tool row, with the project's own proof of the mutant that sign-off left undecided standing
+in. The shift power and IR variant, the own checks and the timing with the metal fill passed on the same layout; the
+functional mode's sign-off constraints take the ``out_clk`` register's scan data pin as a false path (verification
+plan, section Timing exceptions inside one clock). The release run (run 029) applied the release bars to the same layout and failed on the same mutant score alone, with 30 checks passed and
+the lock and the 20 recorded figures compared.
 
 Release 2.0 is signed off at commit 45f9465. Its whole sign-off, run 025, ended SIGNOFF PASS with 29 checks passed
 (``frozen`` against release 1.0 and the power goal of 76.4 mW included) and nothing pending, on the layout of run

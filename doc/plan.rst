@@ -940,3 +940,9 @@ rebuilt in a copy of commit 5fa878c and held to that commit's checksum, since th
 release 1.0's. The ECO and metal stages of releases 1.1 and 1.3 (``flow/eco_edit.tcl``, ``flow/eco_route.tcl``,
 ``flow/metal.tcl``), the configurations of releases 1.0 to 1.3 and the bad cases that only they use stay in the tree,
 outside the build; ``make releases`` runs them in that copy. The spare stage is release 2.1's as well.
+
+Functional mode at sign-off reads ``constraints/func_signoff.sdc`` after ``func.sdc``. It holds one false path: the
+scan data pin of the ``out_clk`` register, where the chains enter from ``out_valid``, a half-cycle hop that the kit's
+Liberty times whatever ``SCE`` is. With the metal fill that hop was the only path with negative slack (-0.286 ns at
+slow). The layout flow reads ``func.sdc`` alone, so release 2.1's layout is unchanged by the exception; the proof
+and its bad case are in the verification plan, section Timing exceptions inside one clock.

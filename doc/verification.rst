@@ -777,7 +777,7 @@ Mutants of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The 2.1 copy draws mostly the mutants of 2.0, since the draw follows each expression's own text. Sign-off's check
-of the 2.1 copy (its ``--only mutants`` run at 2d80c67, run 026 and run 027) caught 25 of 30
+of the 2.1 copy (its ``--only mutants`` run at 2d80c67 and runs 026 to 029) caught 25 of 30
 (83.3%, against 85%) and 18 of 20 of the control draw. The survivors:
 
 .. list-table::
@@ -798,7 +798,8 @@ of the 2.1 copy (its ``--only mutants`` run at 2d80c67, run 026 and run 027) cau
        and the shift by 20 drops it. Sign-off proved it and drew another in its place in runs 021 to 025; on the
        2.1 copy its proof stops at the frame limit ("No output failed in 7 frames"), undecided. ``make
        mutant-equiv`` proves the unit with this change equal to the 2.1 copy's (exit 0), and ``make
-       mutant-equiv-bad`` sees the same proof fail with bit 20 inverted (exit 1); both run in CI.
+       mutant-equiv-bad`` sees the same proof fail with bit 20 inverted (exit 1); both run in CI. A mutant run
+       with ``patience = 4`` gave its proof the same command and CPU limit and the same undecided end.
      - survives at sign-off; open as a tool row in ``signoff/pending``
    * - 94 (control)
      - ``reg_bank``, ``ACCESS_EXECUTE`` in the ``response_load`` condition
@@ -815,12 +816,16 @@ of the 2.1 copy (its ``--only mutants`` run at 2d80c67, run 026 and run 027) cau
 
 Known weaknesses of the release 2.1 checks:
 
-* ``long`` simulates 10.5 ms, which takes the runs of the 2.1 copy past the 40 s budget (48.8 s in sign-off's build in run 026);
+* ``long`` simulates 10.5 ms, which takes the runs of the 2.1 copy past the 40 s budget (48.8 s in sign-off's build in run 026, 48 s in run 028);
   sign-off notes that this makes its gate-level and mutant runs slower.
 * On the RTL of 5fa878c and on ``tests/cases/schedule_address_reset_async.sed`` the pin check fails at the first
-  ``rst_n`` of ``resets`` in mid-traffic (36.6 us), before the memory writes at the end of the run; whether those
-  writes alone, with ``rst_n`` up to 200 ns after each frame, put a reset inside a write's own cycle was not
-  measured.
+  ``rst_n`` of ``resets`` in mid-traffic (36.6 us), before the memory writes at the end of the run. The memory writes
+  alone were measured with a scratch copy of the bench that starts ``resets`` at them (not committed; the committed
+  bench always runs the whole sequence). On the RTL of 5fa878c the pin check fails at the first trial, where
+  ``rst_n`` clears the schedule memory's held address (0xAD) while the macro is idle. On the 2.1 RTL all 24 trials
+  pass; the delays of trials 3 and 4 put ``rst_n`` 0.29 ns before the schedule memory's write edge (the word keeps
+  its old value) and 5.4 ns after coefficient memory 0's (the new value), and the others fall before the write's
+  edge (trials 0 to 2, old value) or after it (5 to 23, new value).
 * The pin check sees a change away from a rising edge in zero-delay simulation. It does not see a change that a
   reset makes at a clock edge in the same cycle as a write, nor a reset that falls inside a flop's setup window.
 * ``rate`` runs its back-to-back one-group series with one zone; only its series of one- and two-group events runs
@@ -907,8 +912,23 @@ The shift constraints hold three exceptions inside the shift clock. Each rests o
   ``clock-gates`` shows on the final netlist that every gate's ``SCE`` comes from the ``scan_en`` pad through buffers
   or inverter pairs alone, and the scan shift run finds every chain bit in place behind the 72 gates.
 
-The functional constraints have no multicycle path and no false path inside one clock. Their exceptions are the
-bounds on the asynchronous reset and on the crossings between clocks.
+The functional constraints have no multicycle path and one false path inside one clock, in
+``constraints/func_signoff.sdc``, which sign-off and the fill timing check read after ``func.sdc``: the scan data pin
+of the ``out_clk`` register. The chains enter that register from ``out_valid`` (on ``clk_half``), and it is clocked
+by the falling ``clk`` edge, so the hop is a half-cycle path. The kit's Liberty gives the setup and hold checks of
+``SCD`` no condition on ``SCE``, so the timer timed the hop in functional mode with ``scan_en`` held at 0, where it
+carries nothing.
+
+* The proof is the equivalence of the netlist with the RTL at ``scan_en`` and ``test_mode`` 0, since the RTL has no
+  scan path: sign-off's ``equiv`` check on the final netlist, and ``make equiv`` (in CI) on the stitched netlist.
+* ``make equiv-bad`` (in CI) ties that register's ``SCE`` high in the stitched netlist, so that it loads ``SCD`` in
+  functional mode, and passes only when the functional job fails. It failed with the difference at ``out_clk`` and
+  the register named, in 152 s.
+* The shift mode times the hop, as it times every chain. The layout flow reads ``func.sdc`` alone, so it still
+  repaired that path; release 2.1's layout was built so, and the exception changed no cell of it.
+
+Sign-off's exceptions check does not list this path among those that need the project's proof. The other
+functional exceptions are the bounds on the asynchronous reset and on the crossings between clocks.
 
 Chain ends
 ~~~~~~~~~~
@@ -946,6 +966,8 @@ fill takes the full capacitance of every wire beside, above and below it, while 
 bound the effect from above. It was seen to fail on a layer map that matches no fill
 (``tests/cases/fill_layers_unmatched.txt``) and on a core period of 3 ns (``tests/cases/core_period_short.sed``),
 which ``make fill-timing-bad`` repeats.
+
+Each mode is read with sign-off's list of constraint files, so functional mode takes ``func_signoff.sdc`` too.
 
 It does not check crosstalk, the typical corner, slew and capacitance limits with the fill, or the kit's Activ and
 GatPoly fill, which lies below the metals.

@@ -318,6 +318,28 @@ extraction; the others are the sign-off's.
      - 647,362
      - layout of run 026
      - 027-release-run
+   * - 028
+     - 9efa016
+     - make signoff on run 026's layout with the functional sign-off constraints' false path into out_clk's scan data pin (proof: equivalence at scan_en 0; make equiv-bad in CI): SIGNOFF OPEN, 29 checks passed, mutant score open (tool row); own checks passed; timing with the fill passed (+0.004 ns)
+     - 0.342
+     - 0
+     - 0.103
+     - 0
+     - 0
+     - 647,362
+     - layout of run 026
+     - 028-fill-exception-signoff
+   * - 029
+     - a8f7a80
+     - release run of release 2.1 (signoff run --release), lock and 20 recorded figures compared, SIGNOFF FAIL on the mutant score alone (30 passed)
+     - 0.342
+     - 0
+     - 0.103
+     - 0
+     - 0
+     - 647,362
+     - layout of run 026
+     - 029-release-run
 
 ``release_defs.sha256`` holds the checksum of release 2.1's final DEF, written by ``make release-defs`` and
 compared by ``make check-release-defs``; at commit 5fa878c it holds those of releases 1.0 to 2.0.

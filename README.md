@@ -19,10 +19,10 @@ The pictures of releases 1.3 and 1.2 were drawn at commit 5fa878c, where their l
 
 ## Status
 
-**Release 2.1 is laid out but not signed off: two items stay open. `make signoff` (run 026, at 5968fbe) ended
-SIGNOFF OPEN with 29 checks passed and the mutant score open as a tool row, and its own check of the timing with the
-metal fill failed on one scan data hop; the release run (run 027, at 076c68e) ended SIGNOFF
-FAIL on the same mutant score alone, with 30 checks passed and the lock and the recorded figures compared.** Release 2.0 stays signed off by runs 024 and 025 at 45f9465.
+**Release 2.1 is laid out; one item stays open, the mutant score, as a tool row. `make signoff` (run 028, started
+at 9efa016) ended SIGNOFF OPEN with 29 checks passed and only the mutant score open, and the shift variant, the own
+checks and the timing with the metal fill passed on the same layout; the release run (run 029, at a8f7a80) ended SIGNOFF FAIL on the same mutant score alone, with 30 checks passed and the lock and the 20 recorded figures compared.**
+Release 2.0 stays signed off by runs 024 and 025 at 45f9465.
 
 Release 2.1 is release 2.0 with three faults of the RTL mended, in `rtl/` and, where it holds the same logic, in the
 power patch; all three were in every earlier release (interface specification, section Revisions; plan, section
@@ -46,7 +46,7 @@ run of release 2.0's flow and settings on the repaired RTL, in release 1.3's die
 mask set). The clock tree stage now also moves a root's tree buffers one level down where its clock pins alone don't
 bring it within the fanout limit, which the new input clock root needed. A clean clone of 2d80c67 with an empty home
 folder rebuilt the same final DEF (its checksum is in `runs/release_defs.sha256`); `make signoff` rebuilt it again
-at 5968fbe, equal.
+at 5968fbe, equal, and run 028 held it to that checksum.
 
 Open:
 
@@ -55,53 +55,59 @@ Open:
   which has no bit below 19, and the shift by 20 drops bit 7); sign-off proved the same change equivalent on the 2.0
   copy, and on the 2.1 copy its proof stops undecided at its frame limit. `make mutant-equiv` (in CI) proves the unit
   with that change equal (exit 0) and `make mutant-equiv-bad` sees the proof fail with bit 20 inverted. The other four
-  survivors (0, 5, 17, 19) are release 2.0's, which no test at the pins can tell from the design.
-- **Timing with the metal fill**: func setup at slow is -0.286 ns with the fill taken as grounded shapes (+0.047 ns
-  without, in the check's own extraction; sign-off's worst setup is +0.109 ns on the same path). The path is a scan
-  data hop: the stitch put `out_valid` (on `clk_half`) ahead of `out_clk` (on the falling `clk` edge), and the setup
-  at `out_clk`'s scan data pin is timed in functional mode although `scan_en` is 0 there, which `make equiv` proves
-  leaves the scan inputs without effect. Excluding the scan data pins, the worst paths with fill are +0.004 ns
-  (`out_clk`'s reset recovery) and +0.094 ns (an NCO phase register). Not yet mended: either an exception for that
-  pin in the functional constraints, backed by the equivalence proof, or a stitch that keeps the hop off a half-cycle
-  path, followed by a new layout run and sign-off.
+  survivors (0, 5, 17, 19) are release 2.0's, which no test at the pins can tell from the design. Tried again this
+  release with `patience = 4`: mutant 1's proof ran with the same command and CPU limit and stopped at the same frame
+  limit, undecided.
 
-Every figure below is from run 026 unless the table says otherwise.
+Closed since run 026:
+
+- **Timing with the metal fill**: the scan data hop from `out_valid` (on `clk_half`) into `out_clk`'s scan data
+  pin (on the falling `clk` edge) was timed in functional mode, where `scan_en` is 0, and gave -0.286 ns with the
+  fill in run 026. Sign-off's functional mode now reads `constraints/func_signoff.sdc` after `func.sdc`, with a false
+  path into that pin; the proof is the equivalence of the netlist with the RTL at `scan_en` 0 (sign-off's `equiv`,
+  and `make equiv`), and `make equiv-bad` (in CI) sees that proof fail with the register's `SCE` tied high. The
+  layout flow reads `func.sdc` alone, so the layout is unchanged (the same DEF by its checksum). With the fill, the
+  worst slack is now +0.004 ns, `out_clk`'s reset recovery (verification plan, section Timing exceptions inside one
+  clock).
+
+Every figure below is from run 028 unless the table says otherwise; run 028 judged the layout of run 026.
 
 | Target (specification) | Limit | Measured, release 2.1 (release 2.0) | Run |
 |---|---|---|---|
-| Functional power, workload of the bench | 76.4 mW (90% of release 1.3) | 73.43 mW (73.18): clock 9.44, sequential 22.41, combinational 13.24, macro 2.77, pads 25.57 | 026 |
-| Core clock, setup at slow with OCV | 137.5 MHz (7.272 ns) | +0.109 ns worst slack, func, on the scan data hop above; worst functional path +0.448 ns (+0.627) | 026 |
-| Hold at fast, every mode | 0 ns | +0.120 ns func, +0.103 ns shift and capture (+0.100, +0.113) | 026 |
-| Setup and hold with the metal fill (grounded, flow Liberty) | 0 ns | **missed**: func setup at slow -0.286 ns on the scan data hop; every other mode and corner, and every other func path, positive (+0.199) | 026, own check |
-| Clock uncertainty | 0.22 ns setup, 50 ps hold | in the SDC of every mode (sdc check) | 026 |
-| Input delay, DDR | 4.0 ns max, 1.0 ns min per edge | both edges timed, slack met | 026 |
-| Output delay | 6.0 ns max, held 1.0 ns, 8 pF | timed against `out_clk`, slack met | 026 |
-| SPI input and output delay | 40% of the period | inputs from the falling edge, output from the rising edge, slack met | 026 |
-| Functional insertion from the pad | 3.5 ns | 3.273 ns slow, 1.536 ns fast (3.131, 1.540) | 026, own check |
-| Functional skew, gated flops included | 0.6 ns | 0.249 ns slow, 0.226 ns fast (0.616 and 0.393 ns from the earliest early arrival; 2.0: 0.248 and 0.294) | 026, own check |
-| Scan shift at 25 MHz through the clock pad | timed | +1.122 ns setup slow, +0.103 ns hold fast (+1.802, +0.113) | 026 |
-| Port skew at port registers, every mode | 3% of the period or 0.5 ns, the larger | met (0.359 ns), chain ends listed as clocked apart by the stagger | 026 |
-| Scan chains | 8, balanced within 5% | 613 to 615 flops (0.3%); all eight shift in simulation of the final netlist behind the 72 gates; 70 spare flops held outside | 026, own check |
-| Shift-window separation | 2 ns at both corners | 2.19 ns fast, 5.11 ns slow (2.19, 5.14) | 026, own check |
-| Hold buffers | under 8% of cell area | 3.27% (3.32%) | 026, own check |
-| Static IR drop, functional workload | 2% per rail at 1.25 times the workload power (1.6% at 1.0) | 0.478% VDD, 0.448% VSS at 73.43 mW (0.451%, 0.400%) | 026 |
-| Static IR drop, shift workload | 2% per rail at 1.25 times the shift power (1.6% at 1.0) | 0.229% VDD, 0.233% VSS at 49.89 mW (0.232%, 0.201% at 49.94 mW) | 026 |
-| Leakage at the typical corner | no limit | 10.3 uW at the functional workload (10.3 uW) | 026 |
-| Core supply pads | 5 VDD, 5 VSS, one of each per edge | 5 and 5: north, east, west one pair, south two | 026, own check |
-| Die, outline, pad ring, pin order, ports | those of release 1.3 | sign-off's `frozen` against release 1.0's DEF (rebuilt at 5fa878c, equal to its checksum): ports, pins, pin order, outline unchanged | 026 |
-| DRC and LVS | clean | DRC clean with density, LVS clean, on the GDS with seal ring and fill | 026 |
-| Throughput | 25 MS/s per line | 25.0 (`bench_line_msps`); one-group events back to back at the full rate without abort (`rate`) | 026 |
-| Mutants | 85% caught | **open**: 25 of 30 (83.3%), control 18 of 20; mutant 1 proved equivalent by the own check, not by sign-off (2.0: 26 of 30) | 026, 027, CI |
-| Spare cells | about 2% of cell area | 992 cells in 41 clusters; control clusters 59 and 56 um from the register bank's and the zone scheduler's register centroids (2.0: 1,022 in 43) | 026 |
-| Cells | about 31,000 (62,000 ceiling) | 27,810 synthesized, 38,104 placed with tree, repair and spare cells (28,241 and 38,028) | 026 |
+| Functional power, workload of the bench | 76.4 mW (90% of release 1.3) | 73.43 mW (73.18): clock 9.44, sequential 22.41, combinational 13.24, macro 2.77, pads 25.57 | 028 |
+| Core clock, setup at slow with OCV | 137.5 MHz (7.272 ns) | +0.342 ns worst slack, func, `out_clk`'s reset recovery; worst data path +0.448 ns (+0.627) | 028 |
+| Hold at fast, every mode | 0 ns | +0.120 ns func, +0.103 ns shift and capture (+0.100, +0.113) | 028 |
+| Setup and hold with the metal fill (grounded, flow Liberty) | 0 ns | met: +0.004 ns func setup at slow, `out_clk`'s reset recovery (+0.239 ns without fill in the check's extraction); every other mode and corner positive | 028, own check |
+| Clock uncertainty | 0.22 ns setup, 50 ps hold | in the SDC of every mode (sdc check) | 028 |
+| Input delay, DDR | 4.0 ns max, 1.0 ns min per edge | both edges timed, slack met | 028 |
+| Output delay | 6.0 ns max, held 1.0 ns, 8 pF | timed against `out_clk`, slack met | 028 |
+| SPI input and output delay | 40% of the period | inputs from the falling edge, output from the rising edge, slack met | 028 |
+| Functional insertion from the pad | 3.5 ns | 3.273 ns slow, 1.536 ns fast (3.131, 1.540) | 028, own check |
+| Functional skew, gated flops included | 0.6 ns | 0.249 ns slow, 0.226 ns fast (0.616 and 0.393 ns from the earliest early arrival; 2.0: 0.248 and 0.294) | 028, own check |
+| Scan shift at 25 MHz through the clock pad | timed | +1.122 ns setup slow, +0.103 ns hold fast (+1.802, +0.113) | 028 |
+| Port skew at port registers, every mode | 3% of the period or 0.5 ns, the larger | met (0.359 ns), chain ends listed as clocked apart by the stagger | 028 |
+| Scan chains | 8, balanced within 5% | 613 to 615 flops (0.3%); all eight shift in simulation of the final netlist behind the 72 gates; 70 spare flops held outside | 028, own check |
+| Shift-window separation | 2 ns at both corners | 2.19 ns fast, 5.11 ns slow (2.19, 5.14) | 028, own check |
+| Hold buffers | under 8% of cell area | 3.27% (3.32%) | 028, own check |
+| Static IR drop, functional workload | 2% per rail at 1.25 times the workload power (1.6% at 1.0) | 0.478% VDD, 0.448% VSS at 73.43 mW (0.451%, 0.400%) | 028 |
+| Static IR drop, shift workload | 2% per rail at 1.25 times the shift power (1.6% at 1.0) | 0.229% VDD, 0.233% VSS at 49.89 mW (0.232%, 0.201% at 49.94 mW) | 028 |
+| Leakage at the typical corner | no limit | 10.3 uW at the functional workload (10.3 uW) | 028 |
+| Core supply pads | 5 VDD, 5 VSS, one of each per edge | 5 and 5: north, east, west one pair, south two | 028, own check |
+| Die, outline, pad ring, pin order, ports | those of release 1.3 | sign-off's `frozen` against release 1.0's DEF (rebuilt at 5fa878c, equal to its checksum): ports, pins, pin order, outline unchanged | 028 |
+| DRC and LVS | clean | DRC clean with density, LVS clean, on the GDS with seal ring and fill | 028 |
+| Throughput | 25 MS/s per line | 25.0 (`bench_line_msps`); one-group events back to back at the full rate without abort (`rate`) | 028 |
+| Mutants | 85% caught | **open**: 25 of 30 (83.3%), control 18 of 20; mutant 1 proved equivalent by the own check, not by sign-off (2.0: 26 of 30) | 028, 029, CI |
+| Spare cells | about 2% of cell area | 992 cells in 41 clusters; control clusters 59 and 56 um from the register bank's and the zone scheduler's register centroids (2.0: 1,022 in 43) | 028 |
+| Cells | about 31,000 (62,000 ceiling) | 27,810 synthesized, 38,104 placed with tree, repair and spare cells (28,241 and 38,028) | 028 |
 
 Static drop is linear in current, so the drop at 1.25 times the workload power is 1.25 times
 the figure at 1.0, which the limits file bounds at 1.6%.
 
-Margins that became thinner in release 2.1 (runs 024 and 025 for release 2.0, run 026 for 2.1):
+Margins that became thinner in release 2.1 (runs 024 and 025 for release 2.0, runs 026 and 028 for 2.1):
 
-- setup at slow: the worst functional path is +0.448 ns (+0.627 ns), and `out_clk`'s reset recovery keeps +0.004 ns
-  with the fill,
+- setup at slow: the worst data path is +0.448 ns (+0.627 ns); `out_clk`'s reset recovery, a half-cycle path to the
+  falling edge, is +0.342 ns at sign-off and keeps +0.004 ns with the fill taken as grounded shapes, which bounds
+  the fill's effect from above,
 - insertion at slow is 3.273 ns against 3.5 ns (3.131 ns),
 - functional skew from the earliest early arrival is 0.616 ns at slow (0.596 ns); the figure held to 0.6 ns is
   0.249 ns,
@@ -116,10 +122,12 @@ Also open and not covered:
   low never does, and the RTL's latency assertions take the random values of the first cycle. In silicon the resets
   are levels. Listed as a miss (review finding P8); the run is not in the bench list or CI. Sign-off's gate-level
   runs from random starts pass.
-- The runs of the 2.1 copy take 49 s in sign-off's build, over the 40 s budget, since `long` simulates 10.5 ms;
+- The runs of the 2.1 copy took 48 s in sign-off's build in run 028 (49 s in run 026), over the 40 s budget, since `long` simulates 10.5 ms;
   sign-off notes that this slows its gate-level and mutant runs.
 - On the old RTL the pin check fails at the first `rst_n` of `resets` in mid-traffic, before the memory writes at
-  the run's end; whether those writes alone put a reset inside a write's own cycle was not measured.
+  the run's end. A scratch copy of the bench that starts at those writes (not committed) failed the old RTL at its
+  first trial, a reset while the macro was idle, and passed the 2.1 RTL with one trial 0.29 ns before a write's
+  clock edge (verification plan, section Mutants of release 2.1, its list of weaknesses).
 - The SRAM models' pin check sees a pin that moves away from a clock edge in zero-delay simulation; a reset that falls
   inside a flop's setup window is as close to its edge as any asynchronous input, and nothing here covers it.
 - The scan pattern through every chain is checked on the final netlist by the own scan shift check, not by a bench
@@ -160,11 +168,12 @@ copy of commit 5fa878c and holds it to that commit's checksum, holds release 2.1
 `runs/signoff.csv`), then power and IR of the shift workload, the IR maps, the power breakdown
 (`make power-breakdown`), the project's own checks (scan shift through every chain, outputs known
 after reset, clock insertion, skew and stagger, hold buffers, pad ring, the floorplan and chain
-check on the final DEF, and the clock gate check) and the timing with the metal fill. In run 026 it
-took 113 minutes with `FLOW_THREADS=7` on cores 0 to 6 (the default is 4 threads on cores 0 to 3), beside
-CI and then the release run on cores 8 to 14: 37 minutes rebuilt the views (the make rules go by file
-dates, and a regenerated bench patch counts as an input of synthesis), 57 the whole sign-off, and 19 the
-shift variant, IR maps, power breakdown, own checks and the timing with the fill, up to that check's failure. `make own-checks-bad` and `make fill-timing-bad` show those checks failing on bad
+check on the final DEF, and the clock gate check) and the timing with the metal fill. In run 028 it
+took 4,770 s with `FLOW_THREADS=7` on cores 0 to 6 (the default is 4 threads on cores 0 to 3), with the views up
+to date and with CI and then the release run beside it on cores 7 to 14: 58 minutes the whole sign-off, 11 the
+shift variant, and 10 the IR maps, power breakdown, own checks and the timing with the fill. Run 026 also rebuilt
+the views (37 minutes), since the make rules go by file dates and a regenerated bench patch counts as an input of
+synthesis. `make own-checks-bad` and `make fill-timing-bad` show those checks failing on bad
 inputs, `make lp-pictures` draws the 2.1 layout, and `make spare-find` lists the free spares of a type
 near a register or a point.
 
@@ -187,7 +196,7 @@ their versions and steps. Outputs go to `build/`, which may be a link to a cache
 | `doc/` | plan, interface specification, integration notes and pin order, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | reference model, self-checking testbench and its SRAM macro models, scan and reset benches |
-| `constraints/` | SDC for the func, shift and capture modes |
+| `constraints/` | SDC for the func, shift and capture modes, and the functional mode's sign-off additions (`func_signoff.sdc`) |
 | `flow/` | layout stages in Tcl, settings by stage (with those of release 2.0, which 2.1 uses), the spare cell stage, GDS and metal fill scripts; the ECO stages of 1.1 and the metal stage of 1.3, built at 5fa878c |
 | `eco/` | the revision 2 and revision 3 changes of RTL, model and bench, and the power patch of releases 2.0 and 2.1, as patches |
 | `scripts/` | floorplan, chain end, pin table, final layout and clock gate checks, scan shift run, fill timing, GDS layer comparison, IR maps, power breakdown, ECO, spare and metal pictures, spare look-up, slack at the changed flops |
