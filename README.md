@@ -145,13 +145,14 @@ Also open and not covered:
 The test command is `make ci`, which `.ci/run` calls with six jobs side by side: release 2.1's
 synthesis, floorplan and pad ring, macros, power grid, scan swap, global placement and scan
 stitching (`make lp-stitch`); the floorplan and chain check, the check that the chain ends match
-the sign-off's list, and the pin table check; equivalence of the stitched netlist with the 2.1 RTL;
+the sign-off's list, and the pin table check; equivalence of the stitched netlist with the 2.1 RTL
+and its bad case (`make equiv-bad`, which the functional false path rests on);
 the early sign-off of the constraints in every mode at `kleve-low-power`; the power patch's
 equivalence with revision 3 in functional and capture mode and its bad case (`make power-equiv`,
 `make power-equiv-bad`); the proof that stands in for mutant 1 and its bad case (`make mutant-equiv`,
 `make mutant-equiv-bad`); the bench in the four-state simulator; the sign-off's lock, design, bench,
-coverage and mutant checks of the 2.1 copy (`make lp-function`, which ends with the mutant score open, as
-`signoff/pending` lists it); the lock, design and bench checks of the repaired release 1.0 RTL and of the
+coverage and mutant checks of the 2.1 copy (`make lp-function`, on eight cores, which ends with the mutant
+score open, as `signoff/pending` lists it); the lock, design and bench checks of the repaired release 1.0 RTL and of the
 revision 2 and revision 3 copies (`make function`, `make eco-function`, `make metal-function`); the unit
 bench of the revision 2 and revision 3 register banks, also on their bad inputs; the chip bench on the
 revision 3 bad inputs; and the bench checks on their bad copies of the 2.1 RTL (`make bench-bad`, six
