@@ -943,6 +943,6 @@ outside the build; ``make releases`` runs them in that copy. The spare stage is 
 
 Functional mode at sign-off reads ``constraints/func_signoff.sdc`` after ``func.sdc``. It holds one false path: the
 scan data pin of the ``out_clk`` register, where the chains enter from ``out_valid``, a half-cycle hop that the kit's
-Liberty times whatever ``SCE`` is. With the metal fill that hop was the only path with negative slack (-0.286 ns at
-slow). The layout flow reads ``func.sdc`` alone, so release 2.1's layout is unchanged by the exception; the proof
-and its bad case are in the verification plan, section Timing exceptions inside one clock.
+Liberty times whatever ``SCE`` is. Timed with the metal fill as grounded shapes, that hop has -0.286 ns at slow, and
+it is the only such path. The layout flow reads ``func.sdc`` alone, so the exception leaves release 2.1's layout as
+it is; the proof and its bad case are in the verification plan, section Timing exceptions inside one clock.

@@ -63,3 +63,7 @@ Open
 * The mutant score, as a tool row.
 * ``out_clk``'s reset recovery keeps +0.004 ns with the fill as grounded shapes, which bound its effect from above
   (+0.342 ns at sign-off, without fill).
+
+After the runs, CI in a clean clone of 06e3073 with an empty home folder, alone on the machine, passed its 24 steps
+("ci: 24 passed, 0 failed") in 1,015 s, with ``make equiv-bad`` among them and ``make lp-function`` on eight cores.
+A test CI of ba827d2 on cores 7 to 14 beside this run had passed in 1,113 s.

@@ -59,16 +59,11 @@ Open:
   release with `patience = 4`: mutant 1's proof ran with the same command and CPU limit and stopped at the same frame
   limit, undecided.
 
-Closed since run 026:
-
-- **Timing with the metal fill**: the scan data hop from `out_valid` (on `clk_half`) into `out_clk`'s scan data
-  pin (on the falling `clk` edge) was timed in functional mode, where `scan_en` is 0, and gave -0.286 ns with the
-  fill in run 026. Sign-off's functional mode now reads `constraints/func_signoff.sdc` after `func.sdc`, with a false
-  path into that pin; the proof is the equivalence of the netlist with the RTL at `scan_en` 0 (sign-off's `equiv`,
-  and `make equiv`), and `make equiv-bad` (in CI) sees that proof fail with the register's `SCE` tied high. The
-  layout flow reads `func.sdc` alone, so the layout is unchanged (the same DEF by its checksum). With the fill, the
-  worst slack is now +0.004 ns, `out_clk`'s reset recovery (verification plan, section Timing exceptions inside one
-  clock).
+Sign-off's functional mode reads `constraints/func_signoff.sdc` after `func.sdc`: the scan data pin of the `out_clk`
+register is a false path there, since `scan_en` is 0 in that mode and the kit's Liberty times `SCD` whatever `SCE`
+is. The proof is the equivalence of the netlist with the RTL at `scan_en` 0 (sign-off's `equiv`, and `make equiv`),
+and `make equiv-bad` (in CI) sees it fail with that register's `SCE` tied high. The layout flow reads `func.sdc`
+alone (verification plan, section Timing exceptions inside one clock).
 
 Every figure below is from run 028 unless the table says otherwise; run 028 judged the layout of run 026.
 
@@ -156,10 +151,8 @@ score open, as `signoff/pending` lists it); the lock, design and bench checks of
 revision 2 and revision 3 copies (`make function`, `make eco-function`, `make metal-function`); the unit
 bench of the revision 2 and revision 3 register banks, also on their bad inputs; the chip bench on the
 revision 3 bad inputs; and the bench checks on their bad copies of the 2.1 RTL (`make bench-bad`, six
-cases). From a clean clone with an empty home folder it took 1,539 s at 5362536 alone on the machine and 1,308 s
-at 5968fbe on cores 8 to 14 beside the view build of run 026 ("ci: 23 passed, 0 failed" both times), over the 20
-minutes aimed at (1,100 s at 933b24a): the `long` run (10.5 ms simulated) repeats in the four-state bench, in
-every mutant run and in one of the bad cases. The mutant check of the 2.1 copy is the longest step.
+cases). From a clean clone with an empty home folder it took 1,015 s at 06e3073 alone on the machine ("ci: 24
+passed, 0 failed"), under the 20 minutes aimed at. The mutant check of the 2.1 copy is the longest step.
 
 `make` builds the hand-off views of release 2.1 under `build/views/`: the netlists, the GDS with
 seal ring and fill, the LEF, the SDC of each mode, and Liberty and SPEF for each corner. `make
