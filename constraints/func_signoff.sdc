@@ -1,6 +1,6 @@
 # FUNCTIONAL MODE: SIGN-OFF ADDITIONS
 # Sign-off and the fill timing check read this file after func.sdc. The layout flow reads
-# func.sdc alone, so its repairs also time the path below, with no loss but a little area.
+# func.sdc alone, so its repairs still time the path below.
 
 # SCAN DATA INTO THE FORWARDED CLOCK REGISTER
 # In this mode scan_en is held at 0, so every scan flop loads D and none takes SCD. The kit's

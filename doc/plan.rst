@@ -941,8 +941,6 @@ release 1.0's. The ECO and metal stages of releases 1.1 and 1.3 (``flow/eco_edit
 ``flow/metal.tcl``), the configurations of releases 1.0 to 1.3 and the bad cases that only they use stay in the tree,
 outside the build; ``make releases`` runs them in that copy. The spare stage is release 2.1's as well.
 
-Functional mode at sign-off reads ``constraints/func_signoff.sdc`` after ``func.sdc``. It holds one false path: the
-scan data pin of the ``out_clk`` register, where the chains enter from ``out_valid``, a half-cycle hop that the kit's
-Liberty times whatever ``SCE`` is. Timed with the metal fill as grounded shapes, that hop has -0.286 ns at slow, and
-it is the only such path. The layout flow reads ``func.sdc`` alone, so the exception leaves release 2.1's layout as
-it is; the proof and its bad case are in the verification plan, section Timing exceptions inside one clock.
+Sign-off's functional mode also reads ``constraints/func_signoff.sdc``, whose one false path (the ``out_clk``
+register's scan data pin) the layout flow does not read; the verification plan gives it, with its proof and bad
+case, in section Timing exceptions inside one clock.

@@ -67,3 +67,7 @@ Open
 After the runs, CI in a clean clone of 06e3073 with an empty home folder, alone on the machine, passed its 24 steps
 ("ci: 24 passed, 0 failed") in 1,015 s, with ``make equiv-bad`` among them and ``make lp-function`` on eight cores.
 A test CI of ba827d2 on cores 7 to 14 beside this run had passed in 1,113 s.
+
+After runs 028 and 029 the first comment of ``constraints/func_signoff.sdc`` lost a claim of area that no run had
+measured; its command is unchanged. An early sign-off of the stitched DEF with the edited file passed the exceptions
+check with the same 18 exceptions and 2,241 excepted endpoints.

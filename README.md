@@ -55,15 +55,11 @@ Open:
   which has no bit below 19, and the shift by 20 drops bit 7); sign-off proved the same change equivalent on the 2.0
   copy, and on the 2.1 copy its proof stops undecided at its frame limit. `make mutant-equiv` (in CI) proves the unit
   with that change equal (exit 0) and `make mutant-equiv-bad` sees the proof fail with bit 20 inverted. The other four
-  survivors (0, 5, 17, 19) are release 2.0's, which no test at the pins can tell from the design. Tried again this
-  release with `patience = 4`: mutant 1's proof ran with the same command and CPU limit and stopped at the same frame
-  limit, undecided.
+  survivors (0, 5, 17, 19) are release 2.0's, which no test at the pins can tell from the design.
 
-Sign-off's functional mode reads `constraints/func_signoff.sdc` after `func.sdc`: the scan data pin of the `out_clk`
-register is a false path there, since `scan_en` is 0 in that mode and the kit's Liberty times `SCD` whatever `SCE`
-is. The proof is the equivalence of the netlist with the RTL at `scan_en` 0 (sign-off's `equiv`, and `make equiv`),
-and `make equiv-bad` (in CI) sees it fail with that register's `SCE` tied high. The layout flow reads `func.sdc`
-alone (verification plan, section Timing exceptions inside one clock).
+Sign-off's functional mode also reads `constraints/func_signoff.sdc`, with one false path, into the `out_clk`
+register's scan data pin; its proof and bad case are in the verification plan, section Timing exceptions inside one
+clock.
 
 Every figure below is from run 028 unless the table says otherwise; run 028 judged the layout of run 026.
 
