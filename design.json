@@ -18,6 +18,7 @@
     "rtl/reg_bank.sv",
     "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_clocked.sv",
     "rtl/scan_out_mux.sv",
     "rtl/shift_delay.sv",
     "rtl/sine_table.sv",

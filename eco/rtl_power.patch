@@ -8,14 +8,14 @@ diff -ruN a/design.json b/design.json
 +    "rtl/register_clock_gate.sv",
      "rtl/reset_mux.sv",
      "rtl/reset_sync.sv",
-     "rtl/scan_out_mux.sv",
+     "rtl/reset_sync_clocked.sv",
 diff -ruN a/rtl/coef_fetch.sv b/rtl/coef_fetch.sv
 --- a/rtl/coef_fetch.sv
 +++ b/rtl/coef_fetch.sv
 @@ -2,6 +2,7 @@
  module coef_fetch (
    input  logic                  clk,
-   input  logic                  rst_n,
+   input  logic                  rst_n,   // asserted and released at clock edges
 +  input  logic                  scan_enable,
    input  logic                  test_mode,
  
@@ -58,7 +58,7 @@ diff -ruN a/rtl/coef_fetch.sv b/rtl/coef_fetch.sv
        fetch_tap[continue_slot] <= fetch_tap[continue_slot] + 4'd1;
      end
    end
-@@ -147,17 +169,11 @@
+@@ -148,17 +170,11 @@
        ram_men <= 2'd0;
        ram_wen <= 2'd0;
        ram_ren <= 2'd0;
@@ -76,7 +76,7 @@ diff -ruN a/rtl/coef_fetch.sv b/rtl/coef_fetch.sv
        end
      end
    end
-@@ -201,6 +217,28 @@
+@@ -202,6 +218,28 @@
  
    assign memory_hold = wait_count >= 3'd4;
  
@@ -105,7 +105,7 @@ diff -ruN a/rtl/coef_fetch.sv b/rtl/coef_fetch.sv
    always_ff @(posedge clk) begin
      tap_set <= {tap_set[1:0], read_set};
      tap_slot <= {tap_slot[1:0], read_slot};
-@@ -222,9 +260,22 @@
+@@ -223,9 +261,22 @@
  
    assign tap_word = read_data[tap_set[2]];
  
@@ -587,7 +587,7 @@ diff -ruN a/rtl/in_fifo.sv b/rtl/in_fifo.sv
 diff -ruN a/rtl/kleve_core.sv b/rtl/kleve_core.sv
 --- a/rtl/kleve_core.sv
 +++ b/rtl/kleve_core.sv
-@@ -155,6 +155,7 @@
+@@ -170,6 +170,7 @@
    in_fifo u_in_fifo (
      .write_clk        (in_clk_rise),
      .write_rst_n      (input_rst_n),
@@ -595,7 +595,7 @@ diff -ruN a/rtl/kleve_core.sv b/rtl/kleve_core.sv
      .write_valid      (capture_valid),
      .write_kind       (capture_kind),
      .write_data       (capture_data),
-@@ -197,6 +198,7 @@
+@@ -212,6 +213,7 @@
    datapath u_datapath (
      .clk_group         (clk_group),
      .rst_n             (datapath_rst_n),
@@ -603,7 +603,7 @@ diff -ruN a/rtl/kleve_core.sv b/rtl/kleve_core.sv
      .test_mode         (test_mode),
      .fifo_group_ready  (fifo_group_ready),
      .fifo_kind         (fifo_kind),
-@@ -233,6 +235,7 @@
+@@ -248,6 +250,7 @@
    framer u_framer (
      .clk                  (clk_group[3]),
      .rst_n                (core_rst_n),
@@ -611,10 +611,10 @@ diff -ruN a/rtl/kleve_core.sv b/rtl/kleve_core.sv
      .datapath_rst_n       (datapath_rst_n),
      .test_mode            (test_mode),
      .idle_flush           (idle_flush),
-@@ -294,6 +297,7 @@
-   reg_bank u_reg_bank (
+@@ -310,6 +313,7 @@
      .clk                  (clk_group[0]),
      .rst_n                (core_rst_n),
+     .access_rst_n         (access_rst_n),
 +    .scan_enable          (scan_en),
      .request_toggle       (request_toggle),
      .request_write        (request_write),
@@ -699,15 +699,15 @@ diff -ruN a/rtl/nco_mixer.sv b/rtl/nco_mixer.sv
 diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
 --- a/rtl/reg_bank.sv
 +++ b/rtl/reg_bank.sv
-@@ -2,6 +2,7 @@
- module reg_bank (
+@@ -3,6 +3,7 @@
    input  logic        clk,               // clk_group[0]
    input  logic        rst_n,             // chip reset, synchronized
+   input  logic        access_rst_n,      // chip reset, asserted and released at clock edges
 +  input  logic        scan_enable,
  
    // SPI REQUEST CROSSING
    input  logic        request_toggle,
-@@ -90,6 +91,23 @@
+@@ -91,6 +92,24 @@
    logic [31:0]   register_value;
    logic [3:0]    status_set;
    logic [3:0]    status_clear;
@@ -715,6 +715,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
 +
 +  // clock gates
 +  logic          reset_active;
++  logic          access_reset_active;
 +  logic          request_load;
 +  logic          response_load;
 +  logic [63:0]   response_next;
@@ -731,7 +732,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
  
    // REQUEST CROSSING
    // The holding registers of the SPI port are stable from before the toggle flips until the
-@@ -101,40 +119,30 @@
+@@ -104,40 +123,31 @@
      .q     (request_seen)
    );
  
@@ -739,12 +740,13 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
 +  // Every gate is also open while the reset is asserted. Simulators take the asynchronous reset
 +  // only at its edge, and a register behind a closed gate would keep its start value.
 +  assign reset_active = !rst_n;
++  assign access_reset_active = !access_rst_n;
 +
    // ACCESS SEQUENCE
 +  assign request_load = (access_state == ACCESS_IDLE) && (request_seen != request_taken);
 +
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
+   always_ff @(posedge clk or negedge access_rst_n) begin
+     if (!access_rst_n) begin
        access_state <= ACCESS_IDLE;
 -      request_taken <= 1'b0;
        acknowledge_toggle <= 1'b0;
@@ -782,7 +784,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
              acknowledge_toggle <= request_taken;
              access_state <= ACCESS_IDLE;
            end else begin
-@@ -146,9 +154,6 @@
+@@ -149,9 +159,6 @@
          default: begin
            if (mem_done) begin
              mem_req <= 1'b0;
@@ -792,20 +794,20 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
              acknowledge_toggle <= request_taken;
              access_state <= ACCESS_IDLE;
            end
-@@ -157,18 +162,67 @@
+@@ -160,12 +167,59 @@
      end
    end
  
 +  // REQUEST CAPTURE
 +  register_clock_gate u_op_clock_gate (
 +    .clk         (clk),
-+    .enable      (reset_active || request_load),
++    .enable      (access_reset_active || request_load),
 +    .scan_enable (scan_enable),
 +    .gated_clk   (op_clk)
 +  );
 +
-+  always_ff @(posedge op_clk or negedge rst_n) begin
-+    if (!rst_n) begin
++  always_ff @(posedge op_clk or negedge access_rst_n) begin
++    if (!access_rst_n) begin
 +      request_taken <= 1'b0;
 +      op_write <= 1'b0;
 +      op_region <= '0;
@@ -816,21 +818,17 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
 +    end
 +  end
 +
-   // The address and write data drive the memories' inputs, so they are cleared at clock edges,
--  // never by the reset itself, and change only when a request is taken.
+   // The address and write data drive the memories' inputs, so no reset clears them: they change
+   // only when a request is taken.
 -  always_ff @(posedge clk) begin
-+  // never by the reset itself.
+-    if ((access_state == ACCESS_IDLE) && (request_seen != request_taken)) begin
+-      op_address <= request_address;
+-      op_data <= request_data;
 +  always_ff @(posedge op_clk) begin
-     if (!rst_n) begin
-       op_address <= '0;
-       op_data <= '0;
--    end else if ((access_state == ACCESS_IDLE) && (request_seen != request_taken)) begin
-+    end else begin
-       op_address <= request_address;
-       op_data <= request_data;
-     end
-   end
- 
++    op_address <= request_address;
++    op_data <= request_data;
++  end
++
 +  // RESPONSE
 +  // A memory read that is completed while the datapath is held in reset returns 0.
 +  assign response_load = !op_write
@@ -847,31 +845,24 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
 +
 +  register_clock_gate u_response_data_clock_gate (
 +    .clk         (clk),
-+    .enable      (reset_active || response_load),
++    .enable      (access_reset_active || response_load),
 +    .scan_enable (scan_enable),
 +    .gated_clk   (response_clk)
 +  );
 +
-+  always_ff @(posedge response_clk or negedge rst_n) begin
-+    if (!rst_n) begin
++  always_ff @(posedge response_clk or negedge access_rst_n) begin
++    if (!access_rst_n) begin
 +      response_data <= '0;
 +    end else begin
 +      response_data <= response_next;
-+    end
-+  end
-+
-   assign mem_write = op_write;
-   assign mem_region = op_region;
-   assign mem_addr = op_address;
-@@ -180,22 +234,57 @@
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-       control <= '0;
-+    end else if (register_write && (op_address == ADDR_CONTROL)) begin
-+      control <= op_data[1:0];
-+    end
-+  end
-+
+     end
+   end
+ 
+@@ -185,23 +239,52 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
 +  register_clock_gate u_zones_value_clock_gate (
 +    .clk         (clk),
 +    .enable      (reset_active || (register_write && (op_address == ADDR_ZONES))),
@@ -880,7 +871,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
 +  );
 +
 +  always_ff @(posedge zones_clk or negedge rst_n) begin
-+    if (!rst_n) begin
+     if (!rst_n) begin
        zones_value <= 9'd1;
 +    end else begin
 +      zones_value <= op_data[8:0];
@@ -921,7 +912,6 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
        end
 -    end else if (register_write) begin
 -      case (op_address)
--        ADDR_CONTROL: control <= op_data[1:0];
 -        ADDR_ZONES: zones_value <= op_data[8:0];
 -        ADDR_IDLE_FLUSH: idle_flush_value <= op_data[15:0];
 -        ADDR_START_PHASE0: start_phase_value[0] <= op_data[31:0];
@@ -933,7 +923,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
      end
    end
  
-@@ -223,24 +312,51 @@
+@@ -229,24 +312,51 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        status <= '0;
@@ -997,7 +987,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
      end
    end
  
-@@ -266,18 +382,26 @@
+@@ -272,18 +382,26 @@
    // The first rejection since the last clear is kept: a cause of 0 means that none is held. A
    // rejection in the same cycle as a clearing write is recorded, as a status event is.
    assign reject_clear = register_write && (op_address == ADDR_REJECT_ZONE);
@@ -1053,7 +1043,7 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
 @@ -9,6 +9,7 @@
  ) (
    input  logic        clk,
-   input  logic        rst_n,
+   input  logic        rst_n,             // asserted and released at clock edges
 +  input  logic        scan_enable,
    input  logic        test_mode,
  
@@ -1227,7 +1217,7 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
    // GROUP OUTPUTS
    // The stage after the read takes these, and they hold until the next group step, so every
    // sample of a group sees the state of its own depth.
-@@ -425,18 +469,10 @@
+@@ -426,18 +470,10 @@
        ram_men <= 1'b0;
        ram_wen <= 1'b0;
        ram_ren <= 1'b0;
@@ -1246,7 +1236,7 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
      end
    end
  
-@@ -471,6 +507,28 @@
+@@ -472,6 +508,28 @@
      end
    end
  
@@ -1275,7 +1265,7 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
    // Registered next to the macro with nothing in front, since its output comes late in the cycle.
    always_ff @(posedge clk) begin
      read_data <= ram_dout;
-@@ -499,7 +557,6 @@
+@@ -500,7 +558,6 @@
        candidate_valid <= 1'b0;
        fetch_request <= 1'b0;
        fetch_busy <= 1'b0;
@@ -1283,7 +1273,7 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
        cache_valid <= 1'b0;
        refresh_pending <= 1'b1;
      end else begin
-@@ -507,7 +564,6 @@
+@@ -508,7 +565,6 @@
          candidate_valid <= 1'b0;
          fetch_request <= candidate_exists && window_opens;
          fetch_busy <= candidate_exists && window_opens;
@@ -1291,7 +1281,7 @@ diff -ruN a/rtl/zone_scheduler.sv b/rtl/zone_scheduler.sv
        end else if (group_start && zone_reject) begin
          candidate_valid <= 1'b0;
        end else begin
-@@ -531,24 +587,49 @@
+@@ -532,24 +588,49 @@
      end
    end
  

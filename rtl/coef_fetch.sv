@@ -1,7 +1,7 @@
 // Coefficient memories, slot descriptors and the double-buffered tap registers.
 module coef_fetch (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                  rst_n,   // asserted and released at clock edges
   input  logic                  test_mode,
 
   // group step from the zone scheduler
@@ -140,8 +140,9 @@ module coef_fetch (
     spi_done = spi_valid[2];
   end
 
-  // The macros' inputs are cleared at clock edges, never by the reset itself, so that a reset
-  // that falls during a write can't change them before the macro's clock edge.
+  // The macros' inputs are cleared at clock edges, never by the reset itself. The unit's reset
+  // asserts and releases at clock edges too, so at every edge these registers and the state
+  // that decides them take the reset together, and a write is made whole or not at all.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_men <= 2'd0;

@@ -96,6 +96,8 @@ module kleve_core (
   logic datapath_rst_n;
   logic fifo_read_rst_n;
   logic input_rst_n;
+  logic datapath_sync_rst_n;
+  logic access_rst_n;
 
   assign input_soft_reset = input_reset_bit & ~test_mode;
   assign datapath_soft_reset = datapath_reset_bit & ~test_mode;
@@ -109,11 +111,24 @@ module kleve_core (
     .rst_n_out (core_rst_n)
   );
 
-  reset_sync u_reset_sync_datapath (
+  // The datapath, whose units drive the schedule, coefficient and frame memories, and the
+  // register bank's access sequence take rst_n at clock edges alone, each domain all at one edge,
+  // so that a reset that falls during a memory write can't make part of it. The datapath soft
+  // reset is a register bit, so it asserts at clock edges already, at once as before.
+  reset_sync_clocked u_reset_sync_datapath (
     .clk       (clk_group[0]),
     .arst_n    (datapath_arst_n),
     .test_mode (test_mode),
-    .rst_n_out (datapath_rst_n)
+    .rst_n_out (datapath_sync_rst_n)
+  );
+
+  assign datapath_rst_n = datapath_sync_rst_n & ~datapath_soft_reset;
+
+  reset_sync_clocked u_reset_sync_access (
+    .clk       (clk_group[0]),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (access_rst_n)
   );
 
   reset_sync u_reset_sync_fifo_read (
@@ -288,6 +303,7 @@ module kleve_core (
   reg_bank u_reg_bank (
     .clk                  (clk_group[0]),
     .rst_n                (core_rst_n),
+    .access_rst_n         (access_rst_n),
     .request_toggle       (request_toggle),
     .request_write        (request_write),
     .request_region       (request_region),

@@ -2,6 +2,7 @@
 module reg_bank (
   input  logic        clk,               // clk_group[0]
   input  logic        rst_n,             // chip reset, synchronized
+  input  logic        access_rst_n,      // chip reset, asserted and released at clock edges
 
   // SPI REQUEST CROSSING
   input  logic        request_toggle,
@@ -80,16 +81,18 @@ module reg_bank (
   // REQUEST CROSSING
   // The holding registers of the SPI port are stable from before the toggle flips until the
   // next frame's request, so they are taken here when the synchronized toggle changes.
+  // The access sequence and the control bits, which decide what reaches the memories, take
+  // the reset at clock edges alone (access_rst_n).
   sync_2ff u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (access_rst_n),
     .d     (request_toggle),
     .q     (request_seen)
   );
 
   // ACCESS SEQUENCE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge access_rst_n) begin
+    if (!access_rst_n) begin
       access_state <= ACCESS_IDLE;
       request_taken <= 1'b0;
       acknowledge_toggle <= 1'b0;
@@ -143,13 +146,10 @@ module reg_bank (
     end
   end
 
-  // The address and write data drive the memories' inputs, so they are cleared at clock edges,
-  // never by the reset itself, and change only when a request is taken.
+  // The address and write data drive the memories' inputs, so no reset clears them: they change
+  // only when a request is taken.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      op_address <= '0;
-      op_data <= '0;
-    end else if ((access_state == ACCESS_IDLE) && (request_seen != request_taken)) begin
+    if ((access_state == ACCESS_IDLE) && (request_seen != request_taken)) begin
       op_address <= request_address;
       op_data <= request_data;
     end
@@ -163,9 +163,16 @@ module reg_bank (
   assign register_write = (access_state == ACCESS_EXECUTE) && (op_region == 2'd0) && op_write;
 
   // CONFIGURATION REGISTERS
+  always_ff @(posedge clk or negedge access_rst_n) begin
+    if (!access_rst_n) begin
+      control <= '0;
+    end else if (register_write && (op_address == ADDR_CONTROL)) begin
+      control <= op_data[1:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      control <= '0;
       zones_value <= 9'd1;
       idle_flush_value <= 16'd2048;
       for (int line = 0; line < 4; line++) begin
@@ -173,7 +180,6 @@ module reg_bank (
       end
     end else if (register_write) begin
       case (op_address)
-        ADDR_CONTROL: control <= op_data[1:0];
         ADDR_ZONES: zones_value <= op_data[8:0];
         ADDR_IDLE_FLUSH: idle_flush_value <= op_data[15:0];
         ADDR_START_PHASE0: start_phase_value[0] <= op_data[31:0];

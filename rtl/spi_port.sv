@@ -97,28 +97,29 @@ module spi_port (
   assign spi_miso = shift[63] && read_phase;
 
   // REQUEST HOLDING REGISTERS
-  // These are cleared by rst_n alone, so a request that has been received is carried out
-  // even if spi_cs_n rises before the core takes it.
+  // The toggle is cleared by rst_n alone, so a request that has been received is carried out
+  // even if spi_cs_n rises before the core takes it. The request itself is not cleared: the core
+  // may be taking it at any point of its clock period when rst_n falls, so it changes only with
+  // a new request.
   always_ff @(posedge spi_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_toggle <= 1'b0;
+    end else if (((bit_count == ADDRESS_DONE) && command_read)
+                 || ((bit_count == WRITE_DONE) && !command_read)) begin
+      request_toggle <= !request_toggle;
+    end
+  end
+
+  always_ff @(posedge spi_clk) begin
+    if ((bit_count == ADDRESS_DONE) && command_read) begin
       request_write <= 1'b0;
-      request_region <= '0;
-      request_address <= '0;
-      request_data <= '0;
-    end else begin
-      if ((bit_count == ADDRESS_DONE) && command_read) begin
-        request_toggle <= !request_toggle;
-        request_write <= 1'b0;
-        request_region <= command_region;
-        request_address <= byte_in;
-      end else if ((bit_count == WRITE_DONE) && !command_read) begin
-        request_toggle <= !request_toggle;
-        request_write <= 1'b1;
-        request_region <= command_region;
-        request_address <= frame_address;
-        request_data <= {shift[62:0], spi_mosi};
-      end
+      request_region <= command_region;
+      request_address <= byte_in;
+    end else if ((bit_count == WRITE_DONE) && !command_read) begin
+      request_write <= 1'b1;
+      request_region <= command_region;
+      request_address <= frame_address;
+      request_data <= {shift[62:0], spi_mosi};
     end
   end
 

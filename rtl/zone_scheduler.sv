@@ -8,7 +8,7 @@ module zone_scheduler #(
   localparam int ISSUE_PHASES = (SPILL <= 0) ? 1 : (2 * N_COLUMNS - 8) / SPILL + 2
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,             // asserted and released at clock edges
   input  logic        test_mode,
 
   // input FIFO read side
@@ -416,8 +416,9 @@ module zone_scheduler #(
     spi_done = read_valid[2] && (read_owner[2] == OWNER_SPI);
   end
 
-  // The macro's inputs are cleared at clock edges, never by the reset itself, so that a reset
-  // that falls during a write can't change them before the macro's clock edge.
+  // The macro's inputs are cleared at clock edges, never by the reset itself. The unit's reset
+  // asserts and releases at clock edges too, so at every edge these registers and the state
+  // that decides them take the reset together, and a write is made whole or not at all.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_men <= 1'b0;
