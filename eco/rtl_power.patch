@@ -587,7 +587,7 @@ diff -ruN a/rtl/in_fifo.sv b/rtl/in_fifo.sv
 diff -ruN a/rtl/kleve_core.sv b/rtl/kleve_core.sv
 --- a/rtl/kleve_core.sv
 +++ b/rtl/kleve_core.sv
-@@ -170,6 +170,7 @@
+@@ -171,6 +171,7 @@
    in_fifo u_in_fifo (
      .write_clk        (in_clk_rise),
      .write_rst_n      (input_rst_n),
@@ -595,7 +595,7 @@ diff -ruN a/rtl/kleve_core.sv b/rtl/kleve_core.sv
      .write_valid      (capture_valid),
      .write_kind       (capture_kind),
      .write_data       (capture_data),
-@@ -212,6 +213,7 @@
+@@ -213,6 +214,7 @@
    datapath u_datapath (
      .clk_group         (clk_group),
      .rst_n             (datapath_rst_n),
@@ -603,7 +603,7 @@ diff -ruN a/rtl/kleve_core.sv b/rtl/kleve_core.sv
      .test_mode         (test_mode),
      .fifo_group_ready  (fifo_group_ready),
      .fifo_kind         (fifo_kind),
-@@ -248,6 +250,7 @@
+@@ -249,6 +251,7 @@
    framer u_framer (
      .clk                  (clk_group[3]),
      .rst_n                (core_rst_n),
@@ -611,7 +611,7 @@ diff -ruN a/rtl/kleve_core.sv b/rtl/kleve_core.sv
      .datapath_rst_n       (datapath_rst_n),
      .test_mode            (test_mode),
      .idle_flush           (idle_flush),
-@@ -310,6 +313,7 @@
+@@ -311,6 +314,7 @@
      .clk                  (clk_group[0]),
      .rst_n                (core_rst_n),
      .access_rst_n         (access_rst_n),

@@ -101,7 +101,7 @@ module kleve_core (
 
   assign input_soft_reset = input_reset_bit & ~test_mode;
   assign datapath_soft_reset = datapath_reset_bit & ~test_mode;
-  assign datapath_arst_n = rst_n & ~datapath_soft_reset;
+  assign datapath_arst_n = core_rst_n & ~datapath_soft_reset;
   assign input_arst_n = rst_n & ~input_soft_reset & ~datapath_soft_reset;
 
   reset_sync u_reset_sync_core (
@@ -112,9 +112,10 @@ module kleve_core (
   );
 
   // The datapath, whose units drive the schedule, coefficient and frame memories, and the
-  // register bank's access sequence take rst_n at clock edges alone, each domain all at one edge,
-  // so that a reset that falls during a memory write can't make part of it. The datapath soft
-  // reset is a register bit, so it asserts at clock edges already, at once as before.
+  // register bank's access sequence take the reset at clock edges alone, each all at one edge, so
+  // that a reset that falls during a memory write can't make part of it. They sample the core
+  // reset, so that rst_n itself reaches only the first synchronizers. The datapath soft reset is
+  // a register bit, so it asserts at clock edges already, at once as before.
   reset_sync_clocked u_reset_sync_datapath (
     .clk       (clk_group[0]),
     .arst_n    (datapath_arst_n),
@@ -126,7 +127,7 @@ module kleve_core (
 
   reset_sync_clocked u_reset_sync_access (
     .clk       (clk_group[0]),
-    .arst_n    (rst_n),
+    .arst_n    (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (access_rst_n)
   );

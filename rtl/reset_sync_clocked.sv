@@ -3,7 +3,7 @@
 // from it are timed like any other.
 module reset_sync_clocked (
   input  logic clk,
-  input  logic arst_n,                   // rst_n, with the soft reset where one joins it
+  input  logic arst_n,                   // reset to take at clock edges
   input  logic test_mode,
   output logic rst_n_out
 );
