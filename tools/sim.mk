@@ -53,11 +53,12 @@ define run_unit_bench
 	exit $$status
 endef
 
-# chip bench of a patched copy in Verilator: source folder (with its design.json), output folder, tests.
-# The C++ is compiled without optimization, which takes about 2 minutes where the default takes about 15.
+# chip bench of a patched copy in Verilator: source folder (with its design.json), output folder, tests,
+# and optional defines (+define+NAME). The C++ is compiled without optimization, which takes about 2 minutes
+# where the default takes about 15.
 define run_bench_copy
 	mkdir -p $2
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL -j 4 \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL $4 -j 4 \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top tb_kleve -Mdir $2/obj -o tb $(SRAM_MODELS) \
 	  tb/kit_cell_models.v $$(python3 -c "import json;d=json.load(open('$1/design.json'));print(' '.join(d['files']+d['bench']['files']))") \
 	  > $2/build.log 2>&1 || { grep -m20 '%Error' $2/build.log; exit 1; }
