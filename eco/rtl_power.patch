@@ -794,7 +794,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
              acknowledge_toggle <= request_taken;
              access_state <= ACCESS_IDLE;
            end
-@@ -160,12 +167,59 @@
+@@ -160,19 +167,68 @@
      end
    end
  
@@ -818,17 +818,23 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
 +    end
 +  end
 +
-   // The address and write data drive the memories' inputs, so no reset clears them: they change
-   // only when a request is taken.
+   // The address and write data drive the memories' inputs, so they are cleared at clock edges,
+-  // never by the reset itself, and change only when a request is taken. The access reset clears
+-  // mem_req an edge before, so a write handed over before it is made with its own data.
 -  always_ff @(posedge clk) begin
--    if ((access_state == ACCESS_IDLE) && (request_seen != request_taken)) begin
--      op_address <= request_address;
--      op_data <= request_data;
++  // never by the reset itself. The access reset clears mem_req an edge before, so a write handed
++  // over before it is made with its own data.
 +  always_ff @(posedge op_clk) begin
-+    op_address <= request_address;
-+    op_data <= request_data;
-+  end
-+
+     if (!access_rst_n) begin
+       op_address <= '0;
+       op_data <= '0;
+-    end else if ((access_state == ACCESS_IDLE) && (request_seen != request_taken)) begin
++    end else begin
+       op_address <= request_address;
+       op_data <= request_data;
+     end
+   end
+ 
 +  // RESPONSE
 +  // A memory read that is completed while the datapath is held in reset returns 0.
 +  assign response_load = !op_write
@@ -855,10 +861,13 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
 +      response_data <= '0;
 +    end else begin
 +      response_data <= response_next;
-     end
-   end
- 
-@@ -185,23 +239,52 @@
++    end
++  end
++
+   assign mem_write = op_write;
+   assign mem_region = op_region;
+   assign mem_addr = op_address;
+@@ -189,23 +245,52 @@
      end
    end
  
@@ -923,7 +932,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
      end
    end
  
-@@ -229,24 +312,51 @@
+@@ -233,24 +318,51 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        status <= '0;
@@ -987,7 +996,7 @@ diff -ruN a/rtl/reg_bank.sv b/rtl/reg_bank.sv
      end
    end
  
-@@ -272,18 +382,26 @@
+@@ -276,18 +388,26 @@
    // The first rejection since the last clear is kept: a cause of 0 means that none is held. A
    // rejection in the same cycle as a clearing write is recorded, as a status event is.
    assign reject_clear = register_write && (op_address == ADDR_REJECT_ZONE);

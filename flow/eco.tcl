@@ -17,8 +17,10 @@ report_stage FINAL_ROUTED
 
 # LAST REPAIRS
 # Repairs on extracted wires, each round routed and extracted again; rounds that lose are
-# taken back.
-repair_routed_timing -hold_margin $hold_margin -extract_args $extraction
+# taken back. Two rounds: on release 2.2's layout a third round's slew and load repair stopped
+# the run with an internal error, and the only pins left over their limits were those of the
+# pads' board loads, which no repair mends.
+repair_routed_timing -rounds 2 -hold_margin $hold_margin -extract_args $extraction
 
 # The router's checker counts what is left. Extraction drops the router's patches, so the
 # database is written before the final extraction.

@@ -146,10 +146,14 @@ module reg_bank (
     end
   end
 
-  // The address and write data drive the memories' inputs, so no reset clears them: they change
-  // only when a request is taken.
+  // The address and write data drive the memories' inputs, so they are cleared at clock edges,
+  // never by the reset itself, and change only when a request is taken. The access reset clears
+  // mem_req an edge before, so a write handed over before it is made with its own data.
   always_ff @(posedge clk) begin
-    if ((access_state == ACCESS_IDLE) && (request_seen != request_taken)) begin
+    if (!access_rst_n) begin
+      op_address <= '0;
+      op_data <= '0;
+    end else if ((access_state == ACCESS_IDLE) && (request_seen != request_taken)) begin
       op_address <= request_address;
       op_data <= request_data;
     end
