@@ -99,7 +99,7 @@ $(FLOW)/final/$(TOP).gds: $(FLOW)/final/$(TOP).odb flow/gds.py flow/metal_fill.p
 
 # CHECKS AND PICTURES
 # The placement checks, equivalence and early sign-off run on the flow of the current release,
-# 2.1, whose placed netlist is compared with its own RTL.
+# 2.2, whose placed netlist is compared with its own RTL.
 CHECK_FLOW := $(LP)
 CHECK_DESIGN := $(LP_SRC)/design.json
 CHECK_CONFIG := signoff/kleve_low_power.toml
@@ -151,7 +151,7 @@ early: $(CHECK_FLOW)/stitch/$(TOP).odb $(CONSTRAINTS)
 	mkdir -p $(CHECK_FLOW)/signoff
 	$(call run_early_signoff,$(CHECK_FLOW)/stitch/$(TOP).def,$(CHECK_FLOW)/signoff/kleve-low-power.early,$(CHECK_CONFIG))
 
-# The power patch against revision 3: the 2.1 netlist from synthesis equals the revision 3 RTL,
+# The power patch against revision 3: the 2.2 netlist from synthesis equals the revision 3 RTL,
 # each clock gate standing for the enable of its registers. power-equiv-bad passes only when the
 # same method fails on the MAC array with one gate's enable short of a term.
 power-equiv: $(LP)/synth/$(TOP).v $(POWER_EQUIV_SCRIPTS) | $(METAL_SRC)/design.json
@@ -171,7 +171,7 @@ power-equiv-unit-bad:
 # MUTANT 1 OF THE DRAW
 # Sign-off's proof of its mutant 1 (bit 7 of the Q product inverted ahead of the rounding in
 # output_stage) stops undecided at its frame limit, so the mutant counts as a survivor (the row in
-# signoff/pending). mutant-equiv proves the unit with that change equal to the 2.1 copy's, registers
+# signoff/pending). mutant-equiv proves the unit with that change equal to the 2.2 copy's, registers
 # paired; mutant-equiv-bad passes only when the same proof fails with bit 20 inverted, which reaches
 # the scaled Q.
 MUTANT_EQUIV := $(LP)/mutant_equiv
@@ -369,8 +369,8 @@ spare-find: $(SPARE_DEF) scripts/spare_find.tcl scripts/spare_cells.tcl
 	  $(call run_query,scripts/spare_find.tcl,$(SPARE)/spare_find.log)
 	grep '^SPARE' $(SPARE)/spare_find.log
 
-# RELEASE 2.1: REVISION 3 AT LOWER POWER
-# Release 2.1 is an implementation of revision 3, in release 1.3's pad ring, with clock gates on
+# RELEASE 2.2: REVISION 3 AT LOWER POWER
+# Release 2.2 is an implementation of revision 3, in release 1.3's pad ring, with clock gates on
 # the registers that seldom load. Its RTL is the revision 3 copy with the power patch on top,
 # and the flow is release 1.0's, with the settings of release 2.0 selected by FLOW_RELEASE.
 LP_PATCHES := $(METAL_PATCHES) eco/rtl_power.patch
@@ -396,15 +396,20 @@ $(LP_SRC)/design.json: $(LP_PATCHES) $(BENCH_FILES) tb/kit_cell_models.v design.
 	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < $$patch || exit 1; done
 	sed -i -e 's#"\(rtl\|model\|tb\)/#"$(LP_SRC)/\1/#' $@
 
-# Each new bench check fails on a copy of the 2.1 RTL with the fault that it aims at: the access run on
+# Each new bench check fails on a copy of the 2.2 RTL with the fault that it aims at: the access run on
 # an abort mark put off by a pair and on coefficient memories that answer schedule accesses, the
 # shift run on group 1's shift clock inverted, the long run on H0's first bit taken from the row
-# index, the rate run on an event end in a cycle of its own before each event start, and the resets
+# index, the rate run on an event end in a cycle of its own before each event start, the resets
 # run (through the SRAM models' input check) on the schedule address register cleared by the reset
-# between clock edges.
+# between clock edges, and the skew run on the datapath's and the access sequence's resets asserted
+# by rst_n itself, as in release 2.1. Since the datapath's reset now falls only at clock edges, the
+# schedule address case also takes that reset back to rst_n's own timing, or its asynchronous clear
+# would act at an edge too. A case names the file that its sed script edits, or several joined by +;
+# the script runs on each of them and must change at least one.
 BENCH_BAD_CASES := abort_write_deferred:in_capture:access coefficient_port_takes_schedule:coef_fetch:access \
   group1_shift_clock_inverted:kleve_core:shift first_bit_from_row_index:framer:long \
-  end_token_before_start:zone_scheduler:rate schedule_address_reset_async:zone_scheduler:resets
+  end_token_before_start:zone_scheduler:rate schedule_address_reset_async:zone_scheduler+kleve_core:resets \
+  datapath_reset_unclocked:kleve_core:skew
 # The schedule address case fails in the SRAM models' pin check, which stops the run at the schedule memory, and
 # the other cases on their run's BENCH FAIL line.
 BENCH_BAD_PIN_CASES := schedule_address_reset_async
@@ -415,14 +420,19 @@ bench-bad: $(LP_SRC)/design.json $(foreach case,$(BENCH_BAD_CASES),tests/cases/$
 	for case in $(BENCH_BAD_CASES); do \
 	  name=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; test=$${rest#*:}; \
 	  mkdir -p $(LP)/bench_bad/$$name; cp -r $(LP_SRC) $(LP)/bench_bad/$$name/src; \
-	  sed -f tests/cases/$$name.sed $(LP_SRC)/rtl/$$file.sv > $(LP)/bench_bad/$$name/src/rtl/$$file.sv; \
-	  ! cmp -s $(LP_SRC)/rtl/$$file.sv $(LP)/bench_bad/$$name/src/rtl/$$file.sv || exit 1; \
+	  changed=0; \
+	  for part in $${file//+/ }; do \
+	    sed -f tests/cases/$$name.sed $(LP_SRC)/rtl/$$part.sv > $(LP)/bench_bad/$$name/src/rtl/$$part.sv; \
+	    cmp -s $(LP_SRC)/rtl/$$part.sv $(LP)/bench_bad/$$name/src/rtl/$$part.sv || changed=1; \
+	  done; \
+	  [ $$changed = 1 ] || { echo "$$name: the sed script changes none of $$file"; exit 1; }; \
 	  sed -i -e 's#"$(LP_SRC)/#"$(LP)/bench_bad/'$$name'/src/#' $(LP)/bench_bad/$$name/src/design.json; \
 	done
 	for case in $(BENCH_BAD_CASES); do \
 	  name=$${case%%:*}; test=$${case##*:}; \
 	  ( ! $(MAKE) --no-print-directory bench-copy BENCH_COPY_SRC=$(LP)/bench_bad/$$name/src \
-	      BENCH_COPY_OUT=$(LP)/bench_bad/$$name/out BENCH_COPY_TESTS=$$test > $(LP)/bench_bad/$$name/run.log 2>&1 \
+	      BENCH_COPY_OUT=$(LP)/bench_bad/$$name/out BENCH_COPY_TESTS=$$test BENCH_COPY_DEFINES=+define+RESET_SKEW \
+	      > $(LP)/bench_bad/$$name/run.log 2>&1 \
 	    && grep -qE "$$(case " $(BENCH_BAD_PIN_CASES) " in *" $$name "*) echo '^MISMATCH macro .*u_schedule_ram\.u_macro';; \
 	         *) echo "^BENCH FAIL $$test";; esac)" $(LP)/bench_bad/$$name/run.log \
 	    && echo "$$name: $$test failed as it should" \
@@ -432,9 +442,17 @@ bench-bad: $(LP_SRC)/design.json $(foreach case,$(BENCH_BAD_CASES),tests/cases/$
 
 .PHONY: bench-copy
 bench-copy:
-	$(call run_bench_copy,$(BENCH_COPY_SRC),$(BENCH_COPY_OUT),$(BENCH_COPY_TESTS))
+	$(call run_bench_copy,$(BENCH_COPY_SRC),$(BENCH_COPY_OUT),$(BENCH_COPY_TESTS),$(BENCH_COPY_DEFINES))
 
-# The power-up run of the 2.1 copy from random start values, one run for each seed. It is a listed miss,
+# The reset skew run forces nets and registers inside the RTL, which a netlist doesn't have, so it is
+# compiled only with RESET_SKEW defined and is not among sign-off's runs.
+.PHONY: bench-skew
+ci: bench-skew
+bench-skew: $(LP_SRC)/design.json
+	$(MAKE) --no-print-directory bench-copy BENCH_COPY_SRC=$(LP_SRC) BENCH_COPY_OUT=$(LP)/bench_skew \
+	  BENCH_COPY_TESTS=skew BENCH_COPY_DEFINES=+define+RESET_SKEW
+
+# The power-up run of the 2.2 copy from random start values, one run for each seed. It is a listed miss,
 # not in CI: the simulator applies an asynchronous reset only where its signal falls, and a reset that the
 # start values hold low from time 0 never falls, so some flops keep their start values through rst_n.
 POWERUP_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
@@ -442,7 +460,7 @@ POWERUP_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 powerup-random: $(LP_SRC)/design.json
 	$(call run_bench_seeds,$(LP_SRC),$(LP)/powerup_random,powerup,$(POWERUP_SEEDS))
 
-# The 2.1 copy's lock, design, bench, coverage and mutants, as CI runs them; the mutant check runs on
+# The 2.2 copy's lock, design, bench, coverage and mutants, as CI runs them; the mutant check runs on
 # the current release. It is CI's longest step, so it takes eight cores.
 .PHONY: lp-function
 ci: lp-function
@@ -517,7 +535,7 @@ $(LP)/spare/$(TOP).v $(LP)/spare/$(TOP)_pg.v $(LP)/spare/$(TOP).def $(LP)/spare/
 $(LP)/spare/$(TOP).gds: $(LP)/spare/$(TOP).odb flow/gds.py flow/metal_fill.py
 	$(call run_gds,$(LP)/spare)
 
-# Pictures of release 2.1: routed layout and clock nets
+# Pictures of release 2.2: routed layout and clock nets
 .PHONY: lp-pictures
 lp-pictures: $(LP)/$(TOP)_routed.png $(LP)/$(TOP)_clock.png
 
@@ -525,15 +543,15 @@ $(LP)/$(TOP)_routed.png: $(LP)/spare/$(TOP).odb flow/picture.tcl
 	export FLOW_DEF=$(LP)/spare/$(TOP).def FLOW_PICTURE=$@ FLOW_VIEW=routing; $(call run_viewer,flow/picture.tcl,$(LP)/picture_routed.log)
 
 # The README's picture, at 640 pixels a side
-doc/images/kleve_routed_2_1.png: $(LP)/$(TOP)_routed.png
+doc/images/kleve_routed_2_2.png: $(LP)/$(TOP)_routed.png
 	convert $< -resize 640x640 -colors 64 PNG8:$@
 
 $(LP)/$(TOP)_clock.png: $(LP)/spare/$(TOP).odb flow/picture.tcl
 	export FLOW_DEF=$(LP)/spare/$(TOP).def FLOW_PICTURE=$@ FLOW_VIEW=clock; $(call run_viewer,flow/picture.tcl,$(LP)/picture_clock.log)
 
-# RELEASE 2.1
-# Views, sign-off and own checks are made for release 2.1.
-RELEASE := 2.1
+# RELEASE 2.2
+# Views, sign-off and own checks are made for release 2.2.
+RELEASE := 2.2
 FINAL := $(LP)/spare
 SYNTH_NETLIST := $(LP)/synth/$(TOP).v
 CHAINS := $(LP)/spare/chains.txt
@@ -549,6 +567,8 @@ OWN_EXTRA := floorplan-final clock-gates
 # and are built in a copy of commit RELEASES_COMMIT: `make releases` rebuilds their DEFs there, each
 # held to its checksum in that commit's runs/release_defs.sha256. Release 1.0's DEF, which holds the
 # pad ring, pins and outline that sign-off keeps frozen, is rebuilt and checked the same way.
+# Release 2.1 is built from its own RTL by `make views` at commit 3c900f3, whose
+# runs/release_defs.sha256 holds its DEF's checksum.
 RELEASES_COMMIT := 5fa878c
 RELEASES_TREE := build/releases-tree
 RELEASE_1_0_DEF := $(RELEASES_TREE)/build/flow/final/$(TOP).def
@@ -566,7 +586,7 @@ $(RELEASE_1_0_DEF): | $(RELEASES_TREE)/Makefile
 releases: | $(RELEASES_TREE)/Makefile
 	$(MAKE) -C $(RELEASES_TREE) --no-print-directory releases
 
-# Release 2.1's final DEF is held to its checksum as signed off, written by make release-defs.
+# Release 2.2's final DEF is held to its checksum as signed off, written by make release-defs.
 RELEASE_DEFS := runs/release_defs.sha256
 EARLIER_DEFS := $(LP)/spare/$(TOP).def
 
@@ -579,8 +599,8 @@ check-release-defs: $(RELEASE_1_0_DEF) $(EARLIER_DEFS)
 	done
 
 release-defs: $(EARLIER_DEFS)
-	{ echo "# sha256sum of release 2.1's final DEF as signed off; written by make release-defs. The checksums of"; \
-	  echo "# releases 1.0 to 2.0 are in this file at commit $(RELEASES_COMMIT)."; \
+	{ echo "# sha256sum of release 2.2's final DEF as signed off; written by make release-defs. The checksums of"; \
+	  echo "# releases 1.0 to 2.0 are in this file at commit $(RELEASES_COMMIT), and release 2.1's at commit 3c900f3."; \
 	  sha256sum $^; } > $(RELEASE_DEFS)
 
 # HAND-OFF VIEWS AND SIGN-OFF

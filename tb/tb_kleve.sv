@@ -2317,6 +2317,224 @@ module tb_kleve;
     drain_outputs();
   endtask
 
+`ifdef RESET_SKEW
+  // RUN: SKEW
+  // Compiled only with RESET_SKEW defined, since it forces nets and registers by their RTL names,
+  // which a netlist doesn't have.
+  // rst_n falls 0.2 ns before each of the first 24 clk edges after the last bit of a write frame to the
+  // schedule memory or to a coefficient memory. The bench models unequal reset net delays: a late net
+  // follows its driver with its falls delayed by SKEW_DELAY, and a register on an early branch takes the
+  // reset at the edge where its driver was already low but its late net was still high. The written word
+  // must read back old or new and word 0 must keep its value, under each of three skew configurations.
+  // Where the resets fall only at clock edges, a delay well under a clock period moves no register to
+  // another edge, and every configuration passes.
+  localparam realtime SKEW_DELAY = 0.4;
+  localparam realtime SKEW_LEAD = 0.2;
+  localparam int SKEW_EDGES = 24;
+  localparam int SKEW_WORD = 255;
+
+  // Configurations: both nets late and the address registers early, both nets late and the enables
+  // early, and the datapath's net late alone
+  localparam int SKEW_ADDRESS_EARLY = 0;
+  localparam int SKEW_ENABLES_EARLY = 1;
+  localparam int SKEW_ACCESS_EARLY = 2;
+
+  // Reset drivers, taken from the flops so that forcing the nets leaves them alone
+  wire datapath_reset_source = (test_mode ? dut.u_core.datapath_arst_n : dut.u_core.u_reset_sync_datapath.stage2) &
+                               ~dut.u_core.datapath_soft_reset;
+  wire access_reset_source = test_mode ? rst_n : dut.u_core.u_reset_sync_access.stage2;
+
+  // Late nets
+  // Each late copy is set by blocking assignments in a process of its own: in the two-state simulator a
+  // forced net did not follow a variable set by a delayed nonblocking assignment.
+  logic datapath_late = 1'b1;
+  logic access_late = 1'b1;
+
+  initial forever begin
+    wait (datapath_reset_source === 1'b0);
+    #(SKEW_DELAY) datapath_late = 1'b0;
+    wait (datapath_reset_source !== 1'b0);
+    datapath_late = 1'b1;
+  end
+
+  initial forever begin
+    wait (access_reset_source === 1'b0);
+    #(SKEW_DELAY) access_late = 1'b0;
+    wait (access_reset_source !== 1'b0);
+    access_late = 1'b1;
+  end
+
+  // Early registers
+  // The decision samples the drivers before the edge's nonblocking updates, and the force follows
+  // through a nonblocking flag, so that the macros still sample the old value at this edge and the
+  // forced one at the next, as from a register that took the reset at this edge. The release waits for
+  // the first edge after the late net has fallen, and comes after that edge's updates, where the register
+  // takes the reset by itself: a simulator may show a released register's own value at once rather than
+  // keep the forced one, which would move a macro pin between edges.
+  bit address_early = 1'b0;
+  bit enables_early = 1'b0;
+  bit address_forced = 1'b0;
+  bit enables_forced = 1'b0;
+  logic address_reset_due = 1'b0;
+  logic enables_reset_due = 1'b0;
+  logic address_release_due = 1'b0;
+  logic enables_release_due = 1'b0;
+  int skew_early_resets = 0;
+
+  always @(posedge clk) begin
+    address_reset_due <= address_early && datapath_reset_source === 1'b0 && datapath_late === 1'b1;
+    enables_reset_due <= enables_early && datapath_reset_source === 1'b0 && datapath_late === 1'b1;
+    address_release_due <= address_forced && datapath_late !== 1'b1;
+    enables_release_due <= enables_forced && datapath_late !== 1'b1;
+  end
+
+  always @(posedge address_reset_due) begin
+    skew_early_resets++;
+    address_forced = 1'b1;
+    force dut.u_core.u_datapath.u_zone_scheduler.ram_addr = 8'd0;
+    force dut.u_core.u_datapath.u_coef_fetch.ram_addr = '0;
+  end
+
+  always @(posedge address_release_due) begin
+    release dut.u_core.u_datapath.u_zone_scheduler.ram_addr;
+    release dut.u_core.u_datapath.u_coef_fetch.ram_addr;
+    address_forced = 1'b0;
+  end
+
+  always @(posedge enables_reset_due) begin
+    skew_early_resets++;
+    enables_forced = 1'b1;
+    force dut.u_core.u_datapath.u_zone_scheduler.ram_men = 1'b0;
+    force dut.u_core.u_datapath.u_zone_scheduler.ram_wen = 1'b0;
+    force dut.u_core.u_datapath.u_zone_scheduler.ram_ren = 1'b0;
+    force dut.u_core.u_datapath.u_coef_fetch.ram_men = '0;
+    force dut.u_core.u_datapath.u_coef_fetch.ram_wen = '0;
+    force dut.u_core.u_datapath.u_coef_fetch.ram_ren = '0;
+  end
+
+  always @(posedge enables_release_due) begin
+    release dut.u_core.u_datapath.u_zone_scheduler.ram_men;
+    release dut.u_core.u_datapath.u_zone_scheduler.ram_wen;
+    release dut.u_core.u_datapath.u_zone_scheduler.ram_ren;
+    release dut.u_core.u_datapath.u_coef_fetch.ram_men;
+    release dut.u_core.u_datapath.u_coef_fetch.ram_wen;
+    release dut.u_core.u_datapath.u_coef_fetch.ram_ren;
+    enables_forced = 1'b0;
+  end
+
+  function automatic string skew_name(int configuration);
+    case (configuration)
+      SKEW_ADDRESS_EARLY: return "address registers early";
+      SKEW_ENABLES_EARLY: return "enables early";
+      default: return "access reset early";
+    endcase
+  endfunction
+
+  // Both sources are high here, and the forces go on before either can fall: a force in the time step
+  // of a fall could lose the race with the design's negedge processes.
+  task automatic skew_apply(input int configuration);
+    datapath_late = datapath_reset_source;
+    access_late = access_reset_source;
+    force dut.u_core.datapath_rst_n = datapath_late;
+    if (configuration != SKEW_ACCESS_EARLY)
+      force dut.u_core.access_rst_n = access_late;
+    address_early = configuration == SKEW_ADDRESS_EARLY;
+    enables_early = configuration == SKEW_ENABLES_EARLY;
+  endtask
+
+  task automatic skew_remove();
+    address_early = 1'b0;
+    enables_early = 1'b0;
+    release dut.u_core.datapath_rst_n;
+    release dut.u_core.access_rst_n;
+  endtask
+
+  // One write of a new value over the word that the last trial read back, rst_n falling 0.2 ns before
+  // the given clk edge after the frame's last bit
+  task automatic skew_trial(input int configuration, input int region, input int edge_number);
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] data;
+    string where;
+    old_word = mirror_word(region, SKEW_WORD);
+    new_word = {$urandom, $urandom};
+    where = $sformatf("%s, rst_n 0.2 ns before edge %0d", skew_name(configuration), edge_number);
+    fork
+      spi_write(region, SKEW_WORD, new_word);
+      begin
+        realtime drop;
+        @(spi_last_bit);
+        drop = last_clk_rise + clk_period;
+        while (drop <= $realtime)
+          drop += clk_period;
+        drop += real'(edge_number - 1) * clk_period - SKEW_LEAD;
+        if (drop > $realtime)
+          #(drop - $realtime);
+        fork
+          pulse_rst_n(100.0);
+          begin
+            #90.0;
+            if (dut.u_core.datapath_rst_n !== 1'b0 ||
+                (configuration != SKEW_ACCESS_EARLY && dut.u_core.access_rst_n !== 1'b0))
+              fail($sformatf("%s: a forced reset net is still high 90 ns into rst_n", where));
+          end
+        join
+      end
+    join
+    #100.0;
+
+    spi_read(region, SKEW_WORD, data);
+    if (data !== old_word && data !== new_word) begin
+      fail($sformatf("memory region %0d word 0x%02h, %s: %h, expected %h or %h", region, SKEW_WORD, where, data,
+                     old_word, new_word));
+      mem_write(region, SKEW_WORD, old_word);
+    end
+    else if (region == REGION_SCHEDULE)
+      model.schedule[SKEW_WORD] = data;
+    else if (region == REGION_COEF0)
+      model.coefficients[0][SKEW_WORD] = data;
+    else
+      model.coefficients[1][SKEW_WORD] = data;
+
+    // Either word is written again after a mismatch, so that the next trial starts clean
+    spi_read(region, 0, data);
+    if (data !== mirror_word(region, 0)) begin
+      fail($sformatf("memory region %0d word 0x00, %s: expected %h, got %h", region, where, mirror_word(region, 0),
+                     data));
+      mem_write(region, 0, mirror_word(region, 0));
+    end
+  endtask
+
+  task automatic run_skew();
+    int trials;
+    power_up();
+
+    // Word 0 and the written word of each memory
+    for (int region = REGION_SCHEDULE; region <= REGION_COEF1; region++) begin
+      mem_write(region, 0, {$urandom, $urandom});
+      mem_write(region, SKEW_WORD, {$urandom, $urandom});
+    end
+
+    // Sweep of the edges
+    trials = 0;
+    for (int configuration = SKEW_ADDRESS_EARLY; configuration <= SKEW_ACCESS_EARLY; configuration++) begin
+      int errors_before;
+      errors_before = error_count;
+      skew_apply(configuration);
+      for (int edge_number = 1; edge_number <= SKEW_EDGES; edge_number++) begin
+        skew_trial(configuration, REGION_SCHEDULE, edge_number);
+        skew_trial(configuration, (edge_number + configuration) % 2 == 0 ? REGION_COEF0 : REGION_COEF1,
+                   edge_number);
+        trials += 2;
+      end
+      skew_remove();
+      $display("skew, %s: %0d mismatches in %0d trials", skew_name(configuration), error_count - errors_before,
+               2 * SKEW_EDGES);
+    end
+    $display("skew: %0d trials, %0d early register resets forced", trials, skew_early_resets);
+  endtask
+`endif
+
   // MAIN
   bit test_started;
   bit run_matched;
@@ -2335,7 +2553,7 @@ module tb_kleve;
       seed = seed * 31 + int'(test[i]);
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    watchdog = (test == "long") ? 15000000.0 : 1500000.0;
+    watchdog = (test == "long") ? 15000000.0 : (test == "skew") ? 3000000.0 : 1500000.0;
     fork
       begin
         #(watchdog);
@@ -2378,6 +2596,9 @@ module tb_kleve;
   `RUN_PROCESS("errors", run_errors)
   `RUN_PROCESS("access", run_access)
   `RUN_PROCESS("powerup", run_powerup)
+`ifdef RESET_SKEW
+  `RUN_PROCESS("skew", run_skew)
+`endif
   `RUN_PROCESS("resets", run_resets)
   `RUN_PROCESS("spi", run_spi)
   `RUN_PROCESS("shift", run_shift)
