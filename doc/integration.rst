@@ -155,8 +155,9 @@ Reset                       Minimum     Made by
 At power-up the host does this:
 
 1. Hold ``test_mode`` and ``scan_en`` at 0. They stay at 0 in functional mode.
-2. Hold ``rst_n`` low for at least 100 ns. ``out_data``, ``out_valid``, ``out_clk`` and ``spi_miso`` go to 0
-   asynchronously and stay there while it is low.
+2. Hold ``rst_n`` low for at least 100 ns with ``clk`` running. ``out_data``, ``out_valid``, ``out_clk`` and
+   ``spi_miso`` go to 0 asynchronously and stay there while it is low; the datapath and the register access sequence
+   take the reset at clock edges (interface specification, Resets).
 3. Release ``rst_n`` with ``clk`` running; ``in_clk`` may be stopped, and its edges are then counted from the first one
    after the release (interface specification, Resets).
 4. Raise ``spi_cs_n`` (or keep it high) after ``rst_n`` has risen, and start the first frame no earlier than 50 ns after

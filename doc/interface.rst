@@ -294,12 +294,13 @@ Revision  Release  ``ID``      Changes
 3         2.1      0x4B4C4D33  release 2.0 with three repairs: H0's first bit is set only on the burst that holds
                                row 0, also in events of more than 65,536 rows; events of one group back to back
                                at the port's full rate are taken without an abort; a macro input never changes
-                               between clock edges, so an ``rst_n`` that falls during an SPI memory write changes
-                               no other word
+                               between clock edges
+3         2.2      0x4B4C4D33  release 2.1 with one repair: an ``rst_n`` that falls during an SPI memory write, at
+                               any point of the ``clk`` period, changes no other word
 ========  =======  ==========  ===============================================================================
 
-The host tells the revisions apart by ``ID``. Releases 1.3, 2.0 and 2.1 implement the same revision, so no register
-tells them apart.
+The host tells the revisions apart by ``ID``. Releases 1.3, 2.0, 2.1 and 2.2 implement the same revision, so no
+register tells them apart.
 
 Memories
 ~~~~~~~~
@@ -349,12 +350,16 @@ CONTROL.datapath_reset  100 ns      as input_reset, and the datapath, frame buff
 ``spi_cs_n`` high       50 ns       the SPI frame: bit count and command; not a request already received
 ======================  ==========  ==============================================================================
 
-``rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. After ``rst_n`` rises,
-the core accepts an SPI frame whose ``spi_cs_n`` falls at least 50 ns later. An SPI frame is accepted only if
-``spi_cs_n`` was high at some time after ``rst_n`` last rose, so the rest of a frame that was running across a reset
-is ignored. A request that the SPI port has received is carried out even if ``spi_cs_n`` rises before it completes.
-The soft resets are register bits, so each lasts at least one SPI frame, and each ends when the write that clears it
-completes. After any reset the datapath waits for an event start. All resets may overlap.
+``rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. The outputs go to 0 at
+once. The datapath, ``CONTROL`` and the sequence that carries SPI requests to the registers and memories take the
+reset at the second or third rising ``clk`` edge after it falls, each all at one edge, so ``clk`` must run while
+``rst_n`` is low. A memory write that the core has taken when ``rst_n`` falls is then made whole or not at all, and no
+other word changes. After ``rst_n`` rises, the core accepts an SPI frame whose ``spi_cs_n`` falls at least 50 ns
+later. An SPI frame is accepted only if ``spi_cs_n`` was high at some time after ``rst_n`` last rose, so the rest of a
+frame that was running across a reset is ignored. A request that the SPI port has received is carried out even if
+``spi_cs_n`` rises before it completes. The soft resets are register bits, so each lasts at least one SPI frame, and
+each ends when the write that clears it completes. After any reset the datapath waits for an event start. All resets
+may overlap.
 
 The input port counts rising ``in_clk`` edges from the end of the last reset that was active: the rise of ``rst_n``
 or the completion of the write that clears a soft reset. Capture drops every word launched before the second edge.

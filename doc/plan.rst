@@ -200,15 +200,26 @@ lockup latch after it takes the core clock in func.
 Resets
 ------
 
-``rst_n`` asserts asynchronously everywhere and is released through a synchronizer in the ``clk`` and ``in_clk``
-domains. The SPI frame logic is reset while ``spi_cs_n`` is high and enabled only once ``spi_cs_n`` has been high after
-``rst_n`` rose; its request toggle and holding registers are reset by ``rst_n`` alone. The input and datapath soft
-resets are register bits; each puts capture in drop mode and flushes both FIFO sides, and the datapath reset also
-clears the datapath and the framer. The registers that drive the SRAM macros' inputs (enables, address and write
-data, in the zone scheduler, the coefficient fetch, the framer and the register bank) have no asynchronous reset: they
-are cleared at the ``clk`` edges while their domain is in reset, so no reset moves a macro input between clock edges.
-A write registered toward a macro when a reset falls is made at the next edge with its own address and data, and from
-the edge after that the enables stay low while the domain is in reset.
+``rst_n`` is released through a synchronizer in the ``clk`` and ``in_clk`` domains. It asserts asynchronously in the
+input path, the FIFO, the SPI port, the configuration and status registers and the framer's output side, so the
+outputs go to 0 at once. The datapath (every unit from the zone scheduler to the framer's buffers and bursts) and
+the register bank's access sequence with ``CONTROL`` take it at clock edges instead. Their synchronizers
+(``reset_sync_clocked``) sample the core reset with two flops and assert as well as release at a rising ``clk`` edge,
+so every register on each of these two resets takes it at the same edge, and the timer checks the paths from them like
+any other. These are the registers that reach an SRAM macro's inputs and the state that decides them. A write that
+the access sequence has handed to a memory when ``rst_n`` falls is made whole at the next edge, or not at all, and no
+other word changes. The datapath soft reset is a register bit and asserts at once, as before; it is also sampled by
+the datapath's synchronizer, so the datapath is released two edges after it clears.
+
+The SPI frame logic is reset while ``spi_cs_n`` is high and enabled only once ``spi_cs_n`` has been high after
+``rst_n`` rose. Its request toggle is reset by ``rst_n`` alone; the request itself (write, region, address and data)
+has no reset, since the core may be taking it at any point of the clock period when ``rst_n`` falls. The registers in
+front of the macros have no asynchronous reset: the enables and addresses in the zone scheduler, the coefficient fetch
+and the framer are cleared at ``clk`` edges while the datapath is in reset, and from then on the enables stay low. The
+register bank's operation address and data, which drive every macro's data input and the SPI address, are cleared at
+``clk`` edges while the access sequence is in reset. The access reset clears ``mem_req`` one edge before, so a write
+handed to a memory before the reset is made with its own data, and no new one starts. The input and datapath soft resets each put capture in drop mode and flush both
+FIFO sides, and the datapath reset also clears the datapath and the framer.
 
 Pads
 ----
@@ -918,9 +929,9 @@ burst from row 65,536             index, which wraps                          re
 one-group events back to back     the end before each event-start group took  the end rides on the group's first
 at the full port rate overfill    a cycle without a sample, which also reset  sample; the framer takes an end and a
 the input FIFO                    the issue phase: 6 cycles for 4 samples     start in one cycle, the end first
-an ``rst_n`` during an SPI        the registers in front of the macros were   those registers are cleared at clock
-memory write could write another  cleared by the reset itself, between clock  edges while their domain is in reset
-word                              edges
+a reset moved the macro inputs    the registers in front of the macros were   those registers are cleared at clock
+between clock edges               cleared by the reset itself, between clock  edges while their domain is in reset
+                                  edges
 ================================  ==========================================  =======================================
 
 The bench has a run for each of the first two (``long``: an event of 65,540 rows; ``rate``: 30 one-group events and
@@ -944,3 +955,32 @@ outside the build; ``make releases`` runs them in that copy. The spare stage is 
 Sign-off's functional mode also reads ``constraints/func_signoff.sdc``, whose one false path (the ``out_clk``
 register's scan data pin) the layout flow does not read; the verification plan gives it, with its proof and bad
 case, in section Timing exceptions inside one clock.
+
+Release 2.2: resets at clock edges
+----------------------------------
+
+Release 2.2 is release 2.1 with one more fault of the RTL mended, in the RTL and in the power patch. ``ID`` stays
+0x4B4C4D33.
+
+The fault: an ``rst_n`` that falls at the clock edge that registers an SPI memory write could still write another
+word. Release 2.1 cleared the registers in front of the macros at clock edges, but the datapath and core resets
+asserted asynchronously, and the state that decides those registers (the access states, ``mem_req``, the operation's
+region and kind) was cleared by them directly. With reset nets of unequal delay, a fall inside the setup window left
+each register with the reset or the write on its own: with the enables loaded and the address cleared, the schedule
+macro wrote the new word into entry 0. The operation data register, cleared at an edge while the scheduler loaded the
+write, could also write 0 into the addressed word.
+
+The repair is in section Resets: the datapath and the register bank's access sequence take the reset at clock edges
+alone, from ``reset_sync_clocked``, and the SPI port's request holding registers have no reset. At every edge either all the registers that reach a macro input at the next edge, with the
+state that decides them, take the reset, or none does. The frame buffers' write path is on the datapath reset as
+well, although their contents are not kept across a reset.
+
+The bench's ``skew`` run models the reset nets' skew in zero-delay simulation (verification plan, section Release
+2.2). It fails on release 2.1's RTL and on a copy of 2.2's with the two synchronizers asserting asynchronously again,
+and passes on 2.2's.
+
+Release 2.2 is laid out by a new run of release 2.1's flow and settings on the repaired RTL, in the same die, pad
+ring, pin order and ports. The repair touches the reset nets of the whole datapath and a register in each unit, so no
+ECO on the 2.1 database was tried. Release 2.1's layout is built at commit 3c900f3, whose ``runs/release_defs.sha256``
+holds its DEF checksum.
+

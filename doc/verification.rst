@@ -151,6 +151,15 @@ run 026, over the 40 s budget, since ``long`` simulates 10.5 ms (about 20 s of i
        must read back with its old or its new value, and word 0 of the region, written before, unchanged.
      - R4, R5, S2, S4, S6, release 2.1
      - 1,045 us
+   * - ``skew`` (RTL only)
+     - ``rst_n`` falls 0.2 ns before each of the first 24 ``clk`` edges after the last bit of an SPI write to word
+       255 of the schedule memory and of a coefficient memory, under a model of unequal reset net delays (section
+       Release 2.2), in three configurations: 144 trials. After each reset word 255 must read its old or its new
+       value and word 0 its own. The run forces nets and registers by their RTL names, so it is compiled only with
+       ``RESET_SKEW`` defined (``make bench-skew``, in CI) and is not among sign-off's runs, which also run on
+       netlists.
+     - release 2.2
+     - 1,930 us
    * - ``spi``
      - Reset values of every register and of unmapped addresses, read and write of every RW register with unused
        bits set, ``ZONES`` 300 read back, writes to read-only registers, RW1C of ``STATUS``, clear of
@@ -242,10 +251,11 @@ Not covered
 * ``ABORT_COUNT`` saturation and the wrap of event numbers at 65,536 take too long to reach. The ``long`` run wraps
   the row index, and depth with it, but in a single zone, so no zone boundary lies beyond the wrap. An event that
   walks through all 256 schedule entries needs 256 SPI writes (1 ms) and is not run.
-* The SRAM models' input check sees the cause of a write to a wrong word (a macro input that moves between clock
-  edges), not the corruption, which zero-delay simulation can't show. A reset that falls inside the setup window of
-  the clock edge at which a write is issued is as close to that edge as any asynchronous input, and no run or check
-  here covers that case.
+* The SRAM models' pin check sees a macro input that moves between clock edges, not the corruption, which
+  zero-delay simulation can't show. A reset that falls inside a flop's setup window is covered by the ``skew`` run's
+  model of the reset nets' skew (section Release 2.2) for the write path to the schedule and coefficient memories
+  only, with one skew of 0.4 ns; the other resets that assert asynchronously (the core, FIFO and input resets) and
+  the frame buffers' contents are not checked against it.
 * On the RTL the scan chains are not stitched, so the ``shift`` run checks no scan data; the scan shift simulation
   on the final netlist does.
 
@@ -827,9 +837,66 @@ Known weaknesses of the release 2.1 checks:
   its old value) and 5.4 ns after coefficient memory 0's (the new value), and the others fall before the write's
   edge (trials 0 to 2, old value) or after it (5 to 23, new value).
 * The pin check sees a change away from a rising edge in zero-delay simulation. It does not see a change that a
-  reset makes at a clock edge in the same cycle as a write, nor a reset that falls inside a flop's setup window.
+  reset makes at a clock edge in the same cycle as a write, nor a reset that falls inside a flop's setup window;
+  release 2.2's ``skew`` run models the second.
 * ``rate`` runs its back-to-back one-group series with one zone; only its series of one- and two-group events runs
   with two zones, where every event start also fetches a candidate zone.
+
+Release 2.2
+-----------
+
+Release 2.2 mends one more fault (plan, section Release 2.2): an ``rst_n`` that falls at the clock edge that
+registers an SPI memory write could still write another word, since the registers in front of the macros and the
+state that decides them took an asynchronously asserted reset each at its own time. Zero-delay simulation shows the
+fault only with the skew of the reset nets modelled, which the ``skew`` run does.
+
+The model applies to the two resets of the write path, the datapath's (``datapath_rst_n``) and the register bank
+access sequence's (``access_rst_n``). Each net is forced to a copy of its driver, computed from the synchronizer's
+last flop, whose falls come 0.4 ns late. A register on an early branch is forced to its reset value at an edge where
+its driver was already low before the edge but its net was still high, as if the reset had reached it 0.4 ns sooner;
+the force takes effect after the macros have sampled, as a clock edge's would, and is released at the first edge
+after its net falls. The three configurations are:
+
+* A, the address registers early: both nets late, the schedule and coefficient memories' address registers early,
+* B, the other way round: both nets late, the enables of both units early and the addresses late,
+* C, the access sequence early: only the datapath's net late, so the register bank's registers take the reset
+  before the datapath's.
+
+In each, ``rst_n`` falls 0.2 ns before the k-th rising ``clk`` edge after the last bit of a write frame, for k = 1 to
+24, on word 255 of the schedule memory and of one coefficient set (set 0 or 1 by k and the configuration), and is
+low for 100 ns. Word 255 must then read its old or its new value and word 0, written before, its own. Where a
+driver falls only at clock edges, as in release 2.2, the late copy is back low long before the next edge and no
+register is forced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - RTL
+     - ``skew`` in Verilator
+   * - 2.2 copy (``make bench-skew``)
+     - passes: 0 mismatches in each configuration, no early reset forced, 1,930 us simulated
+   * - release 2.1 (3c900f3), with the bench's names of the access net mapped onto the core reset (2.1 has no
+       access reset) and the operation data and address registers added as early registers in C; a scratch copy,
+       not committed
+     - fails in A at edge 5: "memory region 1 word 0x00, address registers early, rst_n 0.2 ns before edge 5:
+       expected 5bc383a8ad803c17, got 9d8b02eafa06a81a", and the same for coefficient set 1; B and C pass
+   * - 2.2 copy with both synchronizers asserting asynchronously again
+       (``tests/cases/datapath_reset_unclocked.sed``, in ``make bench-bad``)
+     - fails with the same two lines
+
+In A the schedule macro writes entry 255's new word into entry 0: the enables take the write at the edge while the
+address register, on the early branch, takes the reset. The run also passed in the four-state simulator on the 2.2
+copy and on release 1.0's repaired RTL, and failed there on the two bad copies at the same edges.
+
+Known weaknesses of the ``skew`` run:
+
+* On release 2.2 the early-register half of the model never acts, so a pass there shows that the write path's
+  resets fall only at clock edges and that a skew of 0.4 ns moves no register to another edge, not more.
+* Both bad copies fail in configuration A at edge 5 alone; B and C never failed on them. Each coefficient set sees
+  only half the edges in a configuration, so set 0 is never reset at edge 5 in A.
+* One skew (0.4 ns) and one lead (0.2 ns) only; a reset pulse shorter than the skew would be modelled wrongly.
+* The run is not among sign-off's runs, so sign-off's coverage and mutant checks don't count it.
 
 Own checks
 ----------

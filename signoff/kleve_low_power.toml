@@ -1,4 +1,4 @@
-# Release 2.1: revision 3 with register clock gates, in release 1.3's pad ring
+# Release 2.2: revision 3 with register clock gates, in release 1.3's pad ring
 name = "kleve-low-power"
 include = ["signoff/kleve.limits.toml", "signoff/power_$variant.toml", "signoff/kleve_common.toml"]
 design = "build/lp/src/design.json"
