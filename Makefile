@@ -470,7 +470,8 @@ lp-function: $(LP_SRC)/design.json signoff/kleve_low_power.toml
 	  > $(LP)/signoff/function.log 2>&1 || { tail -30 $(LP)/signoff/function.log; exit 1; }
 	tail -1 $(LP)/signoff/function.log
 
-$(LP)/synth/$(TOP).v: $(LP_PATCHES) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl | $(LP_SRC)/design.json
+# Synthesis reads only the copy's RTL, which the bench patches don't touch.
+$(LP)/synth/$(TOP).v: $(filter-out eco/bench%,$(LP_PATCHES)) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl | $(LP_SRC)/design.json
 	mkdir -p $(@D)
 	$(call run_synthesis,$@,$(FUNC_SDC),$(TOP),$$(ls $(LP_SRC)/rtl/*.sv | sort))
 
