@@ -870,7 +870,8 @@ fill-timing-bad: $(FILL_TIMING_OUT)/fill.spef
 # Reached only when every step of ci has passed, since make stops at the first failure.
 CI_STEPS := lp-stitch check-floorplan check-chain-ends check-pin-table equiv equiv-bad early power-equiv power-equiv-bad mutant-equiv mutant-equiv-bad \
   function bench-fourstate eco-function \
-  eco-unit eco-unit-bad metal-function metal-unit metal-unit-bad metal-bench-bad metal-bench-held-bad metal-bench-unread-bad lp-function bench-bad
+  eco-unit eco-unit-bad metal-function metal-unit metal-unit-bad metal-bench-bad metal-bench-held-bad metal-bench-unread-bad lp-function bench-bad \
+  bench-skew
 ci:
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

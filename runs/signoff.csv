@@ -40,19 +40,19 @@ kleve-low-power,bench_shift_end_ns,89985.4
 kleve-low-power,bench_shift_start_ns,45945.4
 kleve-low-power,bench_workload_end_ns,87413.1
 kleve-low-power,bench_workload_start_ns,39413.1
-kleve-low-power,cell_area_um2,647362
+kleve-low-power,cell_area_um2,647273
 kleve-low-power,core_area_um2,2.59397e+06
 kleve-low-power,die_area_um2,5.48028e+06
-kleve-low-power,excepted_endpoints,2241
+kleve-low-power,excepted_endpoints,2114
 kleve-low-power,exceptions,18
-kleve-low-power,hold_slack_ns,0.103272
+kleve-low-power,hold_slack_ns,0.102091
 kleve-low-power,max_delays_ns,57.272
 kleve-low-power,period_ns,7.272
-kleve-low-power,power_mw,73.4271
-kleve-low-power,setup_slack_ns,0.341537
-kleve-low-power,synth_cells,27810
-kleve-low-power,timed_endpoints,32785
-kleve-low-power,wire_length_um,2.09928e+06
+kleve-low-power,power_mw,73.8438
+kleve-low-power,setup_slack_ns,0.484761
+kleve-low-power,synth_cells,28443
+kleve-low-power,timed_endpoints,32647
+kleve-low-power,wire_length_um,2.09764e+06
 kleve-metal,bench_line_msps,25
 kleve-metal,bench_shift_end_ns,81019
 kleve-metal,bench_shift_start_ns,36979
