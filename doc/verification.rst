@@ -889,6 +889,10 @@ In A the schedule macro writes entry 255's new word into entry 0: the enables ta
 address register, on the early branch, takes the reset. The run also passed in the four-state simulator on the 2.2
 copy and on release 1.0's repaired RTL, and failed there on the two bad copies at the same edges.
 
+Sign-off's mutant check of the 2.2 copy (run 030) caught 25 of 30 and 18 of 20 of the control draw. The survivors are
+those of release 2.1 under the draw's new numbers: 0, 1, 5, 19 and 21 (17 and 19 in 2.1's draw), and control 94 and
+108; mutant 1's proof again stopped undecided at its frame limit (section Mutants of release 2.1).
+
 Known weaknesses of the ``skew`` run:
 
 * On release 2.2 the early-register half of the model never acts, so a pass there shows that the write path's

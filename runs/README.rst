@@ -340,9 +340,32 @@ extraction; the others are the sign-off's.
      - 647,362
      - layout of run 026
      - 029-release-run
+   * - 030
+     - c76b371
+     - release 2.2 (resets of the memory write path at clock edges): new layout from synthesis, then make signoff: SIGNOFF OPEN, 29 checks passed, mutant score open (tool row); own checks passed; timing with the fill passed (+0.247 ns)
+     - 0.485
+     - 0
+     - 0.102
+     - 0
+     - 0
+     - 647,273
+     - 28,443
+     - 030-reset-repair-signoff
+   * - 031
+     - e06792e
+     - release run of release 2.2 (signoff run --release), lock and 20 recorded figures compared, SIGNOFF FAIL on the mutant score alone (30 passed)
+     - 0.485
+     - 0
+     - 0.102
+     - 0
+     - 0
+     - 647,273
+     - layout of run 030
+     - 031-release-run
 
-``release_defs.sha256`` holds the checksum of release 2.1's final DEF, written by ``make release-defs`` and
-compared by ``make check-release-defs``; at commit 5fa878c it holds those of releases 1.0 to 2.0.
+``release_defs.sha256`` holds the checksum of release 2.2's final DEF, written by ``make release-defs`` and
+compared by ``make check-release-defs``; at commit 5fa878c it holds those of releases 1.0 to 2.0, and at commit
+3c900f3 release 2.1's.
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and compared by the
 sign-off's record check.
