@@ -146,9 +146,8 @@ score open, as `signoff/pending` lists it); the lock, design and bench checks of
 revision 2 and revision 3 copies (`make function`, `make eco-function`, `make metal-function`); the unit
 bench of the revision 2 and revision 3 register banks, also on their bad inputs; the chip bench on the
 revision 3 bad inputs; and the bench checks on their bad copies of the 2.2 RTL (`make bench-bad`, seven
-cases); and the `skew` run (`make bench-skew`). From a clean clone with an empty home folder it took 1,003 s at
-c76b371's tree ("ci: 24 passed, 0 failed", before `bench-skew` was counted among its 25 steps) with the views being
-built beside it, under the 20 minutes aimed at. The mutant check of the 2.2 copy is the longest step.
+cases); and the `skew` run (`make bench-skew`). From a clean clone with an empty home folder it took 943 s at
+4a80471 alone on the machine ("ci: 25 passed, 0 failed"), under the 20 minutes aimed at. The mutant check of the 2.2 copy is the longest step.
 
 `make` builds the hand-off views of release 2.2 under `build/views/`: the netlists, the GDS with
 seal ring and fill, the LEF, the SDC of each mode, and Liberty and SPEF for each corner. `make
