@@ -352,8 +352,8 @@ CONTROL.datapath_reset  100 ns      as input_reset, and the datapath, frame buff
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. The outputs go to 0 at
 once. The datapath, ``CONTROL`` and the sequence that carries SPI requests to the registers and memories take the
-reset at the second or third rising ``clk`` edge after it falls, each all at one edge, so ``clk`` must run while
-``rst_n`` is low. A memory write that the core has taken when ``rst_n`` falls is then made whole or not at all, and no
+reset within four rising ``clk`` edges after it falls, each all at one edge, so ``clk`` must run while ``rst_n`` is
+low. A memory write that the core has taken when ``rst_n`` falls is then made whole or not at all, and no
 other word changes. After ``rst_n`` rises, the core accepts an SPI frame whose ``spi_cs_n`` falls at least 50 ns
 later. An SPI frame is accepted only if ``spi_cs_n`` was high at some time after ``rst_n`` last rose, so the rest of a
 frame that was running across a reset is ignored. A request that the SPI port has received is carried out even if

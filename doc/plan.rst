@@ -217,9 +217,9 @@ has no reset, since the core may be taking it at any point of the clock period w
 front of the macros have no asynchronous reset: the enables and addresses in the zone scheduler, the coefficient fetch
 and the framer are cleared at ``clk`` edges while the datapath is in reset, and from then on the enables stay low. The
 register bank's operation address and data, which drive every macro's data input and the SPI address, are cleared at
-``clk`` edges while the access sequence is in reset. The access reset clears ``mem_req`` one edge before, so a write
-handed to a memory before the reset is made with its own data, and no new one starts. The input and datapath soft resets each put capture in drop mode and flush both
-FIFO sides, and the datapath reset also clears the datapath and the framer.
+``clk`` edges while the access sequence is in reset, an edge after the access reset has cleared ``mem_req``, so no new
+write starts and the last one keeps its data. The input and datapath soft resets each put capture in drop mode and
+flush both FIFO sides, and the datapath soft reset also clears the datapath and the framer.
 
 Pads
 ----
@@ -971,16 +971,15 @@ macro wrote the new word into entry 0. The operation data register, cleared at a
 write, could also write 0 into the addressed word.
 
 The repair is in section Resets: the datapath and the register bank's access sequence take the reset at clock edges
-alone, from ``reset_sync_clocked``, and the SPI port's request holding registers have no reset. At every edge either all the registers that reach a macro input at the next edge, with the
-state that decides them, take the reset, or none does. The frame buffers' write path is on the datapath reset as
-well, although their contents are not kept across a reset.
+alone, from ``reset_sync_clocked``, and the SPI port's request holding registers have no reset. The frame buffers'
+write path is on the datapath reset as well, although their contents are not kept across a reset.
 
 The bench's ``skew`` run models the reset nets' skew in zero-delay simulation (verification plan, section Release
 2.2). It fails on release 2.1's RTL and on a copy of 2.2's with the two synchronizers asserting asynchronously again,
 and passes on 2.2's.
 
 Release 2.2 is laid out by a new run of release 2.1's flow and settings on the repaired RTL, in the same die, pad
-ring, pin order and ports. The repair touches the reset nets of the whole datapath and a register in each unit, so no
+ring, pin order and ports. The repair touches the reset nets of the whole datapath and of the register bank, so no
 ECO on the 2.1 database was tried. Release 2.1's layout is built at commit 3c900f3, whose ``runs/release_defs.sha256``
 holds its DEF checksum.
 

@@ -50,8 +50,8 @@ threads on cores 8 to 14) rebuilt the same DEF.
 Sign-off
 --------
 
-``make signoff`` started at c76b371, with the views up to date, CI beside it on cores 8 to 14 for its first 17
-minutes. Both DEFs matched their checksums. It took 4,953 s. Excerpts are in ``excerpts/030-signoff.txt`` and
+``make signoff`` started at c76b371, with the views up to date; the release run (run 031) started on cores 8 to 14
+in its last few minutes. Both DEFs matched their checksums. It took 4,953 s. Excerpts are in ``excerpts/030-signoff.txt`` and
 ``excerpts/030-own-checks.txt``.
 
 ::

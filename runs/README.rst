@@ -349,7 +349,7 @@ extraction; the others are the sign-off's.
      - 0
      - 0
      - 647,273
-     - 28,443
+     - 38,085
      - 030-reset-repair-signoff
    * - 031
      - e06792e

@@ -24,7 +24,7 @@ checks passed and only the mutant score open, and the shift variant, the own che
 fill passed on the same layout; the release run (run 031, at e06792e) ended SIGNOFF FAIL on the same mutant score alone, with 30 checks passed and the lock and the
 20 recorded figures compared.**
 Release 2.0 stays signed off by runs 024 and 025 at 45f9465; release 2.1 was laid out and signed off with the same
-tool row by runs 026 to 029 at 3c900f3.
+tool row by runs 026 to 029, and is built at 3c900f3.
 
 Release 2.2 is release 2.1 with one more fault of the RTL mended, in `rtl/` and in the power patch (interface
 specification, sections Resets and Revisions; plan, sections Resets and Release 2.2). An `rst_n` that fell at the
@@ -76,7 +76,7 @@ Every figure below is from run 030, which judged the layout of 33be3a2's flow (r
 | Functional insertion from the pad | 3.5 ns | 2.987 ns slow, 1.452 ns fast (3.273, 1.536) | 030, own check |
 | Functional skew, gated flops included | 0.6 ns | 0.175 ns slow, 0.247 ns fast (0.518 and 0.402 ns from the earliest early arrival; 2.1: 0.249 and 0.226) | 030, own check |
 | Scan shift at 25 MHz through the clock pad | timed | +2.281 ns scan-out setup slow, +0.119 ns hold fast (+1.122, +0.103) | 030 |
-| Port skew at port registers, every mode | 3% of the period or 0.5 ns, the larger | met (0.178 ns in capture, 0.044 ns in func), chain ends listed as clocked apart by the stagger | 030 |
+| Port skew at port registers, every mode | 3% of the period or 0.5 ns, the larger | met (at most 0.178 ns, in capture), chain ends listed as clocked apart by the stagger | 030 |
 | Scan chains | 8, balanced within 5% | 614 to 615 flops (0.2%); all eight shift in simulation of the final netlist behind the 72 gates; 70 spare flops held outside | 030, own check |
 | Shift-window separation | 2 ns at both corners | 2.13 ns fast, 5.00 ns slow (2.19, 5.11) | 030, own check |
 | Hold buffers | under 8% of cell area | 3.16% (3.27%) | 030, own check |
@@ -89,15 +89,20 @@ Every figure below is from run 030, which judged the layout of 33be3a2's flow (r
 | Throughput | 25 MS/s per line | 25.0 (`bench_line_msps`); one-group events back to back at the full rate without abort (`rate`) | 030 |
 | Mutants | 85% caught | **open**: 25 of 30 (83.3%), control 18 of 20; mutant 1 proved equivalent by the own check, not by sign-off | 030, 031, CI |
 | Spare cells | about 2% of cell area | 994 cells in 42 clusters (992 in 41) | 030 |
-| Cells | about 31,000 (62,000 ceiling) | 28,443 synthesized, 38,689 in the final netlist with tree, repair and spare cells (27,810 and 38,104) | 030 |
+| Cells | about 31,000 (62,000 ceiling) | 28,443 synthesized, 38,085 placed with tree, repair and spare cells (27,810 and 38,104) | 030 |
 
 Static drop is linear in current, so the drop at 1.25 times the workload power is 1.25 times
 the figure at 1.0, which the limits file bounds at 1.6%.
 
-Margins are wider than release 2.1's in every row of the table but two: functional power rose by 0.42 mW (73.84
-against 73.43 mW, 2.56 mW under the goal) and the shift workload by 0.36 mW, and hold at fast in func is +0.102 ns
-(+0.120 ns). The thinnest margins are hold at fast (+0.102 ns), the shift-window gap at fast (2.13 ns against 2 ns)
-and setup at slow (+0.485 ns).
+Margins that became thinner in release 2.2 (run 030 against runs 026 and 028 for 2.1):
+
+- functional power is 73.84 mW (73.43 mW), 2.56 mW under the goal, and the shift workload 50.25 mW (49.89 mW),
+- hold at fast in func is +0.102 ns (+0.120 ns),
+- the shift-window gap at fast is 2.13 ns against 2 ns (2.19 ns),
+- skew at fast is 0.247 ns (0.226 ns), and the functional IR drop 0.486% and 0.462% (0.478%, 0.448%).
+
+Setup at slow (+0.485 ns), insertion (2.987 ns), skew at slow and the timing with the fill (+0.247 ns) have more
+margin than in 2.1.
 
 Also open and not covered:
 
@@ -159,7 +164,7 @@ copy of commit 5fa878c and holds it to that commit's checksum, holds release 2.2
 after reset, clock insertion, skew and stagger, hold buffers, pad ring, the floorplan and chain
 check on the final DEF, and the clock gate check) and the timing with the metal fill. In run 030 it
 took 4,953 s with `FLOW_THREADS=7` on cores 0 to 6 (the default is 4 threads on cores 0 to 3), with the views up
-to date and CI beside it on cores 8 to 14. The make rules go by file dates; the bench patches are no longer inputs
+to date, and the release run beside its last few minutes on cores 8 to 14. The make rules go by file dates; the bench patches are no longer inputs
 of synthesis, since it reads only the RTL. `make own-checks-bad` and `make fill-timing-bad` show those checks failing on bad
 inputs, `make lp-pictures` draws the 2.2 layout, and `make spare-find` lists the free spares of a type
 near a register or a point.
